@@ -1,0 +1,1176 @@
+==================================
+Firethorn-SCRB implementation plan
+==================================
+
+Design
+======
+
+``scrb`` sits between the PHY lanes of one DDR5-8000 channel and the channel's
+front end. Each of the two subchannels has ten x4 devices on ten lanes, eight
+for data and two for check symbols. A lane delivers 32 bits per lane_clk cycle,
+one byte for each of four codewords, so one core cycle of a subchannel carries
+four codewords of ten symbols and 256 data bits. A 64-byte line is two such
+beats. The block moves 256 data bits per subchannel per core cycle in each
+direction, 64 GB/s per channel at 1.0 GHz.
+
+Read data flows north from the pins:
+
+- Each lane registers its pin word on its own lane_clk and writes it, with its
+  valid bit and a lap bit, into a small elastic buffer.
+- The core side of the lane reads the buffer one core cycle at a time into a
+  capture register. Training sets each lane's read pointer so that the ten
+  lanes of a subchannel release the same beat in the same core cycle.
+- Four Reed-Solomon decoders per subchannel compute the syndromes, locate and
+  correct one device, and flag uncorrectable codewords.
+- The first beat of a line waits one cycle so that both beats leave with the
+  line's status. A demand line goes to the read-return port. A patrol or copy
+  line goes to its tracker entry's slot in a buffer macro.
+
+Write data flows south:
+
+- Demand write data waits in a four-line queue per subchannel until its
+  descriptor arrives. Patrol writebacks and copies come from a staging register
+  loaded from the buffer macros.
+- A write leaves for the PHY a fixed eight edges after its descriptor, with
+  two check symbols added by four encoders per subchannel.
+
+The block's own work runs through the tracker. The patrol walks a line range
+and asks the front end for a read of each line. A corrected line is written
+back. The sparing copies a range of lines from a failing rank F to a spare rank
+S under live traffic, with the messages COPY_DONE, ACK and RETIRED so that the
+front end switches each line to S only when S holds its newest data. Every
+demand write is compared with the 24 tracker entries in the cycle after its
+port register, and a hit also writes the demand data into the entry's slot, so
+a writeback or a copy never carries data older than the demand write.
+
+What is seen at the ports and registers is given in the Firethorn-SCRB
+interface specification. This plan gives the design behind it and derives its
+sizes and margins.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 8 58
+
+   * - unit (one module per file)
+     - domain
+     - count
+     - job
+   * - ``lane_rx``
+     - lane_clk[i]
+     - 20
+     - pin register, elastic buffer of ``EB_DEPTH`` entries {lap, valid, data},
+       Gray write pointer, synchronized read pointer, overflow level
+   * - ``eb_read``
+     - core_clk
+     - 20
+     - write-pointer synchronizer, read pointer with hold-back, read mux,
+       capture register with lap check, two lap probes for placement and drift
+   * - ``deskew``
+     - core_clk
+     - 2
+     - placement of the ten read pointers, TRAIN handling, offsets, drift monitor
+   * - ``rs_decoder``
+     - core_clk
+     - 8
+     - syndromes, location, correction, uncorrectable flag
+   * - ``rs_encoder``
+     - core_clk
+     - 8
+     - two check symbols, poison pattern
+   * - ``cmd_queue``
+     - core_clk
+     - 2
+     - descriptor port registers, 16-entry queue in DRAM issue order, expected
+       beats, credit return
+   * - ``read_path``
+     - core_clk
+     - 2
+     - beat acceptance, decode pipeline, line status, read return, fills, error reports
+   * - ``write_path``
+     - core_clk
+     - 2
+     - write-data queue, redirect wait store, source select, encoders, PHY write registers
+   * - ``tracker``
+     - core_clk
+     - 1
+     - 24 entries, demand match, allocation, staging, buffer schedule, requests
+   * - ``patrol``
+     - core_clk
+     - 1
+     - patrol walk and retired-row lookup
+   * - ``sparing``
+     - core_clk
+     - 1
+     - copy walk of a line range
+   * - ``error_log``
+     - core_clk
+     - 1
+     - counters by rank and device, record rings
+   * - ``regs``
+     - core_clk
+     - 1
+     - register file and decode
+   * - ``mgmt_bridge``
+     - mgmt_clk, core_clk
+     - 1
+     - four-phase request and acknowledge between the two clocks
+   * - wrappers
+     -
+     -
+     - ``sram_64x256``, ``sram_256x64``, ``sram_256x32`` (one per macro type),
+       ``clock_gate`` (ICG with test enable), ``clock_mux`` (scan clock
+       select), ``sync_2ff``, ``reset_sync``
+
+Pipeline
+========
+
+Read path
+---------
+
+Beat k of a read-type descriptor sampled at edge n reaches the capture
+registers at edge c = n+k+RL. The stages after capture are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - stage
+     - edge
+     - placed in
+   * - pin register
+     - lane_clk edge
+     - lane slice
+   * - elastic-buffer entry
+     - next lane_clk edge
+     - lane slice
+   * - capture register
+     - c
+     - lane slice
+   * - syndrome register
+     - c+1
+     - codec band, sums east-west
+   * - locate and correct register
+     - c+2
+     - codec band
+   * - line-status stage (beat 0 held)
+     - c+3
+     - codec band
+   * - read-return port register
+     - c+4
+     - lane slice of the device
+   * - buffer write register (fill)
+     - c+3
+     - beside the macro's channel
+   * - macro write
+     - c+4 = n+k+RL+F_OFF
+     - SRAM row
+
+Beat 0 of a line reaches the line-status stage at c+3 while beat 1 is in its
+locate and correct register. The port register at c+4 takes beat 0 with the
+status of both beats, and beat 1 follows at c+5 with the same status.
+
+Demand read latency
+-------------------
+
+The front end allows 14 core cycles from the lane pin to corrected data. The
+residence of the latest lane in its buffer is its trained distance, which is
+``EB_DEPTH/2`` (see `Elastic buffer`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - core cycles
+   * - pin to buffer entry (lane_clk)
+     - 1
+   * - residence of the latest lane (``EB_DEPTH/2``)
+     - 3
+   * - read mux to capture register
+     - 1
+   * - syndromes across the half
+     - 1
+   * - locate and correct
+     - 1
+   * - line status (first beat held)
+     - 1
+   * - read-return port register
+     - 1
+   * - total, planned
+     - 9, against 14
+
+An earlier lane waits longer in its buffer. Drift can carry the earliest lane
+to the upper edge of the window, a distance of ``EB_DEPTH - 1``, before
+``DRIFT_WARN`` and the lap check act. Its latency is then 6 + ``EB_DEPTH`` - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - EB_DEPTH
+     - latest lane distance
+     - latency, latest lane
+     - earliest lane at the window edge
+     - latency, earliest lane
+   * - 4
+     - 2
+     - 8
+     - 3
+     - 9
+   * - 6
+     - 3
+     - 9
+     - 5
+     - 11
+   * - 8
+     - 4
+     - 10
+     - 7
+     - 13
+
+Every accepted depth stays within 14 cycles for every lane.
+
+Write path
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge
+     - step
+   * - n
+     - descriptor port register, in the control band beside the pins
+   * - n+1
+     - queue entry, and the tracker's copy of the descriptor beside its comparators
+   * - n+2
+     - hit and slot registered, the WR's line taken from the queue order
+   * - n+7, n+8
+     - source register for beats 0 and 1: queue line, staged line, or zero with poison
+   * - n+8, n+9
+     - encoded beats in the PHY write registers of the lane slices
+
+The encoder works in the cycle between the source register and the PHY write
+register. Data symbols go straight down to their lane slices, and the check
+sums run east-west towards lanes 8 and 9 of the subchannel. A redirected beat
+is copied from the source register into the wait store in the same edge, and
+the queue line is free from then on.
+
+Tracker path
+------------
+
+The demand descriptor is in its port register at edge n and in the tracker's
+copy register at n+1. In the cycle after, the comparators match its
+(subchannel, rank, line) against all 24 entries, and the hit and the slot are
+registered at n+2. The comparators and entry addresses sit beside the command
+port registers in the centre of the south band, so this cycle carries one
+compare and a 24-way hit encode with short wires. The slot write happens much
+later (edge n+k+RL+F_OFF), from a buffer write register beside the macro's
+channel.
+
+A write descriptor of an entry updates the entry at its own edge m+2, so the
+compare in the cycle after n+1 sees every write descriptor sampled at n-2 or
+earlier. Descriptors of one subchannel are two edges apart, so "sampled before
+the demand WR" and "seen by its compare" are the same thing.
+
+Each subchannel sends one request per edge. Entries of a subchannel share its
+request port round robin, and the allocator takes an edge that no entry wants.
+
+The message protocol and the tracker pipeline are model-checked with Murphi
+before the tracker RTL is final. ``model/copy_messages.m`` covers the messages
+between the block and the front end, with the data versions on F and S,
+faults and core reset. ``model/tracker_pipeline.m`` covers the pipeline cycle
+by cycle with the fixed buffer schedule, the staging registers and the
+redirects. Their own notes list what each model leaves out.
+
+Codec
+=====
+
+The code is RS(10,8) over GF(2^8) with the polynomial x^8+x^4+x^3+x^2+1
+(0x11D) and alpha = 0x02. Symbol c_i of a codeword comes from device i of the
+subchannel. Its minimum distance is 3, which is enough to correct any one
+device.
+
+Syndromes
+  S0 = sum of c_i and S1 = sum of alpha^i c_i, for i = 0 to 9. The powers
+  alpha^0 to alpha^9 are 01 02 04 08 10 20 40 80 1d 3a.
+
+Location rule
+  A single error e in device j gives S0 = e and S1 = alpha^j e, so
+  S1 = alpha^j S0 names the device and S0 is the error value. For S0 != 0 the
+  ten values alpha^j S0 are distinct, because alpha has order 255, so at most
+  one device can match. The decoder therefore needs no count of matches. It
+  flags a codeword uncorrectable when S0 = 0 and S1 != 0, or when S0 != 0 and
+  no device matches.
+
+Encoder
+  With D0 the sum of the data symbols and D1 their alpha-weighted sum, the
+  checks satisfy c8 + c9 = D0 and alpha^8 c8 + alpha^9 c9 = D1. So c8 = (D1 +
+  alpha^9 D0) / 0x27 and c9 = D0 + c8, where 0x27 = alpha^8 + alpha^9. Both
+  are fixed linear maps of the data bytes, built as XOR trees.
+
+Poison pattern
+  The encoder output gets c8 ^= 0xA5 and c9 ^= 0xA5. The two changes cancel
+  in S0, which stays 0. In S1 they add 0xA5 (alpha^8 + alpha^9) = 0x45, which
+  is never 0. A codeword with S0 = 0 and S1 != 0 is uncorrectable by the rule
+  above, so a poisoned line reads as uncorrectable whatever its data.
+
+A poisoned codeword that also suffers a device error carries three symbol
+errors, which a distance-3 code can mistake for one. For a given failed
+device, 9 of the 255 error values make the codeword decode as corrected. A
+poisoned line loses its status only if all eight of its codewords are hit that
+way, so the poison survives a further device failure in all but a negligible
+fraction of cases.
+
+Layout as bit slices
+  Each lane slice of the codec band computes its symbol's share alpha^i c_i
+  for its four codewords. The sums run east-west across the half (about 150
+  um) into the syndrome register. In the next cycle each slice compares
+  alpha^j S0 with S1 for its own j and corrects its own symbol, and an OR
+  across the half gives the uncorrectable flag. Each stage is an XOR tree of
+  at most five levels plus the wire across the half, which the first timing
+  run at SS must confirm within one cycle.
+
+Elastic buffer
+==============
+
+Entries and pointers
+--------------------
+
+Each lane writes one entry {lap, valid, data[31:0]} every lane_clk cycle into
+entry (write count mod ``EB_DEPTH``), with lap = (write count / ``EB_DEPTH``)
+mod 2. The write and read counts run over 2 x ``EB_DEPTH`` states and cross
+between the clocks as 4-bit Gray codes.
+
+The code is the 4-bit reflected Gray code with its first and last (8 -
+``EB_DEPTH``) codes dropped. The reflected code is symmetric, so code(i) and
+code(15-i) differ only in the top bit, and the cut sequence closes with one bit
+changing. Its top bit is 0 for the first ``EB_DEPTH`` counts and 1 for the
+rest, which is the lap bit. At the planned depth the 12 states are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 10 10 10 10 10 10 10 10
+
+   * - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - 0011
+     - 0010
+     - 0110
+     - 0111
+     - 0101
+     - 0100
+     - 1100
+     - 1101
+     - 1111
+     - 1110
+     - 1010
+     - 1011
+
+Why the depth is even
+  A cyclic Gray sequence changes one bit per step, so the weight of the code
+  alternates between odd and even, and the sequence can close only after an
+  even number of steps. A pointer of ``EB_DEPTH`` states alone would need an
+  even depth. Our pointers count 2 x ``EB_DEPTH`` states, index and lap
+  together, which is even at any depth, and the symmetric cut closes at any
+  depth up to 8. We keep the depth even for the placement. The latest lane
+  then sits at the whole entry ``EB_DEPTH/2``, where the two margins of the
+  table below are equal at one cycle of skew.
+
+Window
+------
+
+The distance of a lane is its write count minus its read count at a core
+edge, the number of entries written and not yet read. The entry read at a core
+edge is between d-1 and d lane cycles old for a distance d.
+
+- The lower edge is 2. At distance 1 the entry can be less than one lane cycle
+  old at the core edge, and its path to the capture register, bounded at 500
+  ps, would not settle with margin. At distance 2 the entry is at least one
+  cycle old.
+- The upper edge is ``EB_DEPTH - 1``. At ``EB_DEPTH`` the lane would
+  overwrite the entry within a cycle of its read.
+
+The window thus spans ``EB_DEPTH - 2`` cycles of entry age. The ten lanes of a
+subchannel, once aligned, spread over the lane-to-lane skew s. The placement
+can set the latest lane only to a whole entry, which leaves its age anywhere in
+a band one cycle wide. What remains, split evenly, is the drift margin each
+way, (``EB_DEPTH`` - 3 - s) / 2.
+
+We place the latest lane at distance ``EB_DEPTH/2``. Its age can then fall by
+``EB_DEPTH/2 - 2`` cycles before it reaches the lower edge, and the earliest
+lane, at ``EB_DEPTH/2`` + s, can rise by ``EB_DEPTH/2 - 1 - s`` cycles. The
+smaller of the two is the formula's margin rounded down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - EB_DEPTH
+     - s
+     - (EB_DEPTH - 3 - s) / 2
+     - margin towards 2
+     - margin towards EB_DEPTH - 1
+   * - 4
+     - 0
+     - 0.5
+     - 0
+     - 1
+   * - 4
+     - 1
+     - 0
+     - 0
+     - 0
+   * - 6
+     - 0
+     - 1.5
+     - 1
+     - 2
+   * - 6
+     - 1
+     - 1
+     - 1
+     - 1
+   * - 8
+     - 0
+     - 2.5
+     - 2
+     - 3
+   * - 8
+     - 1
+     - 2
+     - 2
+     - 2
+
+At the planned depth of 6 a lane may drift one cycle either way after a TRAIN
+with one cycle of skew. Depth 8 doubles that for 68 more register bits per
+lane. Depth 4 keeps no whole cycle towards the lower edge, so it suits only a
+PHY that retrains before any lane drifts by a cycle.
+
+Placement and training
+----------------------
+
+The synchronized write count lags the true count by two or three core
+cycles, depending on the lane's phase, so a start from the Gray pointer alone
+leaves a lane at ``EB_DEPTH/2`` or one more. That extra cycle would cost a
+cycle of margin. We remove it with lap probes:
+
+- At a TRAIN, ``deskew`` loads each lane's read count from its synchronized
+  write count, less ``EB_DEPTH/2 - 2``.
+- Each lane has two probes that read the lap bits of the entries at counts
+  r + ``EB_DEPTH/2`` - 1 and r + ``EB_DEPTH/2``, where r is the read count,
+  through a two-flop synchronizer. The first must be written and the second
+  not, which is exactly distance ``EB_DEPTH/2``.
+- If the second is already written, the read pointer steps forward once. If
+  the first is not yet written, it holds for a cycle. One adjustment is made,
+  and placement ends by edge n+12.
+
+A probe that samples an entry in the edge it is written may resolve either
+way, which happens only when the lane sits on the boundary between two
+distances, where either answer places it inside the one-cycle band. The
+probe paths have the same 500 ps bound as the capture path, so the band that
+the probes see is the band that the capture register reads.
+
+Training then aligns on data. Each lane records the edge of its first valid
+word, RL is the latest of these less n, and each earlier lane's read pointer
+is held back by its lead, so the latest lane stays at ``EB_DEPTH/2`` and the
+others sit further back by at most ``EB_DEPTH/2 - 1``. A lane that comes later
+than that is treated as missing, which keeps every lane inside the window.
+
+Lap check and drift monitor
+---------------------------
+
+The capture register compares the lap bit of the entry with the read side's
+own lap. A mismatch means an overflow or an underrun, with no synchronizer
+lag. The lane is then invalid for that beat and its ``LANE_ERROR`` bit is set.
+
+After placement the two probes move to counts r+2 and r + ``EB_DEPTH`` - 2.
+The first unwritten means a distance of 2 or less, and the second written means
+a distance of ``EB_DEPTH - 1`` or more. Either sets ``DRIFT_WARN`` for the lane,
+one entry before the lap check would act.
+
+The lane side also compares its write count with the synchronized read count
+and raises an overflow level at a difference of ``EB_DEPTH`` + 3 or more,
+which is beyond the window for either synchronizer lag. The level crosses to
+the core through a synchronizer and also sets ``LANE_ERROR``, once the
+subchannel is placed.
+
+Buffer macros
+=============
+
+Slots
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 54
+
+   * - use
+     - macro
+     - count
+     - slots
+   * - copy buffer
+     - fakeram7_64x256
+     - 4
+     - two per subchannel, one for beat 0 and one for beat 1. Entry e uses line e
+   * - scrub buffer
+     - fakeram7_64x256
+     - 2
+     - one per subchannel. Entry e uses rows 2e (beat 0) and 2e+1 (beat 1)
+   * - error records
+     - fakeram_256x64
+     - 2
+     - one ring of 256 records per subchannel
+   * - retired-row map
+     - fakeram7_256x32
+     - 2
+     - up to 256 rows per subchannel in patrol order
+
+Copy and scrub buffers use 24 of their 64 lines (48 rows of the scrub buffer).
+Each macro is single-port.
+
+Access schedule
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - access
+     - edge
+     - rule
+   * - fill
+     - b + RL + F_OFF for the bus beat b of a PATROL_RD or COPY_RD beat
+     - fixed, from the buffer write register loaded one edge earlier
+   * - redirect
+     - b + RL + F_OFF for the bus beat b of the demand WR's beat
+     - fixed, data from the wait store
+   * - drain read
+     - any edge with no fill or redirect scheduled on that macro
+     - read ahead into the staging register before the write is requested
+   * - record write
+     - hardware event
+     - wins over a register access
+   * - record or map register access
+     - a free edge
+     - record reads wait for hardware writes, map accesses alternate with patrol lookups
+
+Every bus beat of a subchannel belongs to at most one descriptor, because
+descriptors are two edges apart and each has two beats. A fill and a redirect
+are both tied to their own bus beat, so at most one write reaches a macro in
+any edge. The schedule of a macro is known RL + F_OFF edges ahead, from the
+descriptors already sampled, so the drain can choose a free edge. The
+register port never touches the copy and scrub buffers.
+
+The macro timing rests on the fakeram's typical-only model with a 10%
+derate. Its read data appears 218 ps after the clock in that model, about 240
+ps derated, and its setup is 50 ps. A drain read at edge t therefore reaches
+the staging register at t+1 with over half a cycle to spare. These are
+estimates until a real memory model exists.
+
+Redirect wait store
+-------------------
+
+A redirected beat leaves the source register at edge n+k+7 and must be in the
+buffer write register at n+k+RL+3, so it waits RL - 4 edges. A subchannel
+carries at most one beat per edge, so the wait store needs RL_MAX - 4 beat
+entries to keep every redirect without ever slowing the write data. Each entry
+holds 256 data bits, the slot, the beat number and the poison flag.
+
+RL_MAX follows from the front end's timing. When every descriptor follows its
+DRAM command by a fixed lag, a write descriptor must lead the DRAM's write
+latency CWL by WR_LAT + 1 edges plus the PHY's write path P_w, and a read's
+beat 0 reaches the capture register CL + P_r + 5 edges after its command. So
+RL = (CL - CWL) + P_r + P_w + 14. DDR5 sets CWL = CL - 2 clocks, half a core
+cycle. With the PHY's read and write paths together at most 9 core cycles, RL
+is at most 24, and the store needs 20 beats per subchannel (5,260 register
+bits). Training rejects a larger RL.
+
+Register bits
+=============
+
+The register widths of this plan at the planned depth come to about 34,000
+bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - unit
+     - bits
+     - basis
+   * - lane_rx x 20
+     - 5,080
+     - pin register 33, six entries of 34, write count and Gray 8, read synchronizer 8, overflow 1
+   * - eb_read x 20
+     - 1,280
+     - write synchronizer 8, read count and Gray 8, capture 34, probes 4, lane state 10
+   * - deskew x 2
+     - 280
+     - first-valid edges, offsets, RL, timers
+   * - rs_decoder x 8
+     - 1,200
+     - syndrome stage 80 and correct stage 70 per codeword
+   * - read_path x 2
+     - 1,120
+     - line-status stage, read-return port register, descriptor pipeline
+   * - cmd_queue x 2
+     - 1,844
+     - 16 entries of 52 bits and two port stages
+   * - write_path x 2
+     - 5,768
+     - input register, queue of 8 beats, source register, PHY write registers
+   * - wait store x 2
+     - 10,520
+     - 20 beats of 263 bits
+   * - tracker
+     - 4,784
+     - 24 entries, four staging registers of two beats, six buffer write registers
+   * - patrol, sparing
+     - 200
+     - positions, timers, map pointers
+   * - error_log
+     - 1,578
+     - 88 counters of 16 bits, ring pointers, record registers
+   * - regs, mgmt_bridge
+     - 600
+     - registers and bundles
+   * - total
+     - 34,254
+     -
+
+At 0.3645 um2 for the scan flop SDFHx1, the registers alone need about 12,500
+um2, or 8,650 um2 without the wait store. The first cell estimate below
+(7,400 um2) predates this count and is likely to be low. The wait store is the
+largest single array, and its size follows RL_MAX directly.
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - sinks
+   * - core_clk
+     - 1.000 ns
+     - 30 / 10 ps
+     - most registers, all ten SRAMs
+   * - lane_clk_i
+     - 1.000 ns, asynchronous to all others
+     - 40 / 10 ps
+     - one lane slice
+   * - mgmt_clk
+     - 4.000 ns, asynchronous
+     - 100 / 10 ps
+     - mgmt half of ``mgmt_bridge``
+   * - scan_clk
+     - 10.0 ns, shift mode only
+     - 100 / 10 ps
+     - every register, through its domain's ``clock_mux``
+
+Each domain root has a ``clock_mux`` beside its pin that selects scan_clk when
+``scan_mode`` is 1. The functional mode sets ``scan_mode`` to 0 by case
+analysis, and the shift mode defines scan_clk alone.
+
+Crossings
+---------
+
+Every crossing is a synchronizer or a held bundle. Each has a
+``set_max_delay -ignore_clock_latency`` bound and a ``set_false_path -hold``
+on the same path, and no clock groups are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 10 32
+
+   * - crossing
+     - from, to
+     - bound
+     - reason for the bound
+   * - write Gray pointer (x20)
+     - lane_rx Gray register, eb_read synchronizer first flop
+     - 600 ps
+     - the requirement's limit, with 150 ps bit-to-bit spread read by a project script
+   * - read Gray pointer (x20)
+     - eb_read Gray register, lane_rx synchronizer first flop
+     - 600 ps
+     - the same
+   * - buffer data
+     - elastic-buffer entries through the read mux, capture register
+     - 500 ps
+     - keeps an entry one cycle old settled at distance 2. The requirement allows 800 ps
+   * - lap probes
+     - entry lap bits through the probe mux, probe synchronizer
+     - 500 ps
+     - the same band as the capture path
+   * - lane overflow level
+     - lane_rx overflow register, eb_read synchronizer
+     - 800 ps
+     - a level, any bound under a cycle will do
+   * - register request
+     - mgmt request level and bundle, core synchronizer and core registers
+     - 800 ps
+     - the bundle settles with its level, two core cycles before it is used
+   * - register acknowledge
+     - core acknowledge level and response bundle, mgmt synchronizer and registers
+     - 800 ps
+     - the same, in the other direction
+   * - core reset copy
+     - core reset synchronizer output, mgmt synchronizer
+     - 800 ps
+     - a level
+   * - interrupt
+     - core interrupt register, mgmt synchronizer
+     - 800 ps
+     - a level
+   * - reset inputs
+     - reset ports, their reset synchronizers (lane_rst_n also to its core copy)
+     - 800 ps
+     - assertion is asynchronous and release is synchronized. The raw resets reach nothing else
+
+Both flops of every Gray-pointer synchronizer sit in the lane slice beside the
+buffer. There is no multicycle path and no false path inside one clock.
+
+Resets
+------
+
+Every functional register has a synchronous reset from its domain's
+``reset_sync``, because the ASAP7 scan flops have no asynchronous reset.
+``reset_sync`` itself uses flops with an asynchronous clear, so a reset
+asserts at once and releases after two edges. There are 23 reset
+synchronizers, one each for core, mgmt and the 20 lanes, and one core copy of
+``lane_rst_n``. What each reset does alone, and its 32 ns minimum, is given in
+the interface specification, section Resets.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers,
+because the parent balances core_clk across the die and the PHY budgets the
+lane trees. An input delay is therefore the budget plus the mean insertion of
+its clock, and an output delay the budget less it. Until the first clock tree,
+the constraints use the planned 330 ps. The registers on port paths must
+arrive within 50 ps of their clock's mean at every corner, so the south-edge
+port registers of core_clk get a branch of their own balanced to the mean.
+
+Clock trees
+===========
+
+core_clk
+--------
+
+core_clk enters mid south. Its tree is a designed trunk and then leaf trees.
+The targets at SS, 0.63 V, 100 C with OCV are 350 ps insertion and 80 ps
+skew. We aim at 330 ps and 60 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - level
+     - element
+     - budget (ps)
+     - total (ps)
+   * - 1
+     - ``clock_mux`` at the pin
+     - 50
+     - 50
+   * - 2
+     - root buffer
+     - 38
+     - 88
+   * - 3
+     - trunk: riser to a quarter of the height, then two repeater stages east
+       and west on M6 and M7 with a double-width, double-space rule
+     - 80
+     - 168
+   * - 4
+     - branch buffer
+     - 35
+     - 203
+   * - 5
+     - clock gate, ICGx2 or stronger, test enable on ``scan_en``
+     - 43
+     - 246
+   * - 6
+     - leaf buffer, at most 24 sinks within 10 um
+     - 60
+     - 306
+   * - 7
+     - leaf wire to the clock pins
+     - 24
+     - 330
+
+The trunk runs east-west at about a quarter of the core height, over the lane
+slices and the codec where most sinks are. Its arms reach 165 um each way, and
+no logic sink is more than about 35 um from it, so two repeater stages serve
+each arm. The mux, gate and leaf levels alone take 177 ps, so the trunk and
+branch must stay within the 115 ps that remain after the root. Registers with
+no clock gate take a buffer sized to match the gate's delay, to keep them
+balanced with the gated ones.
+
+Two branches leave the root on their own:
+
+- The SRAM branch rises through each macro channel to the clock pins at the
+  top of the macros, about 80 um above the trunk, and is balanced to the
+  register tree.
+- The port-register branch serves the front-end and PHY write port registers
+  along the south edge. It is balanced to the mean arrival of the register
+  tree within 50 ps at every corner.
+
+Lane trees
+----------
+
+Each lane_clk has a local tree inside its slice, with about 250 sinks. The
+limits are 350 ps from the pin and 80 ps skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - element
+     - budget (ps)
+   * - ``clock_mux`` at the pin
+     - 50
+   * - root buffer
+     - 38
+   * - leaf buffers, at most 24 sinks each (about 11 leaves)
+     - 60
+   * - leaf wire inside the 14.4 um slice
+     - 24
+   * - total
+     - 172
+
+The lane domain needs no clock gate, because every entry is written each
+cycle. The skew inside one slice stays under 30 ps. The core_clk sinks of a
+slice (capture register, PHY write and read-return registers) hang on the core
+tree.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is 3:1 with the long edge south, at 52% utilization of standard
+cells and macros over the core. The ten macros take
+
+- 6 x 33.25 x 46.8 = 9,336.6 um2 (fakeram7_64x256),
+- 2 x 16.72 x 42.0 = 1,404.5 um2 (fakeram_256x64),
+- 2 x 8.36 x 42.0 = 702.2 um2 (fakeram7_256x32),
+
+or 11,443.3 um2 in all. With a cell area A, the core area is (A + 11,443.3) /
+0.52, its width the square root of three times that, and its height a third of
+the width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cell area
+     - value
+     - core
+   * - first estimate of this plan
+     - 7,400 um2
+     - 36,237 um2, 329.7 x 109.9 um, set on the grids as 330.05 x 110.16 um
+       (6,112 sites by 408 rows)
+   * - measured, first synthesis
+     - **pending**
+     - **pending**
+
+The measured figure replaces the estimate when the first synthesis has run,
+and the outline is frozen at RTL freeze. Each 1,000 um2 of cells adds 1,923
+um2 of core, about 8.7 um of width and 2.9 um of height near this size. The
+die adds 1.08 um on every side. The figures below are for the first
+estimate, and they scale with the outline.
+
+SRAM row
+--------
+
+The macros form one row flush with the north edge of the core. Their pins
+sit on one vertical edge, on M4, with the read data in the lowest 12 um and
+the write data next above, nearest the logic. The clock, enables and address
+sit at the top. Macros are mirrored in pairs (MY then R0 from the west) so
+that two pin edges face one channel. A channel of 10.8 um holds the pin
+escapes and about five hold buffers per input pin: two 64x256 macros have 528
+input pins, and 5 x 528 hold buffers of 0.058 um2 at 60% density over the 32
+um of data pins need 8 um. Backs of neighbouring macros are 2.16 um apart (two
+halos of 1.08 um). Subchannel 1 mirrors subchannel 0, and the two map macros
+face each other across the centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 14 14 30
+
+   * - macro
+     - master
+     - x from west (um)
+     - orientation
+     - pins face
+   * - copy beat 0, subchannel 0
+     - fakeram7_64x256
+     - 0.00
+     - MY
+     - channel at 33.25
+   * - copy beat 1, subchannel 0
+     - fakeram7_64x256
+     - 44.05
+     - R0
+     - channel at 33.25
+   * - scrub, subchannel 0
+     - fakeram7_64x256
+     - 79.46
+     - MY
+     - channel at 112.71
+   * - records, subchannel 0
+     - fakeram_256x64
+     - 123.51
+     - R0
+     - channel at 112.71
+   * - map, subchannel 0
+     - fakeram7_256x32
+     - 142.39
+     - MY
+     - centre channel, 150.75 to 179.30
+   * - subchannel 1
+     - the same
+     - mirrored about 165.02
+     - R0 and MY swapped
+     - mirrored
+
+The 64x256 macros span y 63.36 to 110.16 and the others 68.16 to 110.16. A
+1.08 um halo below the row leaves the logic band from 1.08 to 62.28 um.
+
+Pins
+----
+
+All 2,690 signal pins sit on the south edge on M5, in the spine's order from
+lane 0 in the west. At every second M5 track (96 nm) they need 258 um of the
+330 um edge, which has 6,875 M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 14 40
+
+   * - group, west to east
+     - x (um)
+     - pins
+     - contents
+   * - lane slices 0 to 9
+     - 0 to 144, 14.4 each
+     - 130 or 66
+     - lane_clk[i], its 32 PHY read bits and valid, its 32 PHY write bits,
+       and for devices 0 to 7 that device's 32 bits of ``fe_rd_data`` and of
+       ``fe_wr_data``
+   * - control, subchannel 0
+     - 144 to 154.8
+     - 102
+     - ``phy_wr_en``, ``fe_rd`` valid, tag and status, ``fe_wr`` valid and
+       ready, ``fe_cmd_*`` and ``fe_req_*`` of subchannel 0
+   * - centre
+     - 154.8 to 175.2
+     - 142
+     - core_clk in the middle, resets, ``fe_ready``, mgmt_clk and the register
+       port, scan_clk and the scan ports
+   * - control, subchannel 1
+     - 175.2 to 186.0
+     - 102
+     - as for subchannel 0
+   * - lane slices 10 to 19
+     - 186.0 to 330.0, 14.4 each
+     - 130 or 66
+     - as for lanes 0 to 9
+
+A data slice needs 12.48 um for its 130 pins at the 96 nm pitch, within its
+14.4 um. Pins on M7 stay free as a reserve.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - region
+     - y (um)
+     - contents
+   * - pin band
+     - 0 to 1.08
+     - placement blockage
+   * - lane slices
+     - 1.08 to 25.38
+     - one fence per lane, 14.4 um wide, with its pin register, buffer, both
+       synchronizers, read mux, capture register, PHY write register and the
+       device's read-return and write-data port registers
+   * - control and centre, south
+     - 1.08 to 25.38
+     - port registers of each subchannel, and in the centre the tracker's
+       comparators and entry addresses beside the command port registers, the
+       reset synchronizers and the register bridge
+   * - codec band
+     - 25.38 to 43.74
+     - decoders and encoders as bit slices above their lanes
+   * - buffer logic band
+     - 43.74 to 62.28
+     - write-data queues, wait stores, staging registers, line-status stage,
+       buffer write registers beside each channel
+   * - centre column
+     - 25.38 to 62.28
+     - descriptor queues, patrol and sparing control, registers, error log
+   * - SRAM row
+     - 62.28 to 110.16
+     - macros, channels and the centre channel
+
+A lane slice holds about 414 register bits, 151 um2 of scan flops. With half
+as much again of logic at 65% density it needs 348 um2, so 24.3 um (90 rows)
+at its 14.4 um width. Macro halos and the pin band are placement blockages,
+written as queries in the floorplan script.
+
+Power grid and IR drop
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - layer
+     - shape
+     - use
+   * - M1, M2
+     - 18 nm rails on every row, 0.54 um pitch per net
+     - standard-cell rails
+   * - M5
+     - 0.12 um straps in VDD and VSS pairs, 5.4 um pitch
+     - over the logic and the macros, joined to the macros' M4 supply pins
+   * - M6
+     - 0.288 um stripes in pairs, 5.4 um pitch
+     - mesh
+   * - M7
+     - 0.544 um stripes in pairs, 10.8 um pitch
+     - the block's supply pins, fed by the parent from above
+
+Static IR drop must stay within 3% per rail. We budget against the slow
+corner's 0.63 V, which gives 18.9 mV. The parent's grid above M7 carries its
+own share of the drop, so the whole 3% belongs to this block below its M7
+pins.
+
+The current is an allowance of 100 mW of logic at 1 GHz over about 24,000
+um2 of logic area (6.0 uA/um2 at 0.7 V), plus 3 mW per SRAM. Both are to be
+replaced by the power analysis of the workload run and by sign-off's static
+IR analysis. The hand estimate below uses the kit's layer and via resistances
+and the worst point of each level, added as if they met at one point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - level
+     - basis
+     - drop (mV)
+   * - M1 and M2 rails between M5 straps
+     - 3.2 uA/um over 5.4 um, 27.8 ohm/um
+     - 0.33
+   * - via stack from M2 to M5
+     - 17.5 uA through 46 ohm
+     - 0.80
+   * - M5 strap between M6 stripes
+     - 32 uA/um over 5.4 um, 3.9 ohm/um
+     - 0.45
+   * - vias M5 to M6
+     - 175 uA through two cuts
+     - 1.02
+   * - M6 stripe between M7 stripes
+     - 32 uA/um over 10.8 um, 1.3 ohm/um
+     - 0.62
+   * - vias M6 to M7
+     - 350 uA through four cuts
+     - 0.71
+   * - logic area, total
+     -
+     - 3.9
+   * - worst SRAM (fakeram7_256x32, 3 mW on 351 um2, one strap pair)
+     - 4.3 mA through one M5 pair and its M6 crossings
+     - 7.8
+   * - both, added
+     -
+     - 11.7, against 18.9
+
+The narrow map macro concentrates 3 mW on 8.36 um of width, and it is the
+worst point. At the 5.4 um pitch at least one strap pair crosses it. The 7.2
+mV left over covers the error of the power allowance. The SRAM figures rest
+on the requirement's 3 mW assumption, because the fakeram model has no power
+data that we can trust, so they are estimates.
+
+Scan
+====
+
+There are 24 chains. They hold about 33,800 scan flops (the register bits
+less the synchronizers), so about 1,410 per chain, balanced within 5%.
+At 10 ns a full load takes about 14 us.
+
+- The flops are swapped for scan flops after the floorplan, and the chains are
+  stitched by location after a first global placement.
+- A chain changes clock domain only through a lockup latch, and the flops of
+  one lane slice stay together in one run.
+- No chain ends on a synchronizer's first stage. Reset and data
+  synchronizers are left out of the chains.
+- ``scan_en`` gets a buffer tree of its own.
+- In shift mode every domain runs on scan_clk through its ``clock_mux``.
+  Synchronous resets sit in the functional data path, so a reset does not
+  disturb a shift.
+- A scan-shift simulation flushes every chain.
+
+Estimates and pending figures
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - figure
+     - value
+     - source and status
+   * - cell area
+     - 7,400 um2
+     - first estimate, to be replaced by the first synthesis (pending)
+   * - register bits
+     - 34,254
+     - derived in this plan, to be compared with the first synthesis
+   * - core outline
+     - 330.05 x 110.16 um
+     - derived from the first estimate, recomputed from the measured area
+   * - SRAM read delay and setup
+     - 240 ps, 50 ps
+     - fakeram typical-only model with 10% derate, estimate
+   * - SRAM power
+     - 3 mW each
+     - the requirement's assumption, estimate
+   * - logic power
+     - 100 mW
+     - allowance, to be replaced by the power analysis of the workload run
+   * - IR drop
+     - 11.7 mV worst
+     - hand estimate, to be replaced by sign-off
+   * - core_clk insertion and skew
+     - 330 ps, 60 ps
+     - budget, to be measured on the first clock tree at SS
+   * - RL_MAX
+     - 24
+     - assumes the PHY's read and write paths take at most 9 core cycles together
