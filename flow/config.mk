@@ -1,0 +1,48 @@
+export DESIGN_NAME = scrb
+export PLATFORM = asap7
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# DESIGN
+export EB_DEPTH ?= 6
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# LIBRARIES
+# Slow corner for synthesis; the flow repairs at both the slow and the fast corner.
+# The SRAMs have a typical view only, which serves both corners.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SRAM_MASTERS = fakeram7_64x256 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Core of 7470 sites by 492 rows (403.38 x 132.84 um), 3:1 with the long edge
+# south, for 52% of standard cells and SRAMs over the core after the scan swap.
+# 492 rows put the north edge on the 48 nm grid, so the SRAM row is flush.
+export DIE_AREA = 0 0 405.54 135.0
+export CORE_AREA = 1.08 1.08 404.46 133.92
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/regions.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
+export SCAN_CHAINS = 24
+# Both flip-flops of every data synchronizer stay out of the chains.
+export SCAN_EXCLUDED = *_sync.meta* *_sync.q*
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

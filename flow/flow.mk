@@ -1,0 +1,84 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+EB_DEPTH ?= 6
+FLOW_THREADS ?= 8
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_VARIANT ?= eb$(EB_DEPTH)
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrb/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/scrb/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/scrb/$(FLOW_VARIANT)
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# SYNTHESIS SETTINGS
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+SYNTH_SDC = $(PROJECT_DIR)/constraints/func.sdc
+SYNTH_VT = LVT RVT SLVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_MACRO_LIBS = $(foreach sram,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(FLOW_PLATFORM)/lib/NLDM/$(sram).lib)
+SYNTH_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,fakeram7_64x256 fakeram_256x64 fakeram7_256x32,$(FLOW_PLATFORM)/lef/$(sram).lef)
+
+# Flip-flops without a scan twin are barred, so that every register can be
+# swapped for a scan flip-flop. The reset synchronizers keep the one flip-flop
+# with an asynchronous clear. Scan cells and clock gates come only from the
+# RTL or the scan step.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# LAYOUT
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_THREADS) EB_DEPTH=$(EB_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(LAYOUT_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place ci-flow early-def check-floorplan check-floorplan-bad
+
+synth: $(FLOW_RESULTS)/1_2_yosys.v
+
+# A new netlist starts the layout afresh.
+$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(call synthesize,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_REPORTS)/synth,$(FLOW_LOGS)/1_2_synth.log)
+	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: synth
+	$(FLOW_MAKE) floorplan
+
+place: synth
+	$(FLOW_MAKE) place
+
+# CI FLOW
+# Through placement: the flow's own checks run on the global placement, which
+# gives the DEF for the early sign-off run, and on the legalized placement,
+# which the floorplan check then holds to the floorplan and scan targets.
+FLOW_CHECK_ENV = FLOW_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" FLOW_LEFS="$(SYNTH_LEFS)" \
+  FLOW_SDC=$(SYNTH_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_CONFIG=$(FLOW_DIR)/config.mk
+
+ci-flow: synth
+	$(FLOW_MAKE) place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early-def check-floorplan
+
+early-def: $(FLOW_RESULTS)/3_3_place_gp.def
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb $(FLOW_DIR)/checks.tcl $(SYNTH_SDC)
+	@cd $(FLOW_RESULTS) && $(FLOW_CHECK_ENV) FLOW_STAGE=$* \
+	  $(LAYOUT_RUN) $(FLOW_DIR)/checks.tcl > $(FLOW_LOGS)/$*_checks.log 2>&1; \
+	  grep "^checks:" $(FLOW_LOGS)/$*_checks.log; grep -q "^checks: passed" $(FLOW_LOGS)/$*_checks.log
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	@$(FLOW_CHECK_ENV) FLOW_DEF=$< $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
+	  grep "^check_floorplan:" $(FLOW_LOGS)/check_floorplan.log; grep -q "^check_floorplan: passed" $(FLOW_LOGS)/check_floorplan.log
+
+# The floorplan check must fail on a floorplan broken on purpose.
+check-floorplan-bad: $(FLOW_RESULTS)/3_place.def
+	@$(FLOW_CHECK_ENV) FLOW_DEF=$< FLOW_EDIT=$(PROJECT_DIR)/tests/cases/bad_floorplan.tcl \
+	  $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; \
+	  grep "^check_floorplan:" $(FLOW_LOGS)/check_floorplan_bad.log; grep -q "^check_floorplan: [0-9]* failed" $(FLOW_LOGS)/check_floorplan_bad.log
