@@ -765,8 +765,8 @@ Port budgets
 Port delays count from the mean clock arrival at the block's registers,
 because the parent balances core_clk across the die and the PHY budgets the
 lane trees. An input delay is therefore the budget plus the mean insertion of
-its clock, and an output delay the budget less it. Until the first clock tree,
-the constraints use the planned 330 ps. The registers on port paths must
+its clock, and an output delay the budget less it, and the constraints state
+every port delay against that mean arrival. The registers on port paths must
 arrive within 50 ps of their clock's mean at every corner, so the south-edge
 port registers of core_clk get a branch of their own balanced to the mean.
 
