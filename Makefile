@@ -1,0 +1,38 @@
+# Firethorn-SCRB build: RTL checks, layout, sign-off and hand-off views.
+# Tool-specific commands live in tools/tools.mk; the layout settings in flow/.
+
+SHELL := /bin/bash
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(PROJECT_DIR)/build
+CONFIG := signoff/scrb.toml
+SIGNOFF_JOBS ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: help ci ci-function ci-early model signoff clean
+
+help:
+	@echo "make ci          the landing checks (function sign-off, flow through global placement, equivalence, early sign-off, floorplan check)"
+	@echo "make model       the Murphi models of the copy protocol (outside CI)"
+	@echo "make synth | floorplan | place | equiv"
+	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and the project's own checks"
+
+# LANDING CHECKS
+ci:
+	bash scripts/ci.sh
+
+ci-function:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
+
+ci-early: early-def
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/ci-early
+
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# MODELS
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)/*

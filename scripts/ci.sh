@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Landing checks: each step must pass; a step that can't run fails.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 40 "$log"
+  fi
+  grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1 || true
+}
+
+# FUNCTION SIGN-OFF, BESIDE THE FLOW
+# The function checks need only the sources, so they run while the flow synthesizes and places.
+make --no-print-directory ci-function >build/ci/function.log 2>&1 &
+function_pid=$!
+
+step flow make --no-print-directory ci-flow
+step equiv make --no-print-directory equiv
+step early make --no-print-directory ci-early
+
+start=$SECONDS
+if wait "$function_pid"; then
+  passed=$((passed + 1))
+  echo "== function: passed"
+else
+  failed=$((failed + 1))
+  failures+=(function)
+  echo "== function: FAILED, last lines of build/ci/function.log:"
+  tail -n 60 build/ci/function.log
+fi
+grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" build/ci/function.log | tail -n 1 || true
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
