@@ -70,9 +70,10 @@ set_output_delay {*}$outside -min 0 $fe_outputs
 
 # SCAN PORTS
 # Every chain starts and ends on a core_clk register, so in functional mode
-# the scan ports are plain core_clk ports with the front end's budget.
-set_input_delay {*}$outside -max 550 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# the scan ports are plain core_clk ports with the front end's budget. scan_clk
+# reaches no register while scan_mode is 0 and is timed as a quiet input.
+set_input_delay {*}$outside -max 550 [get_ports {scan_clk scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_clk scan_in[*]}]
 set_output_delay {*}$outside -max 550 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
@@ -84,11 +85,6 @@ set_input_delay {*}$outside -max 1600 $mgmt_inputs
 set_input_delay {*}$outside -min 0 $mgmt_inputs
 set_output_delay {*}$outside -max 1600 $mgmt_outputs
 set_output_delay {*}$outside -min 0 $mgmt_outputs
-
-# SCAN CLOCK
-# scan_clk reaches no register while scan_mode is 0; it is given a delay so
-# that every input has a clock.
-set_input_delay 0 -clock core_clk [get_ports scan_clk]
 
 # RESETS
 # Each reset is asserted asynchronously and released through a two-flop
@@ -120,6 +116,19 @@ set_false_path -hold -from [get_cells {g_lane[*].u_lane_rx.entry_*}] -to [get_pi
 set_max_delay 800 -ignore_clock_latency -from [get_cells {g_lane[*].u_lane_rx.overflow*}] -to [get_pins {g_lane[*].u_eb_read.u_overflow_sync.meta*/D}]
 # No hold check into the overflow synchronizer.
 set_false_path -hold -from [get_cells {g_lane[*].u_lane_rx.overflow*}] -to [get_pins {g_lane[*].u_eb_read.u_overflow_sync.meta*/D}]
+
+# SCAN PATH CROSSINGS
+# Where a chain changes clock domain, a lockup latch on the launching clock
+# feeds the next domain's scan input. In functional mode that path carries no
+# data (scan_en is 0) but joins two asynchronous clocks, so it is bounded like
+# a crossing. The latches exist once the chains are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+  # Lockup latch to the next domain's scan input: bounded, not timed to a clock.
+  set_max_delay 800 -ignore_clock_latency -from $lockups
+  # No hold check from a lockup latch across the domain change.
+  set_false_path -hold -from $lockups
+}
 
 # REGISTER PORT CROSSINGS
 # Request, acknowledge and ready are levels of a four-phase handshake, each
