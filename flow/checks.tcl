@@ -98,5 +98,7 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   error "checks: [llength $failures] failed"
 }
-write_def $::env(FLOW_STAGE).def
+if {[info exists ::env(FLOW_WRITE_DEF)] && $::env(FLOW_WRITE_DEF) ne ""} {
+  write_def $::env(FLOW_STAGE).def
+}
 puts "checks: passed"

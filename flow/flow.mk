@@ -13,6 +13,7 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 # SYNTHESIS SETTINGS
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 SYNTH_SDC = $(PROJECT_DIR)/constraints/func.sdc
+FLOW_SDCS = $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/constraints/func.sdc
 SYNTH_VT = LVT RVT SLVT
 SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
   $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -49,10 +50,18 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)
 	$(call synthesize,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_REPORTS)/synth,$(FLOW_LOGS)/1_2_synth.log)
 	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
-floorplan: synth
+# A change of the flow's scripts or settings starts the layout afresh.
+FLOW_SETTINGS = $(FLOW_RESULTS)/flow_settings.stamp
+
+$(FLOW_SETTINGS): $(filter-out $(FLOW_DIR)/checks.tcl,$(wildcard $(FLOW_DIR)/*.tcl)) $(FLOW_DIR)/config.mk
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	touch $@
+
+floorplan: synth $(FLOW_SETTINGS)
 	$(FLOW_MAKE) floorplan
 
-place: synth
+place: synth $(FLOW_SETTINGS)
 	$(FLOW_MAKE) place
 
 # CI FLOW
@@ -60,18 +69,24 @@ place: synth
 # gives the DEF for the early sign-off run, and on the legalized placement,
 # which the floorplan check then holds to the floorplan and scan targets.
 FLOW_CHECK_ENV = FLOW_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" FLOW_LEFS="$(SYNTH_LEFS)" \
-  FLOW_SDC=$(SYNTH_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_CONFIG=$(FLOW_DIR)/config.mk
+  PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_CONFIG=$(FLOW_DIR)/config.mk
 
-ci-flow: synth
+ci-flow: synth $(FLOW_SETTINGS)
 	$(FLOW_MAKE) place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early-def check-floorplan
 
 early-def: $(FLOW_RESULTS)/3_3_place_gp.def
 
-$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb $(FLOW_DIR)/checks.tcl $(SYNTH_SDC)
-	@cd $(FLOW_RESULTS) && $(FLOW_CHECK_ENV) FLOW_STAGE=$* \
-	  $(LAYOUT_RUN) $(FLOW_DIR)/checks.tcl > $(FLOW_LOGS)/$*_checks.log 2>&1; \
-	  grep "^checks:" $(FLOW_LOGS)/$*_checks.log; grep -q "^checks: passed" $(FLOW_LOGS)/$*_checks.log
+# One session for each mode's constraints; the functional one, last, writes the DEF.
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb $(FLOW_DIR)/checks.tcl $(FLOW_SDCS)
+	@rm -f $@
+	@cd $(FLOW_RESULTS) && for mode in shift func; do \
+	  write=$$([ $$mode = func ] && echo 1); \
+	  env $(FLOW_CHECK_ENV) FLOW_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc FLOW_STAGE=$* FLOW_WRITE_DEF=$$write \
+	    $(LAYOUT_RUN) $(FLOW_DIR)/checks.tcl > $(FLOW_LOGS)/$*_checks_$$mode.log 2>&1; \
+	  sed -n "s/^checks:/checks ($$mode):/p" $(FLOW_LOGS)/$*_checks_$$mode.log; \
+	  grep -q "^checks: passed" $(FLOW_LOGS)/$*_checks_$$mode.log || exit 1; \
+	done
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	@$(FLOW_CHECK_ENV) FLOW_DEF=$< $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
