@@ -42,21 +42,29 @@ Parameters and constants
      - 4
      - edges from a beat's capture to its write into a buffer slot
    * - RL
-     - 12 to 24
-     - trained read latency in edges, from a read-type descriptor to beat 0 in
-       the capture registers (``READ_LATENCY`` reads 0 while untrained)
-   * - RL_MAX
-     - 24
-     - largest read latency that training accepts
+     - 4 to 11
+     - read latency in edges, from a read-type descriptor to beat 0 in the
+       capture registers. Training measures it and ``READ_LATENCY`` holds it
+       (0 while untrained). The front end's lead keeps it in this range, and
+       the block does not check it
+   * - START
+     - 3, or 2 at ``EB_DEPTH`` 4
+     - distance estimate of every lane after a start of the read pointers
+   * - MAX_HOLD
+     - ``EB_DEPTH`` - 1 - START
+     - largest lane offset, 1, 2 and 4 at depths 4, 6 and 8
    * - tracker entries
      - 24
      - shared by both subchannels
    * - write-data queue
      - 4 lines
      - per subchannel, 8 beats
+   * - redirect queue
+     - 8 hits
+     - per subchannel, demand writes waiting to be copied into a tracker slot
    * - training window
-     - 64 edges
-     - from a TRAIN descriptor, edges n to n+63
+     - edges n+2 to n+63
+     - for a TRAIN sampled at edge n, whose queue entry is released at n+73
    * - minimum reset
      - 32 ns
      - every reset input, see `Resets`_
@@ -435,10 +443,11 @@ A request driven at edge t uses one request credit. A subchannel sends at most
 one request per edge. The order among entries is the block's choice. For one
 entry the requests follow its life: the read, then the write, then for a copy
 COPY_DONE, further COPY_WR requests if the entry is written again, and
-RETIRED. COPY_DONE(F:L) is driven no earlier than edge m+10 for the COPY_WR
-sampled at edge m, so the PHY already has both beats. RETIRED(F:L) is driven
-no earlier than two edges after the ACK and ten edges after the last COPY_WR
-of the entry.
+RETIRED. COPY_DONE(F:L) is driven no earlier than edge m+9 for the COPY_WR
+sampled at edge m, the edge at which beat 1 of that COPY_WR is on
+``phy_wr_data``. RETIRED(F:L) is driven no earlier than three edges after the
+ACK and nine edges after the last COPY_WR of the entry, and only once every
+redirect into the entry has been written.
 
 The front end answers requests in any order and interleaves the answers with
 demand descriptors as it schedules them.
@@ -449,11 +458,13 @@ Credits and fe_ready
 Descriptor credits
   The block returns one credit per edge at most on ``fe_cmd_credit[s]``. It
   owes one credit for each descriptor whose queue entry has been released and
-  16 after each core reset. A read-type descriptor is released after the
-  expected edge of its beat 1 (n+RL+2 at the earliest), a write-type
-  descriptor after its beat 1 has left for the PHY (n+10 at the earliest), an
-  ACK at n+1 and a TRAIN when its training ends. Owed credits queue up, so a
-  pulse can come later than the release.
+  16 after each core reset. Entries are released in descriptor order, each no
+  earlier than edge n+RL+2 for a read, n+10 for a write-type descriptor (its
+  beat 1 has left for the PHY), n+3 for an ACK and n+73 for a TRAIN. An entry
+  behind an older one waits for the older one's release, so a write queued
+  behind a read is released after that read. The pulse for a release comes at
+  the next edge at the earliest, and owed credits queue up, so a pulse can
+  come later.
 
 Request credits
   The front end grants them by pulses on ``fe_req_credit[s]``, at most 15
@@ -473,11 +484,16 @@ fe_ready
 Read returns
 ============
 
-A read-type descriptor sampled at edge n expects beat 0 of its line in the
-subchannel's capture registers at edge n+RL and beat 1 at n+RL+1. RL is the
-subchannel's read latency in force when the descriptor was sampled. While a
-subchannel is untrained, RL is the latency of its last training (0 after a
-core reset), so a lane reset never moves a read that is already in flight.
+A read-type descriptor other than TRAIN sampled at edge n expects beat 0 of
+its line in the subchannel's capture registers at edge n+RL and beat 1 at
+n+RL+1. RL is the subchannel's ``READ_LATENCY`` when the descriptor was
+sampled. A later change of ``READ_LATENCY``, by a lane reset, a TRAIN or a
+register write, does not move a read that is already in flight.
+
+A read sampled while ``READ_LATENCY`` is 0 completes at once with status 3,
+as soon as the queue reaches it. The one exception is a read sampled while a
+TRAIN of the subchannel is pending: it waits, and takes the trained RL once
+that is published.
 
 Beat acceptance
   A lane is valid in a beat when its captured word is valid with the right
@@ -488,13 +504,22 @@ Beat acceptance
 
 No burst
   If fewer than nine lanes are valid in either beat, the line completes with
-  status 3 and all-zero data. A subchannel that is untrained accepts no beat,
-  so all its reads other than TRAIN complete with status 3.
+  status 3 and all-zero data.
+
+Untrained lanes
+  Acceptance does not look at ``STATUS.trained``. After a lane reset the
+  lanes restart with every offset at 0, and a burst that still arrives for a
+  read sampled before the reset is accepted at that read's expected edges if
+  nine lanes are valid there. Its lanes need not be aligned, so the read can
+  complete with any status and with symbols of the wrong beats, clean ones
+  included. The front end discards the returns of every read sampled before a
+  lane reset.
 
 Stray beats
-  A captured beat with any lane valid at an edge where no beat is expected,
-  and outside a training, is dropped. Each such edge adds one to that
-  subchannel's ``STRAY_COUNT`` and sets ``IRQ_STATUS.stray_beat``.
+  A captured beat with any lane valid at an edge where no beat is expected is
+  dropped, except at edges n+1 to n+72 of a TRAIN sampled at edge n. Each
+  such edge adds one to that subchannel's
+  ``STRAY_COUNT`` and sets ``IRQ_STATUS.stray_beat``.
 
 Status
   A line's status is the worst over its eight codewords.
@@ -514,58 +539,81 @@ Status
        - the corrected data. At least one codeword was corrected and none was uncorrectable
      * - 2
        - uncorrectable
-       - the received data symbols, uncorrected. The line is poisoned
+       - the received data symbols, uncorrected, with an invalid lane as zero.
+         The line is poisoned
      * - 3
        - no burst
        - all zero. The line is poisoned
 
 Return timing
   For an RD, ``fe_rd_valid[s]`` is high at edge n+RL+4 with beat 0 and at
-  n+RL+5 with beat 1. Both beats carry the RD's tag and the line's status.
-  PATROL_RD and COPY_RD lines go to the buffer slot of their entry instead
-  (see `Tracker`_), and nothing of them appears on ``fe_rd``. Because
-  descriptors of one subchannel are at least two edges apart, at most one beat
-  of a subchannel is on ``fe_rd`` in any edge.
+  n+RL+5 with beat 1. Both beats carry the RD's tag and the line's status. An
+  RD that completes at once returns in the same way, at edges n+6 and n+7 at
+  the earliest. PATROL_RD and COPY_RD lines go to the buffer slot of their
+  entry instead (see `Tracker`_), and nothing of them appears on ``fe_rd``.
+  Because descriptors of one subchannel are at least two edges apart, at most
+  one beat of a subchannel is on ``fe_rd`` in any edge.
 
 Latency
-  From the lane pin to ``fe_rd`` a demand read takes 9 edges for the latest
-  lane at the planned depth, and at most 14 at any accepted depth, with the
-  synchronizers and the trained fill included.
+  RL and the four edges after capture fix the latency seen by the front end.
+  The implementation plan derives the time from the lane pin to ``fe_rd``
+  (section "Demand read latency").
 
 Training
 ========
 
 TRAIN aligns the ten lanes of a subchannel on data and measures RL. The front
 end sends TRAIN only while it holds all 16 descriptor credits of that
-subchannel, and sends nothing else on the subchannel until the TRAIN's
-completion has appeared on ``fe_rd``.
+subchannel, so that no read is in flight, and sends nothing else on the
+subchannel until the TRAIN's own credit has come back. The PHY returns the
+TRAIN's burst at the same lead as any read burst.
 
 For a TRAIN sampled at edge n on subchannel s:
 
-- By edge n+12 every lane's read pointer is placed at distance
-  ``EB_DEPTH/2`` from its write pointer, with every offset cleared (the
-  distance is defined in `Lane window`_). A lane that captures a valid word
-  before n+12 is treated as missing in this training.
-- From n+12 the block records, for each lane, the edge e_i at which its first
-  valid word reaches its capture register.
-- The training ends at the first of these edges: the edge at which all ten
-  lanes have been seen, ``EB_DEPTH/2 - 1`` edges after the first lane was
-  seen, or n+63. A lane not seen by then is missing.
-- With no lane missing or one, the subchannel is trained: RL = max(e_i) - n
-  over the lanes seen, each seen lane's ``LANE_OFFSET`` is max(e_i) - e_i,
-  and a missing lane gets offset 0 and its bit in ``LANE_MISSING``.
-- With two or more lanes missing, or RL above RL_MAX, the training fails:
-  RL is 0, ``STATUS.training_failed[s]`` and ``IRQ_STATUS.training_fail`` are
-  set, and ``LANE_MISSING`` lists the lanes not seen.
+- At edge n+2 the read pointers of all ten lanes restart at distance
+  estimate START (see `Lane window`_) with every offset cleared, and
+  ``READ_LATENCY``, ``STATUS.trained``, ``STATUS.training_failed`` and
+  ``LANE_MISSING`` of s are cleared. Reads still in flight at that edge are
+  lost, which the credit rule above rules out.
+- From then on, the first valid word of a lane in its capture register is
+  that lane's arrival. An arrived lane holds its read pointer until the last
+  lane arrives, and the number of edges it holds becomes its ``LANE_OFFSET``.
+- Training closes at the first of these edges: all ten lanes have arrived,
+  the first lane has been held MAX_HOLD edges, or n+63. A lane that has not
+  arrived by then is missing.
+- With no lane missing, RL is the edge of the last arrival less n, and
+  ``READ_LATENCY`` and ``STATUS.trained`` are set at edge n+RL+1. Every
+  capture from that edge on is aligned. Beat 0 of the TRAIN burst itself is
+  not.
+- With one lane missing, the other lanes give back the edges that they were
+  held after the last arrival, the missing lane gets offset 0 and its bit in
+  ``LANE_MISSING``, and RL (still the last arrival less n) is published once
+  every capture is aligned, no later than edge n+RL+2M+2 with M =
+  MAX_HOLD.
+- With two or more lanes missing, the training fails. ``READ_LATENCY`` stays
+  0, every offset returns to 0, ``STATUS.training_failed[s]`` and
+  ``IRQ_STATUS.training_fail`` are set, and ``LANE_MISSING`` lists the lanes
+  that did not arrive.
 
-The TRAIN completes on ``fe_rd`` at edges t+4 and t+5, where t is the edge at
-which the training ended. Both beats carry the TRAIN's tag, all-zero data and
-a status of 0 (trained, all lanes), 1 (trained with one lane missing) or 3
-(failed). A lane listed in ``LANE_MISSING`` is ignored until the next
-training, because its offset is not known.
+The arrivals of the ten lanes must fall within MAX_HOLD edges of each other.
+The restart leaves the lanes up to one cycle apart according to their clock
+phases, so a lane-to-lane skew at the PHY of up to MAX_HOLD - 1 cycles is
+always accepted. A lane listed in ``LANE_MISSING`` is never valid until the
+next training, because its offset is not known.
 
-A lane reset during a training ends it as failed at edge n+63, and the TRAIN
-still completes at n+67 and n+68.
+Training does not check RL against its range of 4 to 11. A training that
+measures a larger or smaller RL succeeds, and the block then runs at that RL.
+
+Nothing returns on ``fe_rd`` for a TRAIN. Its queue entry is released at edge
+n+73, after every outcome of the training has been published, and the credit
+pulse for it follows at n+74 at the earliest. That credit is how the front end
+knows that the training has ended. The result stays in ``STATUS``,
+``READ_LATENCY`` and ``LANE_MISSING`` for software. After a failed training,
+every read of the subchannel completes at once with status 3.
+
+A lane reset during a training ends it with the subchannel untrained and
+``STATUS.training_failed`` clear, and the TRAIN's credit still returns as
+usual.
 
 Writes
 ======
@@ -573,10 +621,12 @@ Writes
 Write data
   A beat transfers at an edge where ``fe_wr_valid[s]`` and ``fe_wr_ready[s]``
   are both 1. Beats alternate 0 and 1 of a line. The queue holds 4 lines per
-  subchannel. A line's space is freed at the edge after its beat 1 has been
-  read for the PHY, no later than edge n+9 for the WR sampled at n.
-  ``fe_wr_ready`` depends on nothing else, so the tracker never slows the
-  write data.
+  subchannel. A line's space is freed at edge n+9 for the WR sampled at n,
+  after its beat 1 has been read for the PHY. When the WR hits a tracker
+  entry, its space is freed only at edge n+RL+5, after the line has also been
+  read for the entry's slot (see `Redirects`_). ``fe_wr_ready`` is a
+  registered output that is worked out before the transfer of the same edge
+  is known, so it can be low for an edge in which a beat would have fit.
 
 Write descriptors
   A WR descriptor consumes the oldest complete line of its subchannel. Both
@@ -595,7 +645,10 @@ Data sources
   - SCRUB_WR: the entry's staged line, which is the corrected read data or
     the data of a later demand write (see `Tracker`_).
   - COPY_WR: the entry's staged line. A line of status 2 or 3 is written with
-    the poison pattern, so it stays uncorrectable on S.
+    the poison pattern, so it stays uncorrectable on S. The data under the
+    pattern is the line as the decoders left it: corrected where a codeword
+    was correctable, received where it was not, and zero in a beat that was
+    not accepted.
 
 Device d of the front-end data goes to lane 10s+d, so bit 256s+32d+8k+b of
 ``fe_wr_data`` appears as bit 32(10s+d)+8k+b of ``phy_wr_data``. Lanes 10s+8
@@ -652,18 +705,29 @@ Lane window
 Each lane writes every lane_clk cycle into its elastic buffer, and its read
 pointer steps every core cycle. The distance of a lane is the number of entries
 that it has written and the core has not yet read, counted at a core edge. The
-legal window is a distance from 2 to ``EB_DEPTH - 1``. After placement the
-latest lane sits at ``EB_DEPTH/2`` (3 at the planned depth), and each earlier
-lane sits further back by its offset.
+legal window is a distance from 2 to ``EB_DEPTH - 1``.
+
+The block estimates each distance as the synchronized write count less the
+read count plus 2. A start of the read pointers, six edges after a lane or core
+reset and at every TRAIN, sets every lane's estimate to START. Training then
+holds each earlier lane back by its offset k, so that lane's estimate reads
+START + k.
 
 - A word read outside the window shows a lap mismatch. The lane is then not
-  valid in that beat, and ``LANE_ERROR[i]`` is set.
-- ``DRIFT_WARN[i]`` is 1 while lane i's distance is 2 or less, or
-  ``EB_DEPTH - 1`` or more, that is one entry from leaving the window.
-- The lanes of one subchannel must arrive within ``EB_DEPTH/2 - 1`` cycles of
-  each other after the PHY's own training, and their drift after a TRAIN must
-  stay within the margins of the implementation plan (section "Elastic
-  buffer"). A TRAIN re-places the lanes and clears accumulated drift.
+  valid in that beat, and ``LANE_ERROR[i]`` is set. The check runs from the
+  first start after a reset.
+- ``DRIFT_WARN[i]`` is 1 while lane i's estimate is 2 or less, or
+  ``EB_DEPTH - 1`` or more, that is while the lane is at the last distance
+  inside the window on one side. It is always 1 at ``EB_DEPTH`` 4, and at
+  depth 6 for a lane with offset 2.
+- The lane side raises an overflow level when it sees the read pointer
+  ``EB_DEPTH`` + 2 or more entries behind the write pointer. The level sets
+  ``IRQ_STATUS.lane_overflow`` in every edge while it is high, but it sets no
+  ``LANE_ERROR`` bit.
+- After a TRAIN a lane can drift START - 2 entries down and
+  ``EB_DEPTH`` - 1 - START - k entries up before its words leave the window.
+  The margins are tabulated in the implementation plan (section "Elastic
+  buffer"). A TRAIN restarts the lanes and clears the drift built up.
 
 Tracker
 =======
@@ -679,17 +743,20 @@ Normal life of an entry
 -----------------------
 
 Allocation
-  Patrol and sparing allocate an entry before they request its read. A new
-  entry is compared with every live entry of the same subchannel and line. A
-  copy entry compares its F and S, a patrol entry its R, against the live
-  entries' ranks (F and S of a copy entry, R of a patrol entry). On a match the
-  allocation waits until the matching entry retires. Patrol and sparing stall
-  while all 24 entries are live.
+  Patrol and sparing hand their lines to the tracker one at a time. A new
+  line is compared with every live entry of the same subchannel and line. A
+  copy compares its F and S, a patrol its R, against the live entries' ranks
+  (F and S of a copy entry, R of a patrol entry). On a match the allocation
+  waits until the matching entry retires. Otherwise the tracker allocates the
+  lowest free entry and drives its read request (PATROL_RD or COPY_RD) in the
+  same edge, once a request credit is there and no live entry of that
+  subchannel wants the request port. Patrol and sparing stall while all 24
+  entries are live.
 
 Fill
-  Beat k of a PATROL_RD or COPY_RD sampled at edge n is written, corrected, to
-  the entry's slot at edge n+k+RL+F_OFF. The line's status is kept in the
-  entry.
+  Beat k of a PATROL_RD or COPY_RD sampled at edge n is written, as the
+  decoders left it, to the entry's slot at edge n+k+RL+F_OFF. The line's
+  status is kept in the entry.
 
 Drain
   Once the line is in the slot, and no redirect of it is still waiting, the
@@ -713,7 +780,13 @@ Copy
   write of it is pending or in flight, and then the block sends RETIRED(F:L).
   COPY_DONE is sent once per entry.
 
-Demand traffic never waits on the tracker.
+An entry neither drains nor retires while a redirect into it is still
+waiting.
+
+Demand descriptors never wait on the tracker. Demand write data can. A WR that
+hits an entry keeps its line in the write-data queue until the line has also
+been read for the entry's slot, so ``fe_wr_ready`` can stay low for longer
+than it would without the hit (see `Redirects`_).
 
 Redirects
 ---------
@@ -728,12 +801,26 @@ line, so a WR hits at most one entry.
 The WR still goes to the PHY at n+8 and n+9 as usual. In addition:
 
 - Its beat k is written into the entry's slot at edge n+k+RL+F_OFF, the fixed
-  offset that a fill of its own bus beat would have. The data waits in the
-  write path until then.
+  offset that a fill of its own bus beat would have. The line stays in its
+  write-data queue slot until it has been read for that write, and the slot
+  is freed at edge n+RL+5 instead of n+9. That is RL - 4 edges later, 7 at RL
+  11. When the queue is full, ``fe_wr_ready`` stays low for those edges.
+- The hit waits in the subchannel's redirect queue of 8 places from edge n+3
+  to n+RL+4. Hits come at most once per two edges, so a new hit finds at most
+  (RL+1)/2 rounded down earlier hits waiting, six at RL 11, and the queue
+  cannot fill. It would first fill at RL 15, and a hit that finds it full is
+  dropped, which leaves its entry live for good.
 - The entry's line status becomes clean (uncorrectable with poison for a WR
   without data).
 - A fill and a redirect of one entry land in descriptor order, so the slot
   ends with the data of whichever descriptor came last.
+
+RL here is ``READ_LATENCY`` when the hit is registered, and the schedule holds
+only while that equals the RL of the fills still in flight. A WR that hits an
+entry while its subchannel is untrained is scheduled with RL 0, much earlier
+than the fills, and its redirect can meet a fill on one macro, where the fill
+wins. The front end therefore sends an untrained subchannel nothing but
+TRAIN.
 
 Where requests meet
 ===================
@@ -778,7 +865,8 @@ write descriptor, if any, at edge m.
        the WR's data.
    * - write sent (m < n)
      - Nothing more. The WR reaches R after the writeback, and the entry
-       retires when its writeback has left.
+       retires once its writeback has left and the redirect has been
+       written.
      - The entry requests COPY_WR again and drains again after the redirect's
        slot write. The new COPY_WR carries the WR's data.
    * - after COPY_DONE, before ACK
@@ -792,9 +880,10 @@ write descriptor, if any, at edge m.
      - no entry, no hit
      - no entry, no hit
 
-Whether a patrol entry that was hit before it staged still requests a
-SCRUB_WR depends on the edge at which its staging completed, and the order is
-free. When it does, the SCRUB_WR carries the WR's data.
+A patrol entry that has begun to drain by the edge of the hit (n+2) goes on
+and requests its SCRUB_WR, and the WR's beats replace the staged ones at n+8
+and n+9, so the SCRUB_WR carries the WR's data. One that has not begun waits
+for the redirect, its status becomes clean, and it retires with no writeback.
 
 Every COPY_WR of an entry carries the newest data of L in descriptor order at
 the edge it was sampled. The last COPY_WR of an entry follows every demand WR
@@ -827,7 +916,8 @@ One buffer macro
 A macro's write of a fill or a redirect happens at edge b+RL+F_OFF for the bus
 beat b that it belongs to. Descriptors of a subchannel are at least two edges
 apart and in bus order, so each bus beat belongs to at most one descriptor,
-and two writes never meet on one macro. A drain read uses only edges with no
+and two writes never meet on one macro while RL stays fixed (see
+`Redirects`_ for the untrained case). A drain read uses only edges with no
 write scheduled. The register port has no access to the buffer macros.
 
 Register port against hardware
@@ -846,12 +936,13 @@ Register port against hardware
 - W0C counters (``STRAY_COUNT``, ``ERR_COUNT``): a write clears each bit
   written as 0 and keeps each bit written as 1. An event in the edge of the
   write is counted after the clear.
-- ``READ_LATENCY`` and ``LANE_OFFSET``: a write during a training and the
-  training's result apply in edge order, and the training's result wins in a
-  shared edge. Software writes them only while the subchannel has no
-  descriptor in flight.
-- ``PATROL_START``: a write also loads ``PATROL_POSITION`` and wins over a
-  patrol step in the same edge.
+- ``READ_LATENCY`` and ``LANE_OFFSET``: a write is ignored for a subchannel
+  while it is training. Software writes them only while neither subchannel
+  has a descriptor in flight, because a ``READ_LATENCY`` write sets both.
+- ``PATROL_START``: a write changes ``PATROL_POSITION`` only at the next
+  enable of the patrol from idle.
+- ``RETIRED_MAP``: an access in the 256 core cycles after a core reset waits
+  until the hardware has cleared the maps.
 - ``CTRL.copy_start`` written while ``STATUS.copy_busy`` is 1 is ignored.
 
 Protocol errors
@@ -864,24 +955,35 @@ type 4, and they never block the block:
 - a demand RD or WR of S:L between COPY_DONE(L) and RETIRED(L),
 - a WR with no complete line in the write-data queue.
 
+A WR that is both a protocol error and without data makes one record.
+
 Patrol walk
 ===========
 
-While ``CTRL.patrol_en`` is 1, the patrol takes the next line index P =
-{rank, bank, row, column} every ``PATROL_INTERVAL`` cycles, starting at
-``PATROL_POSITION``. The interval runs from the previous step, and a step
-that finds no free entry or no request credit waits. For each step it requests
-PATROL_RD on subchannel 0 and then on subchannel 1, skipping a subchannel
-whose retired-row map lists (rank, bank, row). After ``PATROL_END`` the index
-wraps to ``PATROL_START``, and an index above ``PATROL_END`` wraps as well.
-``PATROL_INTERVAL`` values 0 and 1 both mean every cycle.
+Setting ``CTRL.patrol_en`` while the patrol is idle starts a new pass, and
+``PATROL_POSITION`` is loaded with ``PATROL_START``. Each step takes the line
+index P = {rank, bank, row, column} in ``PATROL_POSITION``, looks it up in both
+retired-row maps, and hands a PATROL_RD of P to the tracker for subchannel 0
+and then for subchannel 1, skipping a subchannel whose map lists (rank, bank,
+row). The step ends once the tracker has taken both, and the index then moves
+on.
+
+- Steps start ``PATROL_INTERVAL`` core cycles apart, and values 0 and 1 both
+  mean back to back. A step that waits for the tracker delays the next one.
+- After a step at ``PATROL_END`` the index returns to ``PATROL_START``.
+  Otherwise it counts up, and from the largest index (all ones) it wraps to 0.
+  A ``PATROL_START`` above ``PATROL_END`` thus makes a pass that runs through
+  the top of the index space and 0 before it reaches ``PATROL_END``.
+- Clearing ``CTRL.patrol_en`` stops the walk after the step in progress, and
+  the next enable starts a new pass at ``PATROL_START``.
 
 Retired-row map entry
   [31] valid, [24:23] rank, [22:18] bank, [17:0] row. Entries are in
   increasing {rank, bank, row} order, and the first invalid entry ends the
-  list. The patrol looks up the map once per row. The map is kept across
-  every reset, and its contents are unknown after power-up, so software writes
-  it, at least up to its first invalid entry, before it enables patrol.
+  list. The patrol looks up the map once per row. The hardware clears both
+  maps (every entry invalid) in the 256 core cycles after each core reset,
+  and they keep their contents across lane and mgmt resets. Software writes
+  the map after each core reset, before it enables patrol.
 
 Sparing
 =======
@@ -893,19 +995,27 @@ sparing takes the line indices in increasing order and allocates subchannel 0
 before subchannel 1 for each. ``STATUS.copy_busy`` is 1 while lines remain or
 copy entries are live. ``IRQ_STATUS.copy_done`` is set when all are retired. A
 range with ``COPY_START`` above ``COPY_END``, or an empty subchannel mask,
-finishes at once.
+finishes as soon as no copy entry is live, and it also sets copy_done. The
+ranks, the range and the mask are taken when the copy starts.
 
 A copy range must not contain a line whose RETIRED the front end has already
 processed, because the block would read the older data of F and write it over
 S. After a core reset, software restarts the copy from the first line that the
 front end has not retired.
 
+A copy line read with status 3 is written to S with the poison pattern, like
+an uncorrectable one. A lane reset while a copy is busy turns every COPY_RD in
+flight into such a line, so S then holds poisoned copies of lines that were
+good on F. Software keeps the lanes out of reset while ``STATUS.copy_busy`` is
+1, and finds any such lines by their records of type 3.
+
 Registers
 =========
 
 The register port addresses 32-bit words. Reset values are 0 unless stated.
-A core reset resets every register. The SRAM-backed ranges (``ERR_RECORD`` and
-``RETIRED_MAP``) keep their contents across every reset.
+A core reset resets every register and ``RECORD_COUNT``, and the hardware then
+clears the retired-row maps. The record rings keep their contents, but a record
+at an index at or above ``RECORD_COUNT`` reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -922,7 +1032,8 @@ A core reset resets every register. The SRAM-backed ranges (``ERR_RECORD`` and
    * - 0x0001
      - CTRL
      - RW
-     - [0] patrol_en, [1] copy_start (write 1, self-clearing, reads 0), [3:2] copy_subch mask
+     - [0] patrol_en, [1] copy_start (write 1, self-clearing, reads 0), [3:2]
+       copy_subch mask. A write sets all three
    * - 0x0002
      - STATUS
      - RO
@@ -940,7 +1051,8 @@ A core reset resets every register. The SRAM-backed ranges (``ERR_RECORD`` and
    * - 0x0005
      - READ_LATENCY
      - RW
-     - [5:0] RL of subchannel 0, [13:8] RL of subchannel 1 (0 = untrained)
+     - [5:0] RL of subchannel 0, [13:8] RL of subchannel 1 (0 = untrained).
+       A write sets both fields
    * - 0x0006
      - LANE_MISSING
      - RO
@@ -948,11 +1060,11 @@ A core reset resets every register. The SRAM-backed ranges (``ERR_RECORD`` and
    * - 0x0007
      - LANE_ERROR
      - W1C
-     - [19:0] overflow or underrun seen by the lap check or by the lane side
+     - [19:0] overflow or underrun seen by the lap check, sticky
    * - 0x0008
      - DRIFT_WARN
      - RO
-     - [19:0] lane within one entry of a window edge
+     - [19:0] lane at the last distance inside the window on one side
    * - 0x0009
      - STRAY_COUNT
      - W0C
@@ -980,7 +1092,7 @@ A core reset resets every register. The SRAM-backed ranges (``ERR_RECORD`` and
    * - 0x0033
      - PATROL_POSITION
      - RO
-     - next line index
+     - next line index, loaded from ``PATROL_START`` when patrol is enabled from idle
    * - 0x0040
      - COPY_SRC_RANK
      - RW
@@ -1006,15 +1118,17 @@ A core reset resets every register. The SRAM-backed ranges (``ERR_RECORD`` and
      - W0C
      - word 0x100 + 64s + 16r + d, 16 bits, saturating. d = 0 to 9 counts
        corrected lines of device d of rank r, subchannel s. d = 15 counts the
-       rank's uncorrectable and no-burst lines
+       rank's uncorrectable lines (status 2 only)
    * - 0x1000 to 0x13FF
      - ERR_RECORD
      - RO
-     - record i of subchannel s, low word at 0x1000 + 0x200s + 2i, high word at +1
+     - record i of subchannel s, low word at 0x1000 + 0x200s + 2i, high word
+       at +1. A record at i >= ``RECORD_COUNT`` reads 0
    * - 0x2000 to 0x21FF
      - RETIRED_MAP
      - RW
-     - entry i of subchannel s at 0x2000 + 0x100s + i, all 32 bits stored
+     - entry i of subchannel s at 0x2000 + 0x100s + i, all 32 bits stored.
+       Cleared by the hardware after each core reset
 
 Unmapped addresses, and unlisted words inside the ranges (``ERR_COUNT`` with d
 from 10 to 14), read 0, ignore writes and answer ``mgmt_err`` = 1. A write to
@@ -1023,19 +1137,28 @@ an RO register is ignored and answers ``mgmt_err`` = 0. Unused bits read 0.
 Field notes
 -----------
 
-- ``STATUS.trained[s]`` is 1 while ``READ_LATENCY`` of s is not 0. A software
-  write of a value from 1 to RL_MAX makes the subchannel trained, and a
-  write of 0 untrained. ``STATUS.training_failed[s]`` holds the result of the
-  last training until the next TRAIN of s, a lane reset or a core reset.
-- ``STATUS.patrol_busy`` is 1 while ``CTRL.patrol_en`` is 1 or a patrol entry
-  is live. ``STATUS.tracker_full`` is 1 while all 24 entries are live.
+- ``STATUS.trained[s]`` is 1 while ``READ_LATENCY`` of s is not 0. A write of
+  ``READ_LATENCY`` sets both subchannels, each to its field: a value from 1 to
+  63 makes the subchannel trained with that RL, and 0 untrained. The block
+  takes any value, so keeping RL within 4 to 11 is software's task.
+  ``STATUS.training_failed[s]`` holds the result of the last training until
+  the next TRAIN of s, a lane reset or a core reset.
+- ``STATUS.patrol_busy`` is 1 from the enable of the patrol until the walk
+  is idle again and no patrol entry is live. ``STATUS.tracker_full`` is 1
+  while all 24 entries are live.
 - ``IRQ_STATUS`` bits are set by these events: uncorrectable for a line of
   status 2 or 3, corrected for a line of status 1, protocol_error for a
-  protocol error, lane_overflow when a ``LANE_ERROR`` bit is set, training_fail
-  for a failed training, copy_done when a copy finishes, and stray_beat for a
-  stray beat.
-- A ``LANE_OFFSET`` write moves lane i's read pointer by the difference at
-  once, back for a larger value and forward for a smaller one.
+  protocol error, lane_overflow when a ``LANE_ERROR`` bit becomes set and in
+  every edge while a lane's overflow level is high, training_fail when a
+  training fails, copy_done when a copy finishes, and stray_beat for a stray
+  beat. A bit that an event sets in every edge cannot be cleared until the
+  event ends.
+- A ``LANE_OFFSET`` write moves lane i's read pointer one step per core cycle
+  until it matches, by a stall for a larger value and by a double step for a
+  smaller one. The value is not limited, and one that takes the lane out of
+  the window shows as lap errors.
+- A ``CTRL`` write sets ``patrol_en`` and ``copy_subch`` as well, so a write
+  that starts a copy carries the patrol enable that software wants to keep.
 - ``COPY_POSITION`` and ``PATROL_POSITION`` give the next index that the
   sparing and the patrol will take.
 
@@ -1071,12 +1194,14 @@ of status 1, 2 or 3, and one for every protocol error.
 
 A corrected line logs one record. Its device field is the corrected device
 when every corrected codeword names the same device, else 15. Each corrected
-device adds one to its own ``ERR_COUNT`` once per line. A line of status 2 or
-3 adds one to the rank's count at d = 15. Protocol errors are not counted.
+device adds one to its own ``ERR_COUNT`` once per line. A line of status 2
+adds one to the rank's count at d = 15. A line of status 3 is recorded and
+raises the uncorrectable interrupt, but it is not counted, and neither are
+protocol errors.
 
 A core reset sets ``RECORD_COUNT`` to 0 and restarts the ring at record 0.
-Records are not cleared, so software reads only the first ``RECORD_COUNT``
-records. Records never written since power-up read unknown data.
+Records are not cleared, and a record at an index at or above
+``RECORD_COUNT`` reads 0.
 
 Register handshake
 ------------------
@@ -1085,17 +1210,23 @@ The master raises ``mgmt_req`` with ``mgmt_addr``, ``mgmt_we`` and
 ``mgmt_wdata`` stable. The block answers with ``mgmt_ack`` high for exactly one
 mgmt_clk cycle, with ``mgmt_rdata`` and ``mgmt_err`` valid in that cycle. The
 master lowers ``mgmt_req`` in the next cycle and may raise it again one cycle
-later. The block answers within 16 mgmt_clk cycles of ``mgmt_req`` rising,
-also while the core is in reset.
+later. A register of the register file or an error counter answers within
+16 mgmt_clk cycles of ``mgmt_req`` rising, and so does every access while the
+core is in reset. A ``RETIRED_MAP`` access also waits for an edge in which the
+patrol does not read that map, and in the 256 core cycles after a core reset
+for the end of the hardware clear. An ``ERR_RECORD`` read waits for an edge
+in which its ring is not written.
 
 Inside, the bridge carries a four-phase level handshake between its mgmt half
 and its core half. The request and acknowledge levels both reset to 0 and
 each crosses through a two-flop synchronizer, and the address, write flag and
 data travel in bundles that are held, unreset, while their level is high.
 After either reset each half waits until it sees the other's level low before
-it starts a new access. The mgmt half watches a synchronized copy of the core
-reset and answers an access itself, with ``mgmt_err`` = 1, while the core is in
-reset. A reset therefore only lowers a level and never creates a request.
+it starts a new access. The core half also sends a ready level, which is 0
+during a core reset and rises once the core half has seen the request level
+low. While the mgmt half sees it at 0, it answers every access itself, with
+``mgmt_err`` = 1. A reset therefore only lowers a level and never creates a
+request.
 
 Interrupt
 ---------
@@ -1123,19 +1254,21 @@ port accepts a transfer while the logic behind it is in reset.
      - Descriptor queues, write-data queues, tracker, patrol, sparing, read
        and write pipelines, credit counters, staging registers, error-log
        pointers and counters, and every core register, training results
-       included, so both subchannels become untrained with a timing latency
+       included, so both subchannels become untrained with a read latency
        of 0.
-     - The lane side keeps running. SRAM contents are kept. A register access
-       in flight completes with ``mgmt_err`` = 1.
+     - The lane side keeps running. The record rings keep their contents, and
+       the hardware clears the retired-row maps in the 256 core cycles after
+       the reset. A register access in flight completes with ``mgmt_err`` = 1.
    * - ``lane_rst_n``
      - All 20 elastic buffers (empty, write pointers at 0), and the core read
        side of every lane through a synchronized copy of the reset: read
-       pointer, synchronizers, capture registers, placement, training state
+       pointer, synchronizers, capture registers, training state
        and offsets. Both subchannels become untrained (``READ_LATENCY`` 0).
-     - Every read whose expected edge passes without a burst completes with
-       status 3, at its scheduled edge, so no tag is lost and no later read
-       shifts. Writes, the tracker and the register port go on. The front end
-       sends TRAIN on each subchannel before reads resume.
+     - Every read in flight completes at its scheduled edges, so no tag is
+       lost and no later read shifts: with status 3 if no burst comes, and
+       decoded from unaligned lanes if one does (see `Read returns`_). The
+       tracker and the register port go on. The front end sends each
+       subchannel nothing but TRAIN until it is trained again.
    * - ``mgmt_rst_n``
      - Only the mgmt half of the register bridge (``mgmt_ack``, ``mgmt_err``
        and ``mgmt_irq`` at 0).
@@ -1166,8 +1299,8 @@ Accesses in flight
 - A register access in flight at a core reset completes with ``mgmt_err`` =
   1 if the mgmt half sees the core reset before the acknowledge. Otherwise it
   completes normally, and the core reset then clears what it wrote. Either
-  order can occur. Only a ``RETIRED_MAP`` write can leave an effect after an
-  ``mgmt_err`` answer, because the map is not reset.
+  order can occur. No write leaves an effect after an ``mgmt_err`` answer,
+  because the retired-row maps are cleared after the reset as well.
 - A request cut short by a mgmt reset reaches the core once, with its held
   bundle, or not at all. The master gets no ``mgmt_ack`` for it either way.
 - At a core reset, the copy in progress is abandoned, and the front end's
@@ -1209,14 +1342,21 @@ violation is not specified, except for the protocol errors that it flags.
   `Credits and fe_ready`_.
 - From COPY_DONE(L) the front end routes L to S and holds new demand accesses
   of L until RETIRED(L).
+- Every read-type descriptor, TRAIN included, is sent at one fixed lead
+  before the PHY returns its burst, chosen so that RL lies in 4 to 11 (the
+  testbench's PHY makes it about 8). The block does not check the range.
+- The PHY returns every burst with the lane-to-lane timing of the TRAIN that
+  measured RL. The arrivals of a TRAIN burst's ten lanes fall within MAX_HOLD
+  edges of each other, and during a training the subchannel's lanes carry no
+  valid word other than the TRAIN's burst.
 - TRAIN only with all 16 descriptor credits of the subchannel held, and no
-  other descriptor on that subchannel until the TRAIN's completion.
-- Reads of a subchannel resume only after a TRAIN has trained it.
-- The PHY delivers a training burst no earlier than edge n+12 after the
-  TRAIN, and every burst of a read-type descriptor with the timing that its
-  TRAIN measured.
-- Software writes ``READ_LATENCY`` and ``LANE_OFFSET`` only while the
-  subchannel has no descriptor in flight, and only RL values up to RL_MAX.
-- Software writes the retired-row map before it enables patrol, and edits it
-  only with patrol disabled and idle.
+  other descriptor on that subchannel until the TRAIN's credit has come back.
+- An untrained subchannel, after a core reset, a lane reset or a failed
+  training, gets no descriptor other than TRAIN.
+- The returns of reads sampled before a lane reset are discarded.
+- Software writes ``READ_LATENCY`` and ``LANE_OFFSET`` only while neither
+  subchannel has a descriptor in flight, and only RL values from 4 to 11.
+- Software writes the retired-row map after each core reset before it
+  enables patrol, and edits it only with patrol disabled and idle.
 - A copy range holds no line whose RETIRED has been processed.
+- The lanes stay out of reset while ``STATUS.copy_busy`` is 1.
