@@ -67,11 +67,11 @@ Units
      - core_clk
      - 20
      - write-pointer synchronizer, read pointer with hold-back, read mux,
-       capture register with lap check, two lap probes for placement and drift
+       capture register with lap check, distance estimate, overflow synchronizer
    * - ``deskew``
      - core_clk
      - 2
-     - placement of the ten read pointers, TRAIN handling, offsets, drift monitor
+     - start of the ten read pointers, TRAIN handling, offsets, drift monitor
    * - ``rs_decoder``
      - core_clk
      - 8
@@ -83,8 +83,8 @@ Units
    * - ``cmd_queue``
      - core_clk
      - 2
-     - descriptor port registers, 16-entry queue in DRAM issue order, expected
-       beats, credit return
+     - pin and descriptor port registers, 16-entry queue in DRAM issue order,
+       expected beats, credit return
    * - ``read_path``
      - core_clk
      - 2
@@ -92,7 +92,7 @@ Units
    * - ``write_path``
      - core_clk
      - 2
-     - write-data queue, redirect wait store, source select, encoders, PHY write registers
+     - write-data queue, redirect queue, source select, encoders, PHY write registers
    * - ``tracker``
      - core_clk
      - 1
@@ -176,8 +176,8 @@ Demand read latency
 -------------------
 
 The front end allows 14 core cycles from the lane pin to corrected data. The
-residence of the latest lane in its buffer is its trained distance, which is
-``EB_DEPTH/2`` (see `Elastic buffer`_).
+latest lane's entry is read when it is about START cycles old (see `Start and
+margins`_), so its capture register follows its pin register by 1 + START.
 
 .. list-table::
    :header-rows: 1
@@ -185,12 +185,11 @@ residence of the latest lane in its buffer is its trained distance, which is
 
    * - stage
      - core cycles
-   * - pin to buffer entry (lane_clk)
+   * - pin register to buffer entry (lane_clk)
      - 1
-   * - residence of the latest lane (``EB_DEPTH/2``)
+   * - age of the latest lane's entry at its read into the capture register
+       (START)
      - 3
-   * - read mux to capture register
-     - 1
    * - syndromes across the half
      - 1
    * - locate and correct
@@ -199,37 +198,36 @@ residence of the latest lane in its buffer is its trained distance, which is
      - 1
    * - read-return port register
      - 1
-   * - total, planned
-     - 9, against 14
+   * - total at depth 6
+     - 8, against 14
 
-An earlier lane waits longer in its buffer. Drift can carry the earliest lane
-to the upper edge of the window, a distance of ``EB_DEPTH - 1``, before
-``DRIFT_WARN`` and the lap check act. Its latency is then 6 + ``EB_DEPTH`` - 1.
+The entry's age lies between START - 1 + D and START + D cycles, where D is
+the write pointer's path delay, so the total can be a cycle less according to
+the lane's phase. An earlier lane waits its offset longer in its buffer, and
+drift can carry a lane to the upper edge of the window, an age of
+``EB_DEPTH - 1`` cycles, before ``DRIFT_WARN`` and the lap check act. Its
+latency is then ``EB_DEPTH + 4``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 25 25 25 25
 
    * - EB_DEPTH
-     - latest lane distance
+     - START
      - latency, latest lane
-     - earliest lane at the window edge
-     - latency, earliest lane
+     - latency, lane at the upper edge
    * - 4
      - 2
+     - 7
      - 8
-     - 3
-     - 9
    * - 6
      - 3
-     - 9
-     - 5
-     - 11
-   * - 8
-     - 4
+     - 8
      - 10
-     - 7
-     - 13
+   * - 8
+     - 3
+     - 8
+     - 12
 
 Every accepted depth stays within 14 cycles for every lane.
 
@@ -243,9 +241,10 @@ Write path
    * - edge
      - step
    * - n
-     - descriptor port register, in the control band beside the pins
+     - pin register, in the control band beside the pins
    * - n+1
-     - queue entry, and the tracker's copy of the descriptor beside its comparators
+     - descriptor port register, read by the tracker's comparators beside it,
+       and the queue entry
    * - n+2
      - hit and slot registered, the WR's line taken from the queue order
    * - n+7, n+8
@@ -255,15 +254,16 @@ Write path
 
 The encoder works in the cycle between the source register and the PHY write
 register. Data symbols go straight down to their lane slices, and the check
-sums run east-west towards lanes 8 and 9 of the subchannel. A redirected beat
-is copied from the source register into the wait store in the same edge, and
-the queue line is free from then on.
+sums run east-west towards lanes 8 and 9 of the subchannel. A line that is not
+redirected is free at edge n+9. A redirected line stays in its queue slot
+until both beats have been read again for the buffer write, and is free at
+n+RL+5 (see `Redirects and the read-latency range`_).
 
 Tracker path
 ------------
 
-The demand descriptor is in its port register at edge n and in the tracker's
-copy register at n+1. In the cycle after, the comparators match its
+The demand descriptor is in the pin register at edge n and in the descriptor
+port register at n+1. In the cycle after, the comparators match its
 (subchannel, rank, line) against all 24 entries, and the hit and the slot are
 registered at n+2. The comparators and entry addresses sit beside the command
 port registers in the centre of the south band, so this cycle carries one
@@ -386,9 +386,8 @@ Why the depth is even
   even number of steps. A pointer of ``EB_DEPTH`` states alone would need an
   even depth. Our pointers count 2 x ``EB_DEPTH`` states, index and lap
   together, which is even at any depth, and the symmetric cut closes at any
-  depth up to 8. We keep the depth even for the placement. The latest lane
-  then sits at the whole entry ``EB_DEPTH/2``, where the two margins of the
-  table below are equal at one cycle of skew.
+  depth up to 8. The parameter still takes only the even depths 4, 6 and 8
+  that the interface offers and whose margins are tabulated below.
 
 Window
 ------
@@ -404,91 +403,84 @@ edge is between d-1 and d lane cycles old for a distance d.
 - The upper edge is ``EB_DEPTH - 1``. At ``EB_DEPTH`` the lane would
   overwrite the entry within a cycle of its read.
 
-The window thus spans ``EB_DEPTH - 2`` cycles of entry age. The ten lanes of a
-subchannel, once aligned, spread over the lane-to-lane skew s. The placement
-can set the latest lane only to a whole entry, which leaves its age anywhere in
-a band one cycle wide. What remains, split evenly, is the drift margin each
-way, (``EB_DEPTH`` - 3 - s) / 2.
+The window thus spans ``EB_DEPTH - 2`` cycles of entry age.
 
-We place the latest lane at distance ``EB_DEPTH/2``. Its age can then fall by
-``EB_DEPTH/2 - 2`` cycles before it reaches the lower edge, and the earliest
-lane, at ``EB_DEPTH/2`` + s, can rise by ``EB_DEPTH/2 - 1 - s`` cycles. The
-smaller of the two is the formula's margin rounded down.
+Start and margins
+-----------------
+
+The synchronized write count lags the true count by two or three core cycles,
+depending on the lane's phase. A start loads each read count with the
+synchronized write count plus 3 - START, so the first read sits at distance
+START, or START + 1 where the synchronizer took a third cycle. Either way the
+entry read is between START - 1 + D and START + D cycles old, D being the
+write pointer's path delay, and the distance estimate (synchronized write count
+less read count, plus 2) reads START. START is 3 at depths 6 and 8. At depth 4
+it is 2, because a start at 3 would leave the window {2, 3} no room for the
+offset of 1 that random lane phases cause.
+
+Training then holds each earlier lane back by its offset k. The lanes' clock
+phases alone give some lanes k = 1 with no skew at the PHY, so k takes the
+place of the lane-to-lane skew. A lane can drift START - 2 entries towards the
+lower edge and ``EB_DEPTH - 1 - START - k`` entries towards the upper edge:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 16 12 12 20 20 20
 
    * - EB_DEPTH
-     - s
-     - (EB_DEPTH - 3 - s) / 2
-     - margin towards 2
-     - margin towards EB_DEPTH - 1
+     - START
+     - MAX_HOLD
+     - k = 0, down / up
+     - k = 1, down / up
+     - k = 2, down / up
    * - 4
-     - 0
-     - 0.5
-     - 0
-     - 1
-   * - 4
-     - 1
-     - 0
-     - 0
-     - 0
-   * - 6
-     - 0
-     - 1.5
-     - 1
      - 2
+     - 1
+     - 0 / 1
+     - 0 / 0
+     - no room
    * - 6
-     - 1
-     - 1
-     - 1
-     - 1
-   * - 8
-     - 0
-     - 2.5
-     - 2
      - 3
+     - 2
+     - 1 / 2
+     - 1 / 1
+     - 1 / 0
    * - 8
-     - 1
-     - 2
-     - 2
-     - 2
+     - 3
+     - 4
+     - 1 / 4
+     - 1 / 3
+     - 1 / 2
 
-At the planned depth of 6 a lane may drift one cycle either way after a TRAIN
-with one cycle of skew. Depth 8 doubles that for 68 more register bits per
-lane. Depth 4 keeps no whole cycle towards the lower edge, so it suits only a
-PHY that retrains before any lane drifts by a cycle.
+MAX_HOLD = ``EB_DEPTH - 1 - START`` is the largest offset that keeps a lane in
+the window, so training counts a lane that arrives more than MAX_HOLD cycles
+after the first as missing. At the planned depth of 6 a lane may drift one
+cycle down after a TRAIN, and up by two, one or none according to its offset.
+Depth 8 adds room upwards only, for 68 more register bits per lane. Depth 4
+keeps no whole cycle towards the lower edge, so it suits only a PHY that
+retrains before any lane drifts by a cycle.
 
-Placement and training
-----------------------
+Training
+--------
 
-The synchronized write count lags the true count by two or three core
-cycles, depending on the lane's phase, so a start from the Gray pointer alone
-leaves a lane at ``EB_DEPTH/2`` or one more. That extra cycle would cost a
-cycle of margin. We remove it with lap probes:
+The pointers start about six cycles after a lane or core reset, once the
+write-pointer synchronizers carry the lanes' counts, and again at edge n+2 of
+every TRAIN. Reads in flight at a TRAIN are lost, which is why the front end
+holds all its credits before it sends one.
 
-- At a TRAIN, ``deskew`` loads each lane's read count from its synchronized
-  write count, less ``EB_DEPTH/2 - 2``.
-- Each lane has two probes that read the lap bits of the entries at counts
-  r + ``EB_DEPTH/2`` - 1 and r + ``EB_DEPTH/2``, where r is the read count,
-  through a two-flop synchronizer. The first must be written and the second
-  not, which is exactly distance ``EB_DEPTH/2``.
-- If the second is already written, the read pointer steps forward once. If
-  the first is not yet written, it holds for a cycle. One adjustment is made,
-  and placement ends by edge n+12.
+Training aligns on data. Each lane stalls its read pointer from its first
+valid word until the last lane arrives, so the stall count is its offset and
+the latest lane keeps its start position. Training closes when all ten lanes
+have arrived, when the first has been held MAX_HOLD cycles, or at count 63.
+With one lane missing, the lanes held past the last arrival step forward again
+by that excess, one double step per cycle, and the result is published only
+when every capture register is aligned. The TRAIN's queue entry is held for 72
+cycles, past the longest of these outcomes, and its release returns the credit
+that tells the front end the training is over.
 
-A probe that samples an entry in the edge it is written may resolve either
-way, which happens only when the lane sits on the boundary between two
-distances, where either answer places it inside the one-cycle band. The
-probe paths have the same 500 ps bound as the capture path, so the band that
-the probes see is the band that the capture register reads.
-
-Training then aligns on data. Each lane records the edge of its first valid
-word, RL is the latest of these less n, and each earlier lane's read pointer
-is held back by its lead, so the latest lane stays at ``EB_DEPTH/2`` and the
-others sit further back by at most ``EB_DEPTH/2 - 1``. A lane that comes later
-than that is treated as missing, which keeps every lane inside the window.
+The lower end of the read-latency range comes from the restart: a training
+word captured at edge n+3 or later is measured from the restarted pointers, so
+RL must be at least 3, and the range starts at 4 to keep an edge in hand.
 
 Lap check and drift monitor
 ---------------------------
@@ -497,16 +489,18 @@ The capture register compares the lap bit of the entry with the read side's
 own lap. A mismatch means an overflow or an underrun, with no synchronizer
 lag. The lane is then invalid for that beat and its ``LANE_ERROR`` bit is set.
 
-After placement the two probes move to counts r+2 and r + ``EB_DEPTH`` - 2.
-The first unwritten means a distance of 2 or less, and the second written means
-a distance of ``EB_DEPTH - 1`` or more. Either sets ``DRIFT_WARN`` for the lane,
-one entry before the lap check would act.
+The drift monitor uses the distance estimate. It sets ``DRIFT_WARN`` at an
+estimate of 2 or less or of ``EB_DEPTH - 1`` or more, the last distance inside
+the window on one side. At depth 4 that is every position. The estimate
+follows the synchronized count, so it can read one low while the synchronizer
+lags by three cycles, and the lap check remains the exact test.
 
-The lane side also compares its write count with the synchronized read count
-and raises an overflow level at a difference of ``EB_DEPTH`` + 3 or more,
-which is beyond the window for either synchronizer lag. The level crosses to
-the core through a synchronizer and also sets ``LANE_ERROR``, once the
-subchannel is placed.
+The lane side also compares its write count with its synchronized read count,
+which lags by one or two cycles there, and raises an overflow level at a
+difference of ``EB_DEPTH`` + 2 or more, when the reader is at least one entry
+outside the window. The level crosses to the core through a synchronizer, is
+ignored for 7 cycles after a start or a double step while the lane's view of
+the read pointer settles, and sets ``IRQ_STATUS.lane_overflow`` while high.
 
 Buffer macros
 =============
@@ -557,7 +551,7 @@ Access schedule
      - fixed, from the buffer write register loaded one edge earlier
    * - redirect
      - b + RL + F_OFF for the bus beat b of the demand WR's beat
-     - fixed, data from the wait store
+     - fixed, data read again from the WR's write-queue slot
    * - drain read
      - any edge with no fill or redirect scheduled on that macro
      - read ahead into the staging register before the write is requested
@@ -581,29 +575,36 @@ ps derated, and its setup is 50 ps. A drain read at edge t therefore reaches
 the staging register at t+1 with over half a cycle to spare. These are
 estimates until a real memory model exists.
 
-Redirect wait store
--------------------
+Redirects and the read-latency range
+------------------------------------
 
-A redirected beat leaves the source register at edge n+k+7 and must be in the
-buffer write register at n+k+RL+3, so it waits RL - 4 edges. A subchannel
-carries at most one beat per edge, so the wait store needs RL_MAX - 4 beat
-entries to keep every redirect without ever slowing the write data. Each entry
-holds 256 data bits, the slot, the beat number and the poison flag.
+A redirect is written to the macro at n+k+RL+4 from a register loaded at
+n+k+RL+3, with the same 2:1 select as a fill. Its data is read again from the
+demand line's write-queue slot, which stays allocated until then. Each
+subchannel keeps the hits in a redirect queue of 8 places, each with the queue
+slot, the tracker entry, a no-data flag and the due edge (16 bits). A hit
+waits from n+3 to n+RL+4, and hits are at least two edges apart, so a new hit
+finds at most (RL+1)/2 rounded down waiting, six at RL 11. The queue would
+first fill at RL 15.
 
-RL_MAX follows from the front end's timing. When every descriptor follows its
-DRAM command by a fixed lag, a write descriptor must lead the DRAM's write
-latency CWL by WR_LAT + 1 edges plus the PHY's write path P_w, and a read's
-beat 0 reaches the capture register CL + P_r + 5 edges after its command. So
-RL = (CL - CWL) + P_r + P_w + 14. DDR5 sets CWL = CL - 2 clocks, half a core
-cycle. With the PHY's read and write paths together at most 9 core cycles, RL
-is at most 24, and the store needs 20 beats per subchannel (5,260 register
-bits). Training rejects a larger RL.
+The range of 4 to 11 is a choice of the interface. The front end sends every
+read-type descriptor at a fixed lead before its burst, so RL does not follow
+the DRAM's latencies, and the PHY of the testbench makes it about 8. Keeping it
+at 11 or less leaves two of the redirect queue's places free for every new hit and
+bounds the extra time that a redirected line holds its queue slot, RL - 4
+edges beyond n+9, at 7 edges. The slot hold replaces a store of redirected
+beats, which would have needed RL - 4 beats of 263 bits per subchannel.
+
+The block checks neither bound, so the front end's lead is the only guard.
+A redirect also assumes that the fills still in flight use the RL of the hit,
+which fails while a subchannel is untrained, and the interface therefore
+allows an untrained subchannel nothing but TRAIN.
 
 Register bits
 =============
 
-The register widths of this plan at the planned depth come to about 34,000
-bits.
+The register widths of this plan at the planned depth come to about 24,500
+bits. This is a count from the plan, not from synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +617,9 @@ bits.
      - 5,080
      - pin register 33, six entries of 34, write count and Gray 8, read synchronizer 8, overflow 1
    * - eb_read x 20
-     - 1,280
-     - write synchronizer 8, read count and Gray 8, capture 34, probes 4, lane state 10
+     - 1,240
+     - write synchronizer 8, read count and Gray 8, capture 34, distance 4,
+       overflow synchronizer, settle timer and flags 8
    * - deskew x 2
      - 280
      - first-valid edges, offsets, RL, timers
@@ -631,11 +633,9 @@ bits.
      - 1,844
      - 16 entries of 52 bits and two port stages
    * - write_path x 2
-     - 5,768
-     - input register, queue of 8 beats, source register, PHY write registers
-   * - wait store x 2
-     - 10,520
-     - 20 beats of 263 bits
+     - 6,552
+     - input register, queue of 8 beats, source register, PHY write
+       registers, redirect queue of 8 x 16 and redirect register of 264
    * - tracker
      - 4,784
      - 24 entries, four staging registers of two beats, six buffer write registers
@@ -649,13 +649,12 @@ bits.
      - 600
      - registers and bundles
    * - total
-     - 34,254
+     - 24,478
      -
 
-At 0.3645 um2 for the scan flop SDFHx1, the registers alone need about 12,500
-um2, or 8,650 um2 without the wait store. The first cell estimate below
-(7,400 um2) predates this count and is likely to be low. The wait store is the
-largest single array, and its size follows RL_MAX directly.
+At 0.3645 um2 for the scan flop SDFHx1, the registers alone need about 8,900
+um2. The first cell estimate below (7,400 um2) predates this count and is
+likely to be low. The measured figure of the first synthesis replaces both.
 
 Clocks, resets and crossings
 ============================
@@ -713,13 +712,10 @@ on the same path, and no clock groups are used.
      - 600 ps
      - the same
    * - buffer data
-     - elastic-buffer entries through the read mux, capture register
+     - elastic-buffer entries through the read mux, capture and lap-error
+       registers
      - 500 ps
      - keeps an entry one cycle old settled at distance 2. The requirement allows 800 ps
-   * - lap probes
-     - entry lap bits through the probe mux, probe synchronizer
-     - 500 ps
-     - the same band as the capture path
    * - lane overflow level
      - lane_rx overflow register, eb_read synchronizer
      - 800 ps
@@ -732,8 +728,8 @@ on the same path, and no clock groups are used.
      - core acknowledge level and response bundle, mgmt synchronizer and registers
      - 800 ps
      - the same, in the other direction
-   * - core reset copy
-     - core reset synchronizer output, mgmt synchronizer
+   * - core ready
+     - core half's ready register, mgmt synchronizer
      - 800 ps
      - a level
    * - interrupt
@@ -744,6 +740,10 @@ on the same path, and no clock groups are used.
      - reset ports, their reset synchronizers (lane_rst_n also to its core copy)
      - 800 ps
      - assertion is asynchronous and release is synchronized. The raw resets reach nothing else
+   * - scan lockup latches
+     - a lockup latch, the next domain's first scan flop
+     - 800 ps
+     - carries no data in functional mode but joins two asynchronous clocks
 
 Both flops of every Gray-pointer synchronizer sit in the lane slice beside the
 buffer. There is no multicycle path and no false path inside one clock.
@@ -1029,7 +1029,7 @@ Regions
      - decoders and encoders as bit slices above their lanes
    * - buffer logic band
      - 43.74 to 62.28
-     - write-data queues, wait stores, staging registers, line-status stage,
+     - write-data queues, redirect queues, staging registers, line-status stage,
        buffer write registers beside each channel
    * - centre column
      - 25.38 to 62.28
@@ -1121,9 +1121,9 @@ data that we can trust, so they are estimates.
 Scan
 ====
 
-There are 24 chains. They hold about 33,800 scan flops (the register bits
-less the synchronizers), so about 1,410 per chain, balanced within 5%.
-At 10 ns a full load takes about 14 us.
+There are 24 chains. They hold about 24,100 scan flops (the register bits
+less about 410 synchronizer flops), so about 1,000 per chain, balanced within
+5%. At 10 ns a full load takes about 10 us.
 
 - The flops are swapped for scan flops after the floorplan, and the chains are
   stitched by location after a first global placement.
@@ -1150,8 +1150,11 @@ Estimates and pending figures
    * - cell area
      - 7,400 um2
      - first estimate, to be replaced by the first synthesis (pending)
+   * - cell count
+     - **pending**
+     - to be taken from the recorded run of the first synthesis
    * - register bits
-     - 34,254
+     - 24,478
      - derived in this plan, to be compared with the first synthesis
    * - core outline
      - 330.05 x 110.16 um
@@ -1171,6 +1174,7 @@ Estimates and pending figures
    * - core_clk insertion and skew
      - 330 ps, 60 ps
      - budget, to be measured on the first clock tree at SS
-   * - RL_MAX
-     - 24
-     - assumes the PHY's read and write paths take at most 9 core cycles together
+   * - read latency
+     - 4 to 11
+     - the interface's range, set by the front end's lead and not checked by
+       the block
