@@ -13,6 +13,11 @@ Tests are named by the top-level testbench's plusargs (for example
 the physical runs are being written. A row is settled only when its test has
 run and its result is recorded with the runs.
 
+The third table lists the places where the RTL as built departs from the
+plan's intent or leaves a hazard that the interface covers only by a rule on
+the front end or software. Every row there is open until the RTL or the plan
+changes.
+
 Plan review
 ===========
 
@@ -32,9 +37,10 @@ Plan review
        edge after its descriptor writes the macro at yet another edge.
      - high
      - Fixed schedule. Fill and redirect both write at their own bus beat +
-       RL + F_OFF, and a write beat has no fill. Redirect data waits in the
-       write path. The drain reads ahead into a staging register in an edge
-       with no write, before the write is requested.
+       RL + F_OFF, and a write beat has no fill. Redirect data is read again
+       from the demand line's write-queue slot, which stays allocated until
+       then. The drain reads ahead into a staging register in an edge with no
+       write, before the write is requested.
      - model/tracker_pipeline.m. bench: planned (fill, redirect and drain
        aimed at one macro in one edge, data checked on S)
    * - R2
@@ -116,10 +122,10 @@ Plan review
        core edge is less than a cycle old, and the 800 ps path from it cannot
        settle. At depth 4 with one cycle of skew no drift margin is left.
      - medium
-     - Window 2 to EB_DEPTH - 1, a 500 ps bound on buffer data, the latest
-       lane placed at EB_DEPTH/2 by lap probes, and the margin (EB_DEPTH - 3
-       - s) / 2 tabulated by depth. Depth 4 stays accepted with its limit
-       stated.
+     - Window 2 to EB_DEPTH - 1, a 500 ps bound on buffer data, a start at
+       distance estimate START (3, or 2 at depth 4), and the margins START -
+       2 down and EB_DEPTH - 1 - START - k up tabulated by depth and offset.
+       Depth 4 stays accepted with its limit stated.
      - test=phase +phase=K at both window edges. run: planned (buffer to
        capture delay read on the layout at both corners)
    * - R10
@@ -231,3 +237,65 @@ Second review
        level to be low. The 32 ns minimum reset outlasts the return to idle.
      - test=resets with mgmt_rst_n and core_rst_n alone in each cycle of a
        handshake, then an access in the first cycle after release
+
+RTL as built
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - deviation or hazard
+     - severity
+     - state, and the rule that covers it meanwhile
+     - test or run
+   * - D1
+     - A demand write that hits a tracker entry keeps its line in the
+       write-data queue until the redirect has read it again, so the slot is
+       freed at n+RL+5 instead of n+9, up to 7 edges later at RL 11. While the
+       queue is full, fe_wr_ready stays low for that long. This departs from
+       "demand traffic never waits on the tracker".
+     - medium
+     - Open. The interface states the longer hold. The redirect queue of 8
+       hits cannot fill for RL up to 14, and a hit that finds it full is
+       dropped under an assertion.
+     - bench: planned (back-to-back writes to lines under copy, fe_wr_ready
+       and throughput recorded)
+   * - D2
+     - Training accepts any measured RL. A latency above 11, which the
+       interface's range excludes, is trained and used, and from RL 15 the
+       redirect queue can overflow and leave an entry live for good.
+     - medium
+     - Open. The front end's fixed lead keeps RL in 4 to 11, and software
+       can read READ_LATENCY after each training.
+     - bench: planned (TRAIN with the burst late enough for RL 12)
+   * - D3
+     - The read path does not ignore the capture registers of an untrained
+       subchannel. After a lane reset the lanes restart with offsets 0, and a
+       burst that still arrives for a read in flight is decoded from
+       unaligned lanes. With all lanes shifted alike it returns another
+       beat's data as clean.
+     - high
+     - Open. The front end discards the returns of every read sampled before
+       a lane reset.
+     - test=resets with lane_rst_n between a read and its burst, bursts
+       still delivered
+   * - D4
+     - A demand write that hits an entry while its subchannel is untrained
+       is redirected with RL 0. Its macro write can then meet a fill of a
+       read still in flight with the old RL, where the fill wins and the
+       redirect is lost.
+     - medium
+     - Open. An untrained subchannel gets no descriptor but TRAIN.
+     - bench: planned (lane reset with writes to tracked lines, the
+       front-end rule switched off, assertion expected)
+   * - D5
+     - A COPY_RD that completes as no burst, for example across a lane reset,
+       is copied to S with the poison pattern, so S holds a poisoned copy of
+       a line that was good on F, and the front end then routes the line
+       to S.
+     - medium
+     - Open. Software keeps the lanes out of reset while a copy is busy and
+       finds such lines by their no-burst records.
+     - test=copy with a lane reset in flight, records checked
