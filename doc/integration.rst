@@ -1,0 +1,214 @@
+===================================
+Firethorn-SCRB integration notes
+===================================
+
+These notes are for the team that places ``scrb`` in the chip. The block takes
+four clocks and three resets, talks to the PHY on twenty lane clocks, to the
+channel's front end on core_clk and to software through a 32-bit register port
+on mgmt_clk. The ports, registers and timing are given in the Firethorn-SCRB
+interface specification, and the design behind them in the implementation
+plan. Here we collect what the top level has to provide and what the front end
+and software have to do.
+
+Clocks and their roots
+======================
+
+Every clock input reaches its registers through a ``clock_mux`` at its root,
+which passes scan_clk instead while ``scan_mode`` is 1. The kit has no
+two-input multiplexer cell, so each ``clock_mux`` is an AO22x2 cell
+(``u_select``) with an INVx2 (``u_invert``) on ``scan_mode``. The clock
+defined on the port propagates through ``u_select/Y``, and the mode is chosen
+by case analysis on ``scan_mode``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 34 38
+
+   * - clock port
+     - period
+     - root (output of the mux)
+     - sinks
+   * - ``core_clk``
+     - 1.000 ns
+     - ``u_core_clock_mux.u_select/Y``
+     - most registers, all ten SRAMs, the 80 clock gates
+   * - ``lane_clk[i]``
+     - 1.000 ns
+     - ``g_lane_clock[i].u_clock_mux.u_select/Y``
+     - lane i's pin register, elastic buffer, write pointer and read-pointer
+       synchronizer
+   * - ``mgmt_clk``
+     - 4.000 ns
+     - ``u_mgmt_clock_mux.u_select/Y``
+     - the mgmt half of the register bridge
+   * - ``scan_clk``
+     - 10 ns
+     - the second input of all 22 muxes
+     - every register, in shift mode only
+
+- The lane clocks are asynchronous to core_clk and to each other. The PHY
+  keeps each one running while ``lane_rst_n`` is high and may stop it while
+  ``lane_rst_n`` is low.
+- ``scan_mode`` is static, 0 in functional mode. While it is 1, every reset
+  synchronizer holds its domain out of reset and blocks its asynchronous
+  clear, so a reset pin that moves during shift does not disturb the chains.
+- The clock gates are the kit's ICGx2 cells behind ``clock_gate``, all on
+  core_clk, with ``scan_en`` as their test enable: 32 in the descriptor
+  queues, 16 in the write-data queues, 24 on the tracker entries and 8 on the
+  staging registers.
+- There are 23 reset synchronizers: one each for core_clk and mgmt_clk, one
+  per lane clock, and a core_clk copy of ``lane_rst_n`` that resets the core
+  read side of the lanes.
+
+Port budgets
+============
+
+Every port delay counts from the mean arrival of its clock at the block's own
+registers, not from the clock port. The parent balances its clock tree to that
+mean, so the clock's insertion inside the block cancels, and the block keeps
+the registers on its port paths within 50 ps of the mean at every corner
+(implementation plan, section "Port budgets"). The delays are those of the
+functional and shift constraints (``constraints/func.sdc`` and
+``constraints/shift.sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 16 16 16
+
+   * - ports
+     - clock
+     - outside, max (ps)
+     - outside, min (ps)
+     - left to the block (ps)
+   * - ``phy_rd_data[32i+31:32i]``, ``phy_rd_valid[i]``
+     - lane_clk[i]
+     - 450
+     - 40
+     - 550
+   * - ``phy_wr_data``, ``phy_wr_en``
+     - core_clk
+     - 500
+     - 0
+     - 500
+   * - ``fe_wr_data``, ``fe_wr_valid``, ``fe_cmd_*``, ``fe_req_credit``
+     - core_clk
+     - 550
+     - 0
+     - 450
+   * - ``fe_rd_*``, ``fe_wr_ready``, ``fe_cmd_credit``, ``fe_req_*`` (out),
+       ``fe_ready``
+     - core_clk
+     - 550
+     - 0
+     - 450
+   * - ``scan_in``, ``scan_out``, ``scan_clk`` in functional mode
+     - core_clk
+     - 550
+     - 0
+     - 450
+   * - ``mgmt_req``, ``mgmt_we``, ``mgmt_addr``, ``mgmt_wdata``, ``mgmt_ack``,
+       ``mgmt_err``, ``mgmt_rdata``, ``mgmt_irq``
+     - mgmt_clk
+     - 1,600
+     - 0
+     - 2,400
+   * - every port in shift mode
+     - scan_clk
+     - 2,000
+     - 0
+     - 8,000
+
+The reset inputs are asynchronous. Each reaches only its reset synchronizers,
+within 800 ps and with no hold check. ``mgmt_irq`` is a level from a
+synchronizer and can be sampled by the parent on mgmt_clk.
+
+Front-end checklist
+===================
+
+The front end keeps these rules. Each is given in full in the interface
+specification, in the section named.
+
+- Descriptors in DRAM issue order, at most one per subchannel in any two
+  edges, one credit each (Descriptors).
+- Ops 2 to 6 only in answer to a request of the block, with its id and
+  address, and exactly one answer per request (Requests).
+- At most 15 request credits outstanding per subchannel (Credits and
+  fe_ready).
+- Every read-type descriptor, TRAIN included, at one fixed lead before its
+  burst, so that RL falls in the specified range (Parameters and constants).
+- TRAIN only with all 16 descriptor credits held, then nothing else on that
+  subchannel until the TRAIN's credit returns (Training).
+- Nothing but TRAIN to an untrained subchannel, and the returns of reads sent
+  before a lane reset discarded (Read returns, Redirects).
+- From COPY_DONE(L) to RETIRED(L), L routed to S and new demand accesses of L
+  held (Requests).
+- Write data with valid and ready, and ``fe_wr_ready`` allowed to stay low
+  for some edges after a WR that hits a tracked line (Writes).
+- Nothing while ``fe_ready`` is low, and the flush below.
+
+When fe_ready falls
+-------------------
+
+``fe_ready`` falls at the first edge that samples ``core_rst_n`` low.
+The tracker's state is then gone, so the front end:
+
+- stops sending descriptors and write data,
+- discards every block request that it holds and zeroes its descriptor and
+  request credit counts,
+- routes every line whose COPY_DONE it has seen and whose RETIRED it has not
+  yet processed back to its failing rank F, which still holds the newest
+  data, and releases the accesses of those lines that it holds there,
+- waits for ``fe_ready`` to rise, counts the 16 credit pulses of each
+  subchannel, and grants its request credits again.
+
+Both subchannels are untrained after a core reset, so the sequence below
+follows.
+
+Programming sequence
+====================
+
+After a core reset, or at power-up once all three resets have been released:
+
+#. Wait until the register port answers without ``mgmt_err``. The core half
+   takes a few mgmt_clk cycles after the reset to come back.
+#. Have the front end TRAIN each subchannel. When both TRAIN credits have
+   returned, read ``STATUS``: both trained bits set, no training-failed bit,
+   ``READ_LATENCY`` within 4 to 11 in both fields and ``LANE_MISSING`` as
+   expected. A failed or out-of-range training is retried before anything
+   else.
+#. Clear ``IRQ_STATUS`` by writing ones, then set ``IRQ_ENABLE``.
+#. Write the retired-row map of each subchannel, entries in increasing
+   {rank, bank, row} order. The hardware has cleared both maps in the 256 core
+   cycles after the reset, so an unwritten entry already ends the list, and a
+   map access in that time waits for the clear. Then set
+   ``PATROL_INTERVAL``, ``PATROL_START`` and ``PATROL_END``, and write
+   ``CTRL`` with ``patrol_en`` = 1.
+#. To start a copy, set ``COPY_SRC_RANK``, ``COPY_DST_RANK``, ``COPY_START``
+   and ``COPY_END``, then write ``CTRL`` with ``copy_start`` = 1 and the
+   subchannel mask in ``copy_subch``. The same write sets ``patrol_en``, so
+   it carries 1 there if the patrol is to keep running. After a core reset
+   the copy restarts from the first line that the front end has not retired.
+   ``IRQ_STATUS.copy_done`` and ``STATUS.copy_busy`` = 0 mark its end, and the
+   lanes stay out of reset until then.
+
+After a lane reset alone the registers keep their values except the training
+results (``READ_LATENCY``, ``LANE_OFFSET``, ``LANE_MISSING``, ``LANE_ERROR``,
+``DRIFT_WARN`` and the training bits of ``STATUS``), so both subchannels are
+untrained. The front end discards the returns of the reads that it sent before
+the reset and trains each subchannel again (step 2), and the rest stands. After a mgmt reset alone
+nothing is reprogrammed, and ``mgmt_irq`` follows the interrupt state again
+within a few mgmt_clk cycles.
+
+Behaviour to plan for
+=====================
+
+- A TRAIN returns nothing on ``fe_rd``. Its credit marks the end of the
+  training.
+- The block does not check RL. A training that measures a latency outside
+  its range succeeds, and software catches it in ``READ_LATENCY``.
+- Every read of an untrained subchannel completes at once with status 3, and
+  each one logs a no-burst record and raises the uncorrectable interrupt.
+- A write of ``READ_LATENCY`` sets both subchannels, and a write of ``CTRL``
+  sets all its fields.
+- The design review lists these and the other open deviations of the RTL
+  (section "RTL as built").
