@@ -1312,10 +1312,12 @@ Minimum length
 
 The 32 ns minimum covers the longest clearing sequence of each reset:
 
-- core_rst_n: the mgmt half must see the core reset through its synchronizer
-  (up to 3 mgmt_clk cycles, 12 ns), answer and lower its request level (one
-  cycle, 4 ns), and the lowered level must cross into the core (3 core
-  cycles) before the core half leaves reset, 19 ns in all.
+- core_rst_n: the mgmt half must see the ready level fall through its
+  synchronizer (up to 3 mgmt_clk cycles, 12 ns), answer and lower its request
+  level (one cycle, 4 ns), and the lowered level must cross into the core (3
+  core cycles) before the core half leaves reset, 19 ns in all. The core half
+  also waits to see the request level low before it raises its ready level
+  again.
 - mgmt_rst_n: a request level cut by the reset falls at the first mgmt_clk
   edge (4 ns), the core sees it fall and lowers its acknowledge level (4 core
   cycles), and that low must cross back (3 mgmt_clk cycles, 12 ns) before the
