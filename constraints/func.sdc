@@ -69,13 +69,18 @@ set_output_delay {*}$outside -max 550 $fe_outputs
 set_output_delay {*}$outside -min 0 $fe_outputs
 
 # SCAN PORTS
-# Every chain starts and ends on a core_clk register, so in functional mode
-# the scan ports are plain core_clk ports with the front end's budget. scan_clk
-# reaches no register while scan_mode is 0 and is timed as a quiet input.
-set_input_delay {*}$outside -max 550 [get_ports {scan_clk scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_clk scan_in[*]}]
-set_output_delay {*}$outside -max 550 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# scan_clk has no clock and no delay here: scan_mode selects the functional
+# input of every clock multiplexer, so scan_clk reaches no register.
+# scan_in reaches only scan inputs, which scan_en = 0 deselects, so it is
+# bounded rather than timed to a clock.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# No hold check on an input that functional mode never samples.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# scan_out carries the last flip-flop of its chain, which nothing outside
+# uses in functional mode, so it is bounded rather than timed to a clock.
+set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# No hold check on an output that functional mode never uses.
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # REGISTER PORT
 set outside [at_mean_arrival mgmt_clk]
