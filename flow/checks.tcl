@@ -25,7 +25,25 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set messages [utl::teeStringEnd]
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $messages -> count]} {
+# The timer counts an endpoint whose data comes from an input without a clock
+# as unconstrained, even where a set_max_delay bounds it: such an endpoint
+# passes when that bound gives it a path.
+if {[regexp {There (?:are|is) \d+ unconstrained endpoints?\.?\n((?:[ \t]+\S+\n?)+)} $messages -> names]} {
+  set unbounded 0
+  foreach name [split [string trim $names] \n] {
+    set name [string trim $name]
+    set objects [get_pins -quiet $name]
+    if {[llength $objects] == 0} {
+      set objects [get_ports -quiet $name]
+    }
+    if {[llength $objects] == 0 || [llength [find_timing_paths -to $objects -path_delay max]] == 0} {
+      incr unbounded
+    }
+  }
+  if {$unbounded > 0} {
+    lappend failures "$unbounded unconstrained endpoints"
+  }
+} elseif {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $messages -> count]} {
   lappend failures "$count unconstrained endpoints"
 }
 foreach pattern {{register/latch pins with no clock} {combinational loop} {generated clocks are not connected}} {
