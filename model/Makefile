@@ -1,7 +1,7 @@
 BUILD ?= $(abspath ../build/model)
 RUN := ./run_model.sh
 
-.PHONY: all models mutants
+.PHONY: all models mutants long
 
 all: models mutants
 
@@ -22,6 +22,7 @@ mutants:
 	$(RUN) -x 'data: the routed rank' $(BUILD) copy_messages MUTANT=6
 	$(RUN) -x 'ownership: a released line' $(BUILD) copy_messages MUTANT=7
 	$(RUN) -x 'data: the routed rank' $(BUILD) copy_messages MUTANT=8
+	$(RUN) -x 'ownership: a released line' $(BUILD) copy_messages MUTANT=9
 	$(RUN) -x 'released on the spare without' $(BUILD) tracker_pipeline PATROL_LIMIT=0 MUTANT=1
 	$(RUN) -x 'other than the newest' $(BUILD) tracker_pipeline PATROL_LIMIT=0 MUTANT=2
 	$(RUN) -x 'other than the newest' $(BUILD) tracker_pipeline PATROL_LIMIT=0 MUTANT=3
@@ -29,3 +30,9 @@ mutants:
 	$(RUN) -x 'other than the newest' $(BUILD) tracker_pipeline PATROL_LIMIT=0 MUTANT=5
 	$(RUN) -x 'two accesses to one buffer macro' $(BUILD) tracker_pipeline PATROL_LIMIT=0 MUTANT=6
 	$(RUN) -x 'deadlock' $(BUILD) tracker_pipeline PATROL_LIMIT=0 MUTANT=7
+
+# The largest read latency, kept out of all because each run takes minutes.
+long: TIME_LIMIT = 900
+long:
+	TIME_LIMIT=$(TIME_LIMIT) $(RUN) $(BUILD) tracker_pipeline RL=11 PATROL_LIMIT=0
+	TIME_LIMIT=$(TIME_LIMIT) $(RUN) $(BUILD) tracker_pipeline RL=11 WRITE_LIMIT=1

@@ -244,7 +244,8 @@ begin
   copy_active := true;
   copy_runs := copy_runs + 1;
   for l : line_t do
-    copy_todo[l] := route[l] = F | MUTANT = 7;
+    copy_todo[l] := route[l] = F | MUTANT = 7
+                    | (MUTANT = 9 & exists m : line_t do m <= l & route[m] = F endexists);
   endfor;
 end;
 
@@ -281,10 +282,20 @@ end;
 ruleset e : entry_t do
   rule "drain and request the write"
     tracker[e].valid & tracker[e].phase = FILLED
+    & (tracker[e].kind = COPY | tracker[e].slot.health != CLEAN)
   ==>
   begin
     tracker[e].phase := WRITE_WAIT;
     tracker[e].write_request := true;
+  end;
+
+  -- A redirect before the drain began made the line clean.
+  rule "patrol entry retires without writeback"
+    tracker[e].valid & tracker[e].kind = PATROL & tracker[e].phase = FILLED
+    & tracker[e].slot.health = CLEAN
+  ==>
+  begin
+    FreeEntry(e);
   end;
 
   rule "copy entry retires"

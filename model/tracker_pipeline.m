@@ -47,7 +47,6 @@ type
     hit : boolean;
     hit_entry : entry_t;
     hit_kind : kind_t;
-    hit_live : boolean;                 -- entry has not retired since the hit
     overwrite : boolean;                -- staged beats replaced as demand beats leave
   end;
 
@@ -114,18 +113,21 @@ begin
   staging[k].valid := false;
 end;
 
+function RedirectWaiting(e : entry_t) : boolean;
+begin
+  return exists a : age_t do
+    pipe[a].valid & pipe[a].op = WR & pipe[a].hit & a <= RL + F_OFF + 1
+    & pipe[a].hit_entry = e
+  endexists;
+end;
+
 procedure FreeEntry(e : entry_t);
 begin
+  if RedirectWaiting(e) then
+    error "entry retires with a redirect into it still waiting";
+  endif;
   undefine tracker[e];
   tracker[e].valid := false;
-  -- A redirect still on its way keeps its macro slot but no longer updates the entry.
-  for a : age_t do
-    if pipe[a].valid & pipe[a].op = WR & pipe[a].hit then
-      if pipe[a].hit_entry = e then
-        pipe[a].hit_live := false;
-      endif;
-    endif;
-  endfor;
 end;
 
 function Macro(k : kind_t; b : beat_t) : macro_t;
@@ -142,14 +144,6 @@ begin
     error "two accesses to one buffer macro in one edge";
   endif;
   busy[m] := true;
-end;
-
-function RedirectWaiting(e : entry_t) : boolean;
-begin
-  return exists a : age_t do
-    pipe[a].valid & pipe[a].op = WR & pipe[a].hit & a <= RL + F_OFF + 1
-    & pipe[a].hit_entry = e
-  endexists;
 end;
 
 function LineLive(l : line_t) : boolean;
@@ -208,7 +202,6 @@ begin
         pipe[a].hit := true;
         pipe[a].hit_entry := e;
         pipe[a].hit_kind := tracker[e].kind;
-        pipe[a].hit_live := true;
         pipe[a].overwrite := false;
         if MUTANT = 3 then
           tracker[e].status := CLEAN;
@@ -224,7 +217,9 @@ begin
             tracker[e].rearm := true;
           endif;
         case WRITTEN:
-          tracker[e].phase := FILLED;
+          if tracker[e].kind = COPY then
+            tracker[e].phase := FILLED;
+          endif;
         else
         endswitch;
       endif;
@@ -287,7 +282,7 @@ var e : entry_t;
 begin
   if pipe[a].op = SCRUB_WR then
     ClearStaging(PATROL);
-    FreeEntry(pipe[a].entry);
+    tracker[pipe[a].entry].phase := WRITTEN;
   elsif pipe[a].op = COPY_WR then
     e := pipe[a].entry;
     ClearStaging(COPY);
@@ -318,19 +313,13 @@ begin
       endif;
       tracker[e].status := pipe[a].status;
       tracker[e].phase := FILLED;
-      -- patrol: a clean line needs no writeback, an uncorrectable one must not get one
-      if tracker[e].kind = PATROL & tracker[e].status != CORRECTED then
-        FreeEntry(e);
-      endif;
     endif;
   elsif pipe[a].op = WR & pipe[a].hit then
+    e := pipe[a].hit_entry;
     Access(busy, Macro(pipe[a].hit_kind, b));
-    if pipe[a].hit_live then
-      e := pipe[a].hit_entry;
-      tracker[e].slot[b] := pipe[a].data;
-      if b = 1 & MUTANT != 3 then
-        tracker[e].status := CLEAN;
-      endif;
+    tracker[e].slot[b] := pipe[a].data;
+    if b = 1 & MUTANT != 3 then
+      tracker[e].status := CLEAN;
     endif;
   endif;
 end;
@@ -348,6 +337,7 @@ begin
   else
     for x : entry_t do
       if !found & tracker[x].valid & tracker[x].kind = k & tracker[x].phase = FILLED
+         & (k = COPY | tracker[x].status = CORRECTED)
          & (MUTANT = 2 | !RedirectWaiting(x)) then
         found := true;
         e := x;
@@ -453,6 +443,17 @@ begin
     endif;
   endfor;
 
+  -- PATROL RETIRE
+  -- A clean line, an uncorrectable one and one made clean by a redirect get
+  -- no writeback. No entry retires while a redirect into it is waiting.
+  for y : entry_t do
+    if tracker[y].valid & tracker[y].kind = PATROL & !RedirectWaiting(y)
+       & ((tracker[y].phase = FILLED & tracker[y].status != CORRECTED)
+          | tracker[y].phase = WRITTEN) then
+      FreeEntry(y);
+    endif;
+  endfor;
+
   -- DRAINS
   Drain(COPY, busy);
   Drain(PATROL, busy);
@@ -460,7 +461,7 @@ begin
   -- COPY RETIRE
   for y : entry_t do
     if tracker[y].valid & tracker[y].kind = COPY & tracker[y].acked
-       & tracker[y].phase = WRITTEN then
+       & tracker[y].phase = WRITTEN & !RedirectWaiting(y) then
       retired_request[tracker[y].line] := true;
       FreeEntry(y);
     endif;
