@@ -8,7 +8,7 @@ const
   GARBAGE : MAX_VERSION + 1;            -- data that no write produced
 
   -- 0 checks the rules as written, and each other value breaks one rule on
-  -- purpose so that the checks are seen to fail (listed in doc/models.rst)
+  -- purpose so that the checks are seen to fail
   MUTANT : 0;
 
 type

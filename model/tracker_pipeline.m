@@ -14,7 +14,7 @@ const
   POISON : MAX_VERSION + 2;             -- poison pattern
 
   -- 0 checks the rules as written, and each other value breaks one rule on
-  -- purpose so that the checks are seen to fail (listed in doc/models.rst)
+  -- purpose so that the checks are seen to fail
   MUTANT : 0;
 
 type
