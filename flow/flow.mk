@@ -50,19 +50,58 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)
 	$(call synthesize,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_REPORTS)/synth,$(FLOW_LOGS)/1_2_synth.log)
 	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# A change of the flow's scripts or settings starts the layout afresh.
-FLOW_SETTINGS = $(FLOW_RESULTS)/flow_settings.stamp
+# STAGE SETTINGS
+# Each stage has its scripts and its section of config.mk. When these change,
+# the layout restarts from the earliest stage that they touch; the results of
+# the stages before it stay.
+FLOW_STAGE_NAMES = place cts route final
+FLOW_STAGE_SECTION_place = 1,/^\# CLOCK TREE/
+FLOW_STAGE_SECTION_cts = /^\# CLOCK TREE/,/^\# ROUTING/
+FLOW_STAGE_SECTION_route = /^\# ROUTING/,/^\# FINISHING/
+FLOW_STAGE_SECTION_final = /^\# FINISHING/,$$
+FLOW_STAGE_SCRIPTS_place = floorplan.tcl pdn.tcl pins.tcl regions.tcl scan.tcl scan_swap.tcl place.tcl
+FLOW_STAGE_SCRIPTS_cts = cts_pre.tcl cts_post.tcl
+FLOW_STAGE_SCRIPTS_route = $(notdir $(wildcard $(FLOW_DIR)/route_*.tcl))
+FLOW_STAGE_SCRIPTS_final = $(notdir $(wildcard $(FLOW_DIR)/final_*.tcl))
+FLOW_STAGE_RESULTS_place = 1_synth.* 2_* 3_* 4_* 5_* 6_*
+FLOW_STAGE_RESULTS_cts = 4_* 5_* 6_*
+FLOW_STAGE_RESULTS_route = 5_* 6_* route.guide
+FLOW_STAGE_RESULTS_final = 6_*
 
-$(FLOW_SETTINGS): $(filter-out $(FLOW_DIR)/checks.tcl,$(wildcard $(FLOW_DIR)/*.tcl)) $(FLOW_DIR)/config.mk
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
-	touch $@
+.PHONY: flow-settings
+flow-settings:
+	@mkdir -p $(FLOW_RESULTS)
+	@changed=0; \
+	$(foreach stage,$(FLOW_STAGE_NAMES), \
+	  stamp=$(FLOW_RESULTS)/settings.$(stage); \
+	  { sed -n '$(FLOW_STAGE_SECTION_$(stage))p' $(FLOW_DIR)/config.mk; \
+	    cd $(FLOW_DIR) && cat /dev/null $(FLOW_STAGE_SCRIPTS_$(stage)); } | sha1sum > $$stamp.new; \
+	  if [ $$changed = 1 ] || ! cmp -s $$stamp.new $$stamp; then \
+	    [ $$changed = 1 ] || echo "flow: settings of stage $(stage) changed, restarting there"; \
+	    changed=1; (cd $(FLOW_RESULTS) && rm -f $(FLOW_STAGE_RESULTS_$(stage))); \
+	  fi; \
+	  mv $$stamp.new $$stamp;)
 
-floorplan: synth $(FLOW_SETTINGS)
+floorplan: synth flow-settings
 	$(FLOW_MAKE) floorplan
 
-place: synth $(FLOW_SETTINGS)
+place: synth flow-settings
 	$(FLOW_MAKE) place
+
+# LAYOUT STAGES
+# Each stage saves its database; a later target goes on from the last one saved.
+.PHONY: cts grt route final
+cts: synth flow-settings
+	$(FLOW_MAKE) cts
+
+grt: synth flow-settings
+	$(FLOW_MAKE) grt
+
+route: synth flow-settings
+	$(FLOW_MAKE) route
+
+final: synth flow-settings
+	$(FLOW_MAKE) finish
 
 # CI FLOW
 # Through placement: the flow's own checks run on the global placement, which
@@ -71,7 +110,7 @@ place: synth $(FLOW_SETTINGS)
 FLOW_CHECK_ENV = FLOW_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" FLOW_LEFS="$(SYNTH_LEFS)" \
   PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_CONFIG=$(FLOW_DIR)/config.mk
 
-ci-flow: synth $(FLOW_SETTINGS)
+ci-flow: synth flow-settings
 	$(FLOW_MAKE) place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early-def check-floorplan
 
