@@ -1,0 +1,216 @@
+# CORNER SESSIONS
+# Each corner is timed in a session of its own with only its libraries loaded,
+# because a session with both maps some cells' arcs of one corner onto the
+# other. A corner session writes its figures to a file, and the session that
+# started it judges them.
+proc check_is_corner_session {} {
+  info exists ::env(CHECK_CORNER)
+}
+
+proc check_corner_sessions {script} {
+  file mkdir $::check_out
+  set threads [check_setting CHECK_THREADS 1]
+  set sessions {}
+  foreach corner {SS FF} {
+    set figures $::check_out/$::check_name.$corner.tsv
+    set log $::check_out/$::check_name.$corner.log
+    file delete $figures
+    set ::env(CHECK_CORNER) $corner
+    set ::env(CHECK_FIGURES) $figures
+    set pipe [open "|[list [info nameofexecutable] -no_splash -threads $threads -exit $script] >& $log" w]
+    unset ::env(CHECK_CORNER)
+    dict set sessions $corner [list $pipe $figures $log]
+  }
+  set results {}
+  dict for {corner session} $sessions {
+    lassign $session pipe figures log
+    if {[catch {close $pipe}]} {
+      check_result 0 "$corner: the corner session failed, see $log"
+      continue
+    }
+    if {![file readable $figures]} {
+      check_result 0 "$corner: the corner session wrote no figures, see $log"
+      continue
+    }
+    set file [open $figures]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {[lindex $lines end] ne "end"} {
+      check_result 0 "$corner: the figures in $figures are incomplete"
+      continue
+    }
+    set table {}
+    foreach line [lrange $lines 0 end-1] {
+      set fields [split $line \t]
+      if {[llength $fields] < 2} {
+        check_result 0 "$corner: unparsed line in $figures: $line"
+        continue
+      }
+      dict set table [lindex $fields 0] [lrange $fields 1 end]
+    }
+    dict set results $corner $table
+  }
+  return $results
+}
+
+proc check_figure {key args} {
+  puts $::check_figures [join [list $key {*}$args] \t]
+}
+
+proc check_corner_done {} {
+  puts $::check_figures end
+  close $::check_figures
+}
+
+# DESIGN
+proc check_libraries {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+    }
+    lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $::check_macros {
+    lappend files $::platform_dir/lib/NLDM/$macro.lib
+  }
+  return $files
+}
+
+# A design counts as routed when most of its signal nets have wires.
+proc check_is_routed {} {
+  set nets 0
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] < 2} continue
+    incr nets
+    if {[$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  return [expr {$nets > 0 && $wired > 0.9 * $nets}]
+}
+
+proc check_load_design {} {
+  set corner $::env(CHECK_CORNER)
+  set ::check_figures [open $::env(CHECK_FIGURES) w]
+  foreach library [check_libraries $corner] {
+    if {![file readable $library]} {
+      error "cannot read the library $library"
+    }
+    read_liberty $library
+  }
+
+  check_read_layout
+  if {[info exists ::check_edit]} {
+    check_figure note "layout edited by $::check_edit"
+  }
+
+  # CONSTRAINTS
+  # Clocks are propagated unless the layout has no tree yet.
+  if {![check_setting CHECK_IDEAL_CLOCKS 0]} {
+    set ::clock_tree_built 1
+  }
+  read_sdc [check_setting CHECK_SDC $::project_dir/constraints/func.sdc]
+
+  # PARASITICS
+  # The SPEF given, or the one beside the layout, is read after the
+  # constraints, which set the port loads. A routed layout without one is
+  # extracted with the kit's rules. A layout without wires gets placement
+  # estimates, which fail the parasitics item.
+  set spef [check_setting CHECK_SPEF ""]
+  if {$spef eq "" && [file readable [file rootname $::check_layout].spef]} {
+    set spef [file rootname $::check_layout].spef
+  }
+  if {$spef eq "" && [check_is_routed]} {
+    set spef $::check_out/[file rootname [file tail $::check_layout]].$::check_name.$corner.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    check_figure note "extracted $spef with the kit's rules"
+  }
+  if {$spef ne ""} {
+    if {![file readable $spef]} {
+      error "cannot read the parasitics $spef"
+    }
+    read_spef $spef
+    sta::with_output_to_variable report {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $report -> missing]} {
+      error "unreadable parasitic annotation report"
+    }
+    check_figure parasitics [expr {$missing == 0}] "$spef, $missing drivers unannotated"
+  } else {
+    source $::platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    check_figure parasitics 0 "the layout is not routed, figures rest on placement estimates"
+  }
+  report_checks -path_delay max -format end > /dev/null
+}
+
+# The early and late arrival of a clock's rising edge at a pin.
+proc check_clock_arrival {pin clock} {
+  sta::with_output_to_variable report [list report_arrival $pin]
+  foreach line [split $report \n] {
+    if {![regexp "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)$" [string trim $line] -> rise_early rise_late fall_early fall_late]} continue
+    if {[string is double -strict $rise_late]} {
+      return [list $rise_early $rise_late]
+    }
+    if {[string is double -strict $fall_late]} {
+      return [list $fall_early $fall_late]
+    }
+  }
+  return {}
+}
+
+proc check_clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# The register cells in the fan-in of a pin that a clock other than the given
+# one launches: the sources of a crossing into a register of that clock.
+proc check_crossing_sources {pin clock} {
+  set sources {}
+  foreach cell [get_fanin -to $pin -flat -startpoints_only -only_cells] {
+    set clock_pin [check_clock_pin $cell]
+    if {$clock_pin eq ""} continue
+    set names [lmap launch [get_property $clock_pin clocks] { get_name $launch }]
+    if {[llength $names] > 0 && $clock ni $names} {
+      lappend sources $cell
+    }
+  }
+  return $sources
+}
+
+# The delay of a path from its launching register's clock pin to its end,
+# with the clock's latency at that pin taken off: {delay source end}, or an
+# empty list where the path can't be read. The path's figures are read before
+# the clock arrival, because reporting an arrival frees the path.
+proc check_path_delay {end} {
+  set points [get_property $end points]
+  if {[llength $points] < 2} {
+    return {}
+  }
+  set first [get_property [lindex $points 0] pin]
+  set last [get_property [lindex $points end] pin]
+  set arrival [get_property [lindex $points end] arrival]
+  set clock [get_property $end startpoint_clock]
+  if {$clock eq "" || $clock eq "NULL"} {
+    return {}
+  }
+  set clock [get_name $clock]
+  set source [get_cells -of_objects $first]
+  set clock_pin [check_clock_pin $source]
+  if {$clock_pin eq ""} {
+    return {}
+  }
+  set launch [check_clock_arrival $clock_pin $clock]
+  if {[llength $launch] != 2} {
+    return {}
+  }
+  list [expr {$arrival - [lindex $launch 1]}] [get_full_name $source] [get_full_name $last]
+}
