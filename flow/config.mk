@@ -35,7 +35,13 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/regions.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# Cells pack to this density along the edges of the lane and tracker
+# regions, where the routes between them crowd.
+export PLACE_DENSITY = 0.58
+# Repair aims a tenth under the slew and load limits, which extracted wires
+# exceeded by up to 3% on a few nets.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl

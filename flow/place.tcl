@@ -1,3 +1,4 @@
 source [file join [file dirname [info script]] scan.tcl]
 scan_stitch_chains $::env(SCAN_CHAINS)
+scan_buffer_ports $::env(SCAN_CHAINS)
 global_connect

@@ -43,11 +43,79 @@ proc make_region {block name box insts} {
   return [llength $insts]
 }
 
+# The netlist is flat, so the logic between a slice's registers has no module
+# name and would be placed outside the slice. A cell without a name of its own
+# joins a slice when none of its nets reaches a named cell outside the slice or
+# another region, and at least as many of its nets reach the slice as reach
+# only other cells without a name. This repeats until no cell joins.
+proc absorb_logic {block owner} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $owner $inst] && [regexp {^_\d+_$} [$inst getName]]} {
+      lappend candidates $inst
+    }
+  }
+  set joined 1
+  while {$joined > 0} {
+    set joined 0
+    set rest {}
+    foreach inst $candidates {
+      set group ""
+      set owned 0
+      set open 0
+      set foreign 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set others [$net getITerms]
+        if {[llength $others] > 32} continue
+        set reaches ""
+        foreach other $others {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          if {[dict exists $owner $neighbour]} {
+            set name [dict get $owner $neighbour]
+            if {($group ne "" && $name ne $group) || ($reaches ne "" && $reaches ne $name)} {
+              set foreign 1
+            }
+            set group $name
+            set reaches $name
+          } elseif {![regexp {^_\d+_$} [$neighbour getName]]} {
+            set foreign 1
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set foreign 1
+        }
+        if {$reaches ne ""} {
+          incr owned
+        } else {
+          incr open
+        }
+      }
+      if {!$foreign && $owned > 0 && $owned >= $open} {
+        dict set owner $inst $group
+        incr joined
+      } else {
+        lappend rest $inst
+      }
+    }
+    set candidates $rest
+  }
+  return $owner
+}
+
 # LANE SLICES
 # Each lane's receive and read sides, its synchronizers, clock select, reset
 # synchronizer and PHY write register sit in a region above its own pins. The
 # regions tile the pin field, each reaching halfway to its neighbours' pins.
-set depth [expr {round(30.0 * $dbu)}]
+# A slice holds the lane's registers and the unnamed logic between them, and
+# is as deep as these need at the fill below, in whole rows: the check lanes,
+# with half the pins, get narrow and deep slices. Slices of registers alone,
+# 30 um deep, were half empty, while their logic was packed against their top
+# edge and its routes overflowed there.
+set slice_fill 0.45
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spans {}
 for {set lane 0} {$lane < 20} {incr lane} {
   set names [list "lane_clk\[$lane\]" "phy_rd_valid\[$lane\]"]
@@ -57,32 +125,63 @@ for {set lane 0} {$lane < 20} {incr lane} {
   lappend spans [pin_span $block $names]
 }
 set edges {}
+set owner {}
 for {set lane 0} {$lane < 20} {incr lane} {
   lassign [lindex $spans $lane] low high
   set west [expr {$lane % 10 == 0 ? $low - ($high - $low) / 20 : ($low + [lindex $spans $lane-1 1]) / 2}]
   set east [expr {$lane % 10 == 9 ? $high + ($high - $low) / 20 : ($high + [lindex $spans $lane+1 0]) / 2}]
-  set west [expr {round($west)}]
-  set east [expr {round($east)}]
-  lappend edges [list $west $east]
+  lappend edges [list [expr {round($west)}] [expr {round($east)}]]
   set subchannel [expr {$lane / 10}]
   set write_bit [expr {32 * ($lane % 10)}]
   set prefixes [list "g_lane\[$lane\]." "g_lane_reset\[$lane\]." "g_lane_clock\[$lane\]."]
   for {set bit $write_bit} {$bit < $write_bit + 32} {incr bit} {
     lappend prefixes "g_subchannel\[$subchannel\].u_write_path.phy_data\[$bit\]\$"
   }
-  set count [make_region $block lane_$lane [list $west [$core yMin] $east [expr {[$core yMin] + $depth}]] \
-    [members $block $prefixes]]
-  puts "regions: lane $lane holds $count cells over [format %.1f [expr {($east - $west) / double($dbu)}]] um"
+  foreach inst [members $block $prefixes] {
+    dict set owner $inst lane_$lane
+  }
+}
+set owner [absorb_logic $block $owner]
+set slices {}
+dict for {inst name} $owner {
+  dict lappend slices $name $inst
+}
+
+for {set lane 0} {$lane < 20} {incr lane} {
+  lassign [lindex $edges $lane] west east
+  set insts [dict get $slices lane_$lane]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set depth [expr {int(ceil($area / $slice_fill / ($east - $west) / $row_height)) * $row_height}]
+  set count [make_region $block lane_$lane [list $west [$core yMin] $east [expr {[$core yMin] + $depth}]] $insts]
+  puts [format "regions: lane %d holds %d cells over %.1f by %.1f um" $lane $count \
+    [expr {($east - $west) / double($dbu)}] [expr {$depth / double($dbu)}]]
 }
 
 # TRACKER
 # The tracker's entries and comparators fill the centre between the two
 # subchannels' lane slices, beside the command port registers; its line
-# buffers stay with the SRAM row.
+# buffers stay with the SRAM row. Like a slice, the region takes in the
+# unnamed logic between its registers and is as deep as it needs.
+set tracker_fill 0.5
 set west [lindex $edges 9 1]
 set east [lindex $edges 10 0]
-set tracker [lmap inst [members $block {u_tracker. g_subchannel[0].u_cmd_queue.in_ g_subchannel[1].u_cmd_queue.in_}] {
-  expr {[string match *u_line_buffer* [$inst getName]] ? [continue] : $inst}
-}]
-set count [make_region $block tracker [list $west [$core yMin] $east [expr {[$core yMin] + round(40.0 * $dbu)}]] $tracker]
-puts "regions: tracker holds $count cells over [format %.1f [expr {($east - $west) / double($dbu)}]] um"
+set owner {}
+foreach inst [members $block {u_tracker. g_subchannel[0].u_cmd_queue.in_ g_subchannel[1].u_cmd_queue.in_}] {
+  if {![string match *u_line_buffer* [$inst getName]]} {
+    dict set owner $inst tracker
+  }
+}
+set tracker [dict keys [absorb_logic $block $owner]]
+set area 0.0
+foreach inst $tracker {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+}
+set depth [expr {int(ceil($area / $tracker_fill / ($east - $west) / $row_height)) * $row_height}]
+set count [make_region $block tracker [list $west [$core yMin] $east [expr {[$core yMin] + $depth}]] $tracker]
+puts [format "regions: tracker holds %d cells over %.1f by %.1f um" $count \
+  [expr {($east - $west) / double($dbu)}] [expr {$depth / double($dbu)}]]

@@ -187,3 +187,37 @@ proc scan_remove_ties {net} {
     }
   }
 }
+
+# Port buffering ran before the chains reached the scan ports, so each scan
+# port gets its own buffer here, beside its pin.
+proc scan_buffer_ports {count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffered 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    foreach {port direction} [list "scan_in\[$chain\]" input "scan_out\[$chain\]" output] {
+      set bterm [$block findBTerm $port]
+      set outer [$bterm getNet]
+      set inner [odb::dbNet_create $block "${port}_buffered"]
+      set buffer [odb::dbInst_create $block $master "scan_port_buffer_${chain}_$direction"]
+      if {$direction eq "input"} {
+        foreach iterm [$outer getITerms] {
+          $iterm disconnect
+          $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+      } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 1080}]
+      $buffer setPlacementStatus PLACED
+      incr buffered
+    }
+  }
+  puts "scan: $buffered scan ports buffered"
+}
