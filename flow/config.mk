@@ -2,6 +2,12 @@ export DESIGN_NAME = scrb
 export PLATFORM = asap7
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
+# REPORTS
+# Each stage ends with the flow's own report of slack and clocks. The stock
+# metrics would time from inputs that select a clock ahead of the registers
+# that port delays count from, which does not end.
+export SKIP_REPORT_METRICS = 1
+
 # DESIGN
 export EB_DEPTH ?= 6
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
@@ -48,6 +54,18 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 export SCAN_CHAINS = 24
 # Both flip-flops of every data synchronizer stay out of the chains.
 export SCAN_EXCLUDED = *_sync.meta* *_sync.q*
+
+# CLOCK TREE
+# Each tree starts at its clock multiplexer, which is not copied. The SRAMs
+# come off the clock for the tree and join its leaves afterwards, and the
+# lane and management trees are delayed to the core tree's latency. Timing is
+# repaired after the constraints are read again on the built trees, so that
+# port delays count from their mean arrival.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export CTS_ARGS = -max_skew 40 -max_slew 55 -no_gate_clones
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

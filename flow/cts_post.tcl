@@ -1,0 +1,188 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc tree_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+    return 0
+  }
+  return 1
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Walks a clock net through the buffers and inverters of its tree, not through
+# clock gates, and gives {net inverted} for every net reached.
+proc tree_nets {root} {
+  set found [list [list $root 0]]
+  set queue $found
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![tree_cell $inst]} continue
+      set flip [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set next [list [$output getNet] [expr {$inverted ^ $flip}]]
+          lappend found $next
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# SRAM CLOCK PINS
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# level above the register leaf nearest that pin (on its own clock, not behind
+# a clock gate, of the same polarity). It is then clocked about as late as the
+# registers around it.
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry name root_name
+  set macro [$block findInst $name]
+  set pin [$macro findITerm clk]
+  lassign [pin_center $pin] px py
+  set leaf ""
+  set leaf_distance ""
+  foreach reached [tree_nets [$block findNet $root_name]] {
+    lassign $reached net inverted
+    if {$inverted} continue
+    set registers 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0 || $driver eq "" || ![tree_cell [$driver getInst]]} continue
+    lassign [pin_center $driver] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$leaf eq "" || $distance < $leaf_distance} {
+      set leaf [$driver getInst]
+      set leaf_distance $distance
+    }
+  }
+  if {$leaf eq ""} {
+    error "clock tree: no register leaf of $root_name for $name"
+  }
+  set parent [[$leaf findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # The pin lies on the macro's edge that faces its channel; the buffer goes
+  # into the channel, and legalizing finds it a site there.
+  set box [$macro getBBox]
+  set side [expr {abs($px - [$box xMin]) < abs($px - [$box xMax]) ? -1 : 1}]
+  $buffer setLocation [expr {$px + $side * round(2.0 * $dbu)}] [expr {$py - round(2.0 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s on %s from %s, leaf %.1f um away" $name [$buffer getName] \
+    [$parent getName] [expr {$leaf_distance / double($dbu)}]]
+  incr index
+}
+global_connect
+
+# CONSTRAINTS
+# Port delays count from the registers' mean clock arrival, which the tree now
+# gives, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+
+# TREE BALANCE
+# In shift mode scan_clk drives every tree through its multiplexer. The lane
+# and management trees are short beside the core tree, so their registers
+# launched too early for hold on the functional crossings into the core and
+# at the register port's outputs. Each of them gets a chain of buffers at its
+# root until its mean latency at the slow corner reaches the core tree's.
+proc delay_tree_root {block mux index master target clock} {
+  set root [[$mux findITerm Y] getNet]
+  set loads [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  lassign [$mux getLocation] x y
+  set count 0
+  set net $root
+  while {$target - [mean_clock_arrival $clock slow] > 10.0} {
+    set buffer [odb::dbInst_create $block $master "clock_delay_${index}_$count"]
+    set next [odb::dbNet_create $block "clock_delay_${index}_$count"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    set net $next
+    incr count
+    estimate_parasitics -placement
+  }
+  return $count
+}
+
+estimate_parasitics -placement
+set target [mean_clock_arrival core_clk slow]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set roots {}
+for {set lane 0} {$lane < 20} {incr lane} {
+  lappend roots "g_lane_clock\\\[$lane\\\].u_clock_mux.u_select" lane_clk_$lane
+}
+lappend roots u_mgmt_clock_mux.u_select mgmt_clk
+set index 0
+foreach {name clock} $roots {
+  set count [delay_tree_root $block [$block findInst $name] $index $delay_master $target $clock]
+  puts [format "clock tree: %s delayed by %d buffers, mean latency %.1f against %.1f at the slow corner" \
+    $clock $count [mean_clock_arrival $clock slow] $target]
+  incr index
+}
+global_connect
+read_sdc $::env(FLOW_SDC_FILE)
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# LANE TREES
+# Each lane's tree must stay inside its slice, beside the registers it clocks.
+set outside 0
+for {set lane 0} {$lane < 20} {incr lane} {
+  lassign [dict get $::slice_boxes lane_$lane] x_low y_low x_high y_high
+  set mux [$block findInst "g_lane_clock\\\[$lane\\\].u_clock_mux.u_select"]
+  set cells 0
+  set stray 0
+  foreach reached [lrange [tree_nets [[$mux findITerm Y] getNet]] 1 end] {
+    foreach iterm [[lindex $reached 0] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {$x < $x_low || $y < $y_low || $x > $x_high || $y > $y_high} {
+        incr stray
+      }
+      incr cells
+    }
+  }
+  puts "clock tree: lane $lane has $cells tree cells, $stray outside its slice"
+  incr outside $stray
+}
+if {$outside > 0} {
+  puts "clock tree: $outside lane tree cells stand outside their slices"
+}
+
+source [file join [file dirname [info script]] stage_report.tcl]
+report_stage cts
