@@ -70,3 +70,8 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_pre_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_global.tcl
+
+# FINISHING
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
