@@ -21,3 +21,7 @@ endef
 LAYOUT_TOOL = $(shell command -v laypnr)
 LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_TOOL)
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit
+
+# PICTURES
+# OpenROAD's viewer draws the layout; laypnr has none.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit
