@@ -136,3 +136,10 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def
 	@$(FLOW_CHECK_ENV) FLOW_DEF=$< FLOW_EDIT=$(PROJECT_DIR)/tests/cases/bad_floorplan.tcl \
 	  $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; \
 	  grep "^check_floorplan:" $(FLOW_LOGS)/check_floorplan_bad.log; grep -q "^check_floorplan: [0-9]* failed" $(FLOW_LOGS)/check_floorplan_bad.log
+
+# PICTURE
+# A picture of the routed layout for the documents.
+.PHONY: layout-picture
+layout-picture: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_CHECK_ENV) FLOW_DEF=$< FLOW_PICTURE=$(PROJECT_DIR)/doc/layout.png \
+	  $(PICTURE_RUN) $(PROJECT_DIR)/scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
