@@ -64,7 +64,7 @@ check_run {
   set figures [check_corner_sessions [info script]]
   dict for {corner table} $figures {
     if {[dict exists $table note]} {
-      check_note "$corner: [dict get $table note]"
+      check_note "$corner: [join [dict get $table note]]"
     }
     if {![dict exists $table parasitics]} {
       check_result 0 "$corner parasitics: no record"

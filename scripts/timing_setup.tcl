@@ -114,37 +114,70 @@ proc check_load_design {} {
   read_sdc [check_setting CHECK_SDC $::project_dir/constraints/func.sdc]
 
   # PARASITICS
-  # The SPEF given, or the one beside the layout, is read after the
-  # constraints, which set the port loads. A routed layout without one is
-  # extracted with the kit's rules. A layout without wires gets placement
-  # estimates, which fail the parasitics item.
+  # A SPEF given is read after the constraints, which set the port loads: a
+  # file serves both corners, a folder holds one for each (SS.spef, FF.spef),
+  # as sign-off writes them. Without one, a routed layout is extracted with the
+  # kit's rules, and a layout without wires gets placement estimates, which
+  # fail the parasitics item.
   set spef [check_setting CHECK_SPEF ""]
-  if {$spef eq "" && [file readable [file rootname $::check_layout].spef]} {
-    set spef [file rootname $::check_layout].spef
+  if {[file isdirectory $spef]} {
+    set spef [file join $spef $corner.spef]
   }
   if {$spef eq "" && [check_is_routed]} {
-    set spef $::check_out/[file rootname [file tail $::check_layout]].$::check_name.$corner.spef
+    set spef $::check_out/$::check_name.$corner.spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
-    check_figure note "extracted $spef with the kit's rules"
+    check_figure note "extracted with the kit's rules into $spef"
   }
   if {$spef ne ""} {
     if {![file readable $spef]} {
       error "cannot read the parasitics $spef"
     }
     read_spef $spef
-    sta::with_output_to_variable report {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $report -> missing]} {
-      error "unreadable parasitic annotation report"
-    }
-    check_figure parasitics [expr {$missing == 0}] "$spef, $missing drivers unannotated"
+    check_annotation $spef
   } else {
     source $::platform_dir/setRC.tcl
     estimate_parasitics -placement
     check_figure parasitics 0 "the layout is not routed, figures rest on placement estimates"
   }
   report_checks -path_delay max -format end > /dev/null
+}
+
+# Every net with a load must have parasitics. The extractor leaves out nets
+# that only have a driver, such as the unused carry outputs of full adders.
+proc check_annotation {spef} {
+  sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  set listed 0
+  set headings 0
+  set missing 0
+  set loadless 0
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name -> count]} {
+      incr listed $count
+      incr headings
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "unparsed line in the parasitic annotation report: $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+      incr loadless
+    } else {
+      incr missing
+    }
+  }
+  if {$headings == 0 || $missing + $loadless != $listed} {
+    error "the parasitic annotation report lists $listed drivers, $missing + $loadless were read"
+  }
+  check_figure parasitics [expr {$missing == 0}] "$spef, $missing loaded nets without parasitics, $loadless nets without a load left out"
 }
 
 # The early and late arrival of a clock's rising edge at a pin.
