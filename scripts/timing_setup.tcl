@@ -153,12 +153,16 @@ proc check_annotation {spef} {
   set missing 0
   set loadless 0
   foreach line [split $report \n] {
-    set name [string trim $line]
-    if {$name eq ""} continue
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $name -> count]} {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
       incr listed $count
       incr headings
       continue
+    }
+    # A partially annotated driver is followed by its loads, indented further.
+    if {[regexp {^  \S} $line]} continue
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      error "unparsed line in the parasitic annotation report: $line"
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
