@@ -1000,8 +1000,14 @@ ranks, the range and the mask are taken when the copy starts.
 
 A copy range must not contain a line whose RETIRED the front end has already
 processed, because the block would read the older data of F and write it over
-S. After a core reset, software restarts the copy from the first line that the
-front end has not retired.
+S. After a core reset, software copies again exactly the lines that the front
+end still routes to F, and it takes their list from the front end. A restart
+covers one range from ``COPY_START`` to ``COPY_END``, so a list with gaps takes
+one copy per run of lines, each started once ``STATUS.copy_busy`` reads 0
+again. Starting again from the first line that the front end has not
+retired is wrong, because lines retire out of order. The front end answers
+requests in any order and a re-armed entry waits for its further COPY_WR, so a
+later line can already be on S while an earlier one is not.
 
 A copy line read with status 3 is written to S with the poison pattern, like
 an uncorrectable one. A lane reset while a copy is busy turns every COPY_RD in
@@ -1305,7 +1311,16 @@ Accesses in flight
   bundle, or not at all. The master gets no ``mgmt_ack`` for it either way.
 - At a core reset, the copy in progress is abandoned, and the front end's
   rules under `Credits and fe_ready`_ keep the data of every line on the rank
-  that the front end routes it to.
+  that the front end routes it to. Software then copies the remaining lines
+  as described under `Sparing`_.
+- A core reset cuts every write whose data window it meets. ``phy_wr_en``
+  falls at the first edge that samples ``core_rst_n`` low, while the front
+  end's column command has already gone to the DRAM, so the DRAM line of a
+  write-type descriptor whose beat 1 was due (edge n+9) at or after that edge
+  is undefined. This holds for WR, SCRUB_WR and COPY_WR alike. A cut COPY_WR
+  does no harm, because its line is routed back to F and copied again. For a
+  cut WR or SCRUB_WR the front end treats the line as lost until it is
+  written again.
 
 Minimum length
 --------------
@@ -1360,5 +1375,7 @@ violation is not specified, except for the protocol errors that it flags.
   subchannel has a descriptor in flight, and only RL values from 4 to 11.
 - Software writes the retired-row map after each core reset before it
   enables patrol, and edits it only with patrol disabled and idle.
-- A copy range holds no line whose RETIRED has been processed.
+- A copy range holds no line whose RETIRED has been processed. After a core
+  reset, software copies again the lines still routed to F, one range at a
+  time.
 - The lanes stay out of reset while ``STATUS.copy_busy`` is 1.
