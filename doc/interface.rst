@@ -756,7 +756,7 @@ Allocation
 Fill
   Beat k of a PATROL_RD or COPY_RD sampled at edge n is written, as the
   decoders left it, to the entry's slot at edge n+k+RL+F_OFF. The line's
-  status is kept in the entry.
+  status is kept in the entry from the write of beat 1, at edge n+RL+5.
 
 Drain
   Once the line is in the slot, and no redirect of it is still waiting, the
@@ -764,8 +764,8 @@ Drain
   fill or a redirect. There is one staging register per buffer kind per
   subchannel. The block then requests the write (SCRUB_WR R:L or COPY_WR S:L).
   When the write descriptor is sampled at edge m, the staged beats leave at
-  m+8 and m+9, encoded, with the poison pattern for a copy line of status 2
-  or 3.
+  m+8 and m+9, encoded. A beat of a copy line of status 2 or 3 is staged with
+  a poison flag, and it leaves with the poison pattern.
 
 Patrol
   A clean line retires the entry at once, with no writeback. A corrected line
@@ -811,7 +811,8 @@ The WR still goes to the PHY at n+8 and n+9 as usual. In addition:
   cannot fill. It would first fill at RL 15, and a hit that finds it full is
   dropped, which leaves its entry live for good.
 - The entry's line status becomes clean (uncorrectable with poison for a WR
-  without data).
+  without data) at edge n+RL+5, when beat 1 of the redirect is written into
+  the slot, and not at the hit.
 - A fill and a redirect of one entry land in descriptor order, so the slot
   ends with the data of whichever descriptor came last.
 
@@ -884,6 +885,22 @@ A patrol entry that has begun to drain by the edge of the hit (n+2) goes on
 and requests its SCRUB_WR, and the WR's beats replace the staged ones at n+8
 and n+9, so the SCRUB_WR carries the WR's data. One that has not begun waits
 for the redirect, its status becomes clean, and it retires with no writeback.
+
+Three rules give these outcomes:
+
+- Whether the entry's write has been sent is decided by descriptor order. The
+  write counts as sent from the edge at which its descriptor is sampled. A WR
+  sampled after the entry's COPY_WR (m < n) re-arms the entry even while that
+  COPY_WR's data has not yet left at m+8 and m+9, because the WR's beats
+  leave after the staged ones and can no longer replace them.
+- The entry's line status changes when the slot is written, at edge n+RL+5
+  for a redirect and at r+RL+5 for a fill. A fill of an earlier read that
+  lands after the hit therefore sets its status first, and the redirect's
+  later slot write replaces it with clean.
+- Poison is carried with each staged beat. A beat takes its poison flag from
+  the entry's line status when it is staged, and a WR that overwrites the
+  beat replaces the flag with its own (set only for a WR without data). The
+  entry's status at the time the beats leave is not used.
 
 Every COPY_WR of an entry carries the newest data of L in descriptor order at
 the edge it was sampled. The last COPY_WR of an entry follows every demand WR
