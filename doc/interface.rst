@@ -45,8 +45,8 @@ Parameters and constants
      - 4 to 11
      - read latency in edges, from a read-type descriptor to beat 0 in the
        capture registers. Training measures it and ``READ_LATENCY`` holds it
-       (0 while untrained). The front end's lead keeps it in this range, and
-       the block does not check it
+       (0 while untrained). The front end's lead keeps it in this range.
+       Training fails above 11 and does not check the lower bound
    * - START
      - 3, or 2 at ``EB_DEPTH`` 4
      - distance estimate of every lane after a start of the read pointers
@@ -496,24 +496,25 @@ TRAIN of the subchannel is pending: it waits, and takes the trained RL once
 that is published.
 
 Beat acceptance
-  A lane is valid in a beat when its captured word is valid with the right
-  lap and the lane is not listed in ``LANE_MISSING``. A beat is accepted when
-  at least nine of its ten lanes are valid. A lane that is not valid in an
-  accepted beat enters the decoders as zero symbols, so one missing device is
-  corrected like any other single-device error.
+  A lane is valid in a beat when the subchannel is trained, its captured word
+  is valid with the right lap and the lane is not listed in ``LANE_MISSING``.
+  A beat is accepted when at least nine of its ten lanes are valid. A lane
+  that is not valid in an accepted beat enters the decoders as zero symbols,
+  so one missing device is corrected like any other single-device error.
 
 No burst
   If fewer than nine lanes are valid in either beat, the line completes with
   status 3 and all-zero data.
 
 Untrained lanes
-  Acceptance does not look at ``STATUS.trained``. After a lane reset the
-  lanes restart with every offset at 0, and a burst that still arrives for a
-  read sampled before the reset is accepted at that read's expected edges if
-  nine lanes are valid there. Its lanes need not be aligned, so the read can
-  complete with any status and with symbols of the wrong beats, clean ones
-  included. The front end discards the returns of every read sampled before a
-  lane reset.
+  No lane is valid while ``STATUS.trained`` of the subchannel is 0, which is
+  the case after a core or lane reset, from the start of a training until its
+  result is published, and after a failed training. A word that arrives then
+  is neither decoded nor counted as a stray. A read in flight at a lane reset
+  completes at its expected edges. A beat captured before the core read side
+  is reset is decoded as usual, with a lane that the reset has already
+  cleared counted as not valid. A later beat finds no valid lane, so the read
+  completes with status 3.
 
 Stray beats
   A captured beat with any lane valid at an edge where no beat is expected is
@@ -570,14 +571,16 @@ TRAIN's burst at the same lead as any read burst.
 
 For a TRAIN sampled at edge n on subchannel s:
 
-- At edge n+2 the read pointers of all ten lanes restart at distance
-  estimate START (see `Lane window`_) with every offset cleared, and
-  ``READ_LATENCY``, ``STATUS.trained``, ``STATUS.training_failed`` and
-  ``LANE_MISSING`` of s are cleared. Reads still in flight at that edge are
-  lost, which the credit rule above rules out.
-- From then on, the first valid word of a lane in its capture register is
-  that lane's arrival. An arrived lane holds its read pointer until the last
-  lane arrives, and the number of edges it holds becomes its ``LANE_OFFSET``.
+- At edge n+2 ``READ_LATENCY``, ``STATUS.trained``,
+  ``STATUS.training_failed`` and ``LANE_MISSING`` of s are cleared, and the
+  read pointers of all ten lanes restart at distance estimate START (see
+  `Lane window`_) with every offset cleared. Reads still in flight at that
+  edge are lost, which the credit rule above rules out. Shortly after a reset
+  the restart waits for the pointers' first start (see below).
+- From then on, a lane arrives with the first valid word in its capture
+  register that follows an invalid one, the word held at the restart
+  included. An arrived lane holds its read pointer until the last lane
+  arrives, and the number of edges it holds becomes its ``LANE_OFFSET``.
 - Training closes at the first of these edges: all ten lanes have arrived,
   the first lane has been held MAX_HOLD edges, or n+63. A lane that has not
   arrived by then is missing.
@@ -590,10 +593,12 @@ For a TRAIN sampled at edge n on subchannel s:
   ``LANE_MISSING``, and RL (still the last arrival less n) is published once
   every capture is aligned, no later than edge n+RL+2M+2 with M =
   MAX_HOLD.
-- With two or more lanes missing, the training fails. ``READ_LATENCY`` stays
-  0, every offset returns to 0, ``STATUS.training_failed[s]`` and
-  ``IRQ_STATUS.training_fail`` are set, and ``LANE_MISSING`` lists the lanes
-  that did not arrive.
+- With two or more lanes missing, or with RL above 11, the training fails.
+  ``READ_LATENCY`` stays 0, every offset returns to 0,
+  ``STATUS.training_failed[s]`` and ``IRQ_STATUS.training_fail`` are set, and
+  ``LANE_MISSING`` lists the lanes that did not arrive. RL is the last arrival
+  less n here as well, so a training with one lane missing also fails above
+  11.
 
 The arrivals of the ten lanes must fall within MAX_HOLD edges of each other.
 The restart leaves the lanes up to one cycle apart according to their clock
@@ -601,8 +606,24 @@ phases, so a lane-to-lane skew at the PHY of up to MAX_HOLD - 1 cycles is
 always accepted. A lane listed in ``LANE_MISSING`` is never valid until the
 next training, because its offset is not known.
 
-Training does not check RL against its range of 4 to 11. A training that
-measures a larger or smaller RL succeeds, and the block then runs at that RL.
+The upper bound of 11 keeps the redirect queue from filling (see
+`Redirects`_). Training does not check the lower bound, so a training that
+measures an RL below 4 succeeds, and the front end's lead has to keep RL at 4
+or more.
+
+After a core or lane reset, the read pointers start for the first time at
+edge r+8, where r is the first core edge after the reset input rises. When
+the reset synchronizer takes the release one edge late, this is r+9. A TRAIN
+whose restart at n+2 would come before the first start waits for it, the
+first start then serves as the TRAIN's restart, and RL still counts from n.
+The TRAIN's burst must reach the capture registers at or after the first
+start, so a TRAIN sampled at edge r+g needs g + RL of at least 9 (8 if the
+synchronizer is known to take the release at r). The lanes of an earlier
+burst show no invalid word before their first valid one, or no valid word at
+all, so none of them arrives and the training fails rather than align on the
+wrong beat. The front end therefore sends no TRAIN before edge r+5, which
+meets the bound at every RL of 4 or more. After a core reset the reload of
+the 16 credits alone takes longer.
 
 Nothing returns on ``fe_rd`` for a TRAIN. Its queue entry is released at edge
 n+73, after every outcome of the training has been published, and the credit
@@ -708,10 +729,10 @@ that it has written and the core has not yet read, counted at a core edge. The
 legal window is a distance from 2 to ``EB_DEPTH - 1``.
 
 The block estimates each distance as the synchronized write count less the
-read count plus 2. A start of the read pointers, six edges after a lane or core
-reset and at every TRAIN, sets every lane's estimate to START. Training then
-holds each earlier lane back by its offset k, so that lane's estimate reads
-START + k.
+read count plus 2. A start of the read pointers, at edge r+8 after a lane or
+core reset (see `Training`_) and at every TRAIN, sets every lane's estimate to
+START. Training then holds each earlier lane back by its offset k, so that
+lane's estimate reads START + k.
 
 - A word read outside the window shows a lap mismatch. The lane is then not
   valid in that beat, and ``LANE_ERROR[i]`` is set. The check runs from the
@@ -807,21 +828,22 @@ The WR still goes to the PHY at n+8 and n+9 as usual. In addition:
   11. When the queue is full, ``fe_wr_ready`` stays low for those edges.
 - The hit waits in the subchannel's redirect queue of 8 places from edge n+3
   to n+RL+4. Hits come at most once per two edges, so a new hit finds at most
-  (RL+1)/2 rounded down earlier hits waiting, six at RL 11, and the queue
-  cannot fill. It would first fill at RL 15, and a hit that finds it full is
-  dropped, which leaves its entry live for good.
+  (RL+1)/2 rounded down earlier hits waiting, six at RL 11. Training and
+  register writes keep RL at 11 or less, so the queue cannot fill. A hit
+  that found it full would be dropped and leave its entry live for good.
 - The entry's line status becomes clean (uncorrectable with poison for a WR
   without data) at edge n+RL+5, when beat 1 of the redirect is written into
   the slot, and not at the hit.
 - A fill and a redirect of one entry land in descriptor order, so the slot
   ends with the data of whichever descriptor came last.
 
-RL here is ``READ_LATENCY`` when the hit is registered, and the schedule holds
-only while that equals the RL of the fills still in flight. A WR that hits an
-entry while its subchannel is untrained is scheduled with RL 0, much earlier
-than the fills, and its redirect can meet a fill on one macro, where the fill
-wins. The front end therefore sends an untrained subchannel nothing but
-TRAIN.
+RL here is the ``READ_LATENCY`` that the WR was sampled with, as for a read,
+so a later change by a lane reset, a TRAIN or a register write does not move
+the redirect. A WR sampled while ``READ_LATENCY`` is 0 takes the RL of a
+pending TRAIN of its subchannel once that is published. With no TRAIN pending
+its redirect goes at once, and it can meet a fill of a read still in flight
+on one macro, where the fill wins and the redirect is lost. The front end
+therefore sends an untrained subchannel nothing but TRAIN.
 
 Where requests meet
 ===================
@@ -933,9 +955,11 @@ One buffer macro
 A macro's write of a fill or a redirect happens at edge b+RL+F_OFF for the bus
 beat b that it belongs to. Descriptors of a subchannel are at least two edges
 apart and in bus order, so each bus beat belongs to at most one descriptor,
-and two writes never meet on one macro while RL stays fixed (see
-`Redirects`_ for the untrained case). A drain read uses only edges with no
-write scheduled. The register port has no access to the buffer macros.
+and every fill and redirect keeps the RL of its own descriptor. Two writes
+therefore never meet on one macro while the descriptors in flight share one
+RL, which the rules on ``READ_LATENCY`` writes and on untrained subchannels
+keep (see `Redirects`_). A drain read uses only edges with no write
+scheduled. The register port has no access to the buffer macros.
 
 Register port against hardware
 ------------------------------
@@ -954,8 +978,9 @@ Register port against hardware
   written as 0 and keeps each bit written as 1. An event in the edge of the
   write is counted after the clear.
 - ``READ_LATENCY`` and ``LANE_OFFSET``: a write is ignored for a subchannel
-  while it is training. Software writes them only while neither subchannel
-  has a descriptor in flight, because a ``READ_LATENCY`` write sets both.
+  while it is training. Software writes them only while no descriptor is in
+  flight on a subchannel that the write changes, because a new RL would let
+  the fills and redirects of later descriptors meet those in flight.
 - ``PATROL_START``: a write changes ``PATROL_POSITION`` only at the next
   enable of the patrol from idle.
 - ``RETIRED_MAP``: an access in the 256 core cycles after a core reset waits
@@ -1075,7 +1100,7 @@ at an index at or above ``RECORD_COUNT`` reads 0.
      - READ_LATENCY
      - RW
      - [5:0] RL of subchannel 0, [13:8] RL of subchannel 1 (0 = untrained).
-       A write sets both fields
+       A write sets each field that holds 4 to 11
    * - 0x0006
      - LANE_MISSING
      - RO
@@ -1161,9 +1186,11 @@ Field notes
 -----------
 
 - ``STATUS.trained[s]`` is 1 while ``READ_LATENCY`` of s is not 0. A write of
-  ``READ_LATENCY`` sets both subchannels, each to its field: a value from 1 to
-  63 makes the subchannel trained with that RL, and 0 untrained. The block
-  takes any value, so keeping RL within 4 to 11 is software's task.
+  ``READ_LATENCY`` takes each field on its own. A value from 4 to 11 makes
+  the subchannel trained with that RL. Any other value, 0 included, leaves
+  the subchannel as it was, and the write is still answered with
+  ``mgmt_err`` = 0. A subchannel therefore becomes untrained only by a reset
+  or a TRAIN.
   ``STATUS.training_failed[s]`` holds the result of the last training until
   the next TRAIN of s, a lane reset or a core reset.
 - ``STATUS.patrol_busy`` is 1 from the enable of the patrol until the walk
@@ -1288,10 +1315,10 @@ port accepts a transfer while the logic behind it is in reset.
        pointer, synchronizers, capture registers, training state
        and offsets. Both subchannels become untrained (``READ_LATENCY`` 0).
      - Every read in flight completes at its scheduled edges, so no tag is
-       lost and no later read shifts: with status 3 if no burst comes, and
-       decoded from unaligned lanes if one does (see `Read returns`_). The
-       tracker and the register port go on. The front end sends each
-       subchannel nothing but TRAIN until it is trained again.
+       lost and no later read shifts. A read with a beat captured after the
+       core read side is reset completes with status 3 (see `Read
+       returns`_). The tracker and the register port go on. The front end
+       sends each subchannel nothing but TRAIN until it is trained again.
    * - ``mgmt_rst_n``
      - Only the mgmt half of the register bridge (``mgmt_ack``, ``mgmt_err``
        and ``mgmt_irq`` at 0).
@@ -1378,7 +1405,10 @@ violation is not specified, except for the protocol errors that it flags.
   of L until RETIRED(L).
 - Every read-type descriptor, TRAIN included, is sent at one fixed lead
   before the PHY returns its burst, chosen so that RL lies in 4 to 11 (the
-  testbench's PHY makes it about 8). The block does not check the range.
+  testbench's PHY makes it about 8). Training fails above 11, and the block
+  does not check the lower bound.
+- After a core or lane reset, no TRAIN before edge r+5, r being the first
+  core edge after the reset input rises.
 - The PHY returns every burst with the lane-to-lane timing of the TRAIN that
   measured RL. The arrivals of a TRAIN burst's ten lanes fall within MAX_HOLD
   edges of each other, and during a training the subchannel's lanes carry no
@@ -1387,9 +1417,8 @@ violation is not specified, except for the protocol errors that it flags.
   other descriptor on that subchannel until the TRAIN's credit has come back.
 - An untrained subchannel, after a core reset, a lane reset or a failed
   training, gets no descriptor other than TRAIN.
-- The returns of reads sampled before a lane reset are discarded.
-- Software writes ``READ_LATENCY`` and ``LANE_OFFSET`` only while neither
-  subchannel has a descriptor in flight, and only RL values from 4 to 11.
+- Software writes ``READ_LATENCY`` and ``LANE_OFFSET`` only while no
+  descriptor is in flight on a subchannel that the write changes.
 - Software writes the retired-row map after each core reset before it
   enables patrol, and edits it only with patrol disabled and idle.
 - A copy range holds no line whose RETIRED has been processed. After a core
