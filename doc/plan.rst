@@ -243,8 +243,8 @@ Write path
    * - n
      - pin register, in the control band beside the pins
    * - n+1
-     - descriptor port register, read by the tracker's comparators beside it,
-       and the queue entry
+     - descriptor port register with the RL that the descriptor is sampled
+       with, read by the tracker's comparators beside it, and the queue entry
    * - n+2
      - hit and slot registered, the WR's line taken from the queue order
    * - n+7, n+8
@@ -271,10 +271,27 @@ compare and a 24-way hit encode with short wires. The slot write happens much
 later (edge n+k+RL+F_OFF), from a buffer write register beside the macro's
 channel.
 
+The hit is also registered per entry at n+2, and each entry's count of
+redirects still to land takes it one edge later. In that edge the registered
+hit counts as a waiting redirect, so the drain, the retirement and the patrol
+release see the same condition as with a direct count, and no port moves. The
+compare cycle then ends in a register instead of an add into all 24 counts,
+which are four bits wide because at RL 11 no more than eight redirects of one
+entry can be waiting. In a speed synthesis of the tracker alone at the slow
+corner this cut the longest path from the descriptor port from 734 to 654 ps
+(commit f056cf8).
+
 A write descriptor of an entry updates the entry at its own edge m+2, so the
 compare in the cycle after n+1 sees every write descriptor sampled at n-2 or
 earlier. Descriptors of one subchannel are two edges apart, so "sampled before
-the demand WR" and "seen by its compare" are the same thing.
+the demand WR" and "seen by its compare" are the same thing. A copy entry
+whose COPY_WR the compare has seen counts as sent and is re-armed, although
+that write's data leaves only at m+8 and m+9, because the WR's beats leave
+after the staged ones and cannot replace them. The entry's line status is
+set by the slot writes (beat 1 at n+RL+5) and not by the hit, and each staged
+beat carries its own poison flag. The interface specification gives these
+rules under "Where requests meet", and the notes on the protocol models show
+why each is needed.
 
 Each subchannel sends one request per edge. Entries of a subchannel share its
 request port round robin, and the allocator takes an edge that no entry wants.
@@ -463,24 +480,45 @@ retrains before any lane drifts by a cycle.
 Training
 --------
 
-The pointers start about six cycles after a lane or core reset, once the
-write-pointer synchronizers carry the lanes' counts, and again at edge n+2 of
-every TRAIN. Reads in flight at a TRAIN are lost, which is why the front end
-holds all its credits before it sends one.
+After a lane or core reset the pointers start for the first time at edge r+8,
+r being the first core edge after the reset input rises. The reset
+synchronizer releases the core read side after edge r+1, and the start waits
+six more cycles, by which time the write-pointer synchronizers carry the
+lanes' counts. A reset synchronizer that takes the release one edge late
+moves the start to r+9. The pointers start again at edge n+2 of every TRAIN.
+Reads in flight at a TRAIN are lost, which is why the front end holds all its
+credits before it sends one.
 
-Training aligns on data. Each lane stalls its read pointer from its first
-valid word until the last lane arrives, so the stall count is its offset and
-the latest lane keeps its start position. Training closes when all ten lanes
-have arrived, when the first has been held MAX_HOLD cycles, or at count 63.
-With one lane missing, the lanes held past the last arrival step forward again
-by that excess, one double step per cycle, and the result is published only
-when every capture register is aligned. The TRAIN's queue entry is held for 72
-cycles, past the longest of these outcomes, and its release returns the credit
-that tells the front end the training is over.
+A TRAIN whose start would come before the first start waits for it. The first
+start then serves as the TRAIN's start, the training count still runs from
+the TRAIN, and no further start follows to undo the offsets (commit a17887c).
+The burst must reach the capture registers at or after the first start, so a
+TRAIN sampled at edge r+g trains only with g + RL of at least 8, or 9 with
+the late synchronizer. The interface asks the front end to send no TRAIN
+before r+5, which meets this at RL 4 and above. After a core reset the credit
+reload delays the TRAIN further.
 
-The lower end of the read-latency range comes from the restart: a training
-word captured at edge n+3 or later is measured from the restarted pointers, so
-RL must be at least 3, and the range starts at 4 to keep an edge in hand.
+Training aligns on data. A lane arrives with its first valid word after an
+invalid one, so a burst that is already arriving when the pointers start is
+not taken from its second beat, which would give an RL one too large. Its
+lanes do not arrive and the training fails where the front end can see it.
+Each arrived lane stalls its read pointer until the last lane arrives, so the
+stall count is its offset and the latest lane keeps its start position.
+Training closes when all ten lanes have arrived, when the first has been held
+MAX_HOLD cycles, or at count 63. With one lane missing, the lanes held past
+the last arrival step forward again by that excess, one double step per cycle,
+and the result is published only when every capture register is aligned. The
+TRAIN's queue entry is held for 72 cycles, past the longest of these outcomes,
+and its release returns the credit that tells the front end the training is
+over.
+
+Training fails with two or more lanes missing, and also when the last
+arrival comes more than 11 edges after the TRAIN, with or without a missing
+lane (commit 16ff6c6). The upper bound protects the redirect queue (see
+`Redirects and the read-latency range`_). The lower end of the range comes
+from the restart. A training word captured at edge n+3 or later is measured
+from the restarted pointers, so RL must be at least 3, and the range starts
+at 4 to keep an edge in hand. Training does not reject an RL below 4.
 
 Lap check and drift monitor
 ---------------------------
@@ -497,10 +535,14 @@ lags by three cycles, and the lap check remains the exact test.
 
 The lane side also compares its write count with its synchronized read count,
 which lags by one or two cycles there, and raises an overflow level at a
-difference of ``EB_DEPTH`` + 2 or more, when the reader is at least one entry
-outside the window. The level crosses to the core through a synchronizer, is
-ignored for 7 cycles after a start or a double step while the lane's view of
-the read pointer settles, and sets ``IRQ_STATUS.lane_overflow`` while high.
+difference of ``EB_DEPTH`` + 2 or more. The difference seen there is the
+distance at the core's last read plus one, or plus two when the synchronizer
+takes a cycle longer. Inside the window it is therefore at most
+``EB_DEPTH`` + 1, and the level rises only when the reader is at least one
+entry outside the window. The level crosses to the core through a
+synchronizer, is ignored for 7 cycles after a start or a double step while the
+lane's view of the read pointer settles, and sets ``IRQ_STATUS.lane_overflow``
+while high.
 
 Buffer macros
 =============
@@ -582,10 +624,17 @@ A redirect is written to the macro at n+k+RL+4 from a register loaded at
 n+k+RL+3, with the same 2:1 select as a fill. Its data is read again from the
 demand line's write-queue slot, which stays allocated until then. Each
 subchannel keeps the hits in a redirect queue of 8 places, each with the queue
-slot, the tracker entry, a no-data flag and the due edge (16 bits). A hit
-waits from n+3 to n+RL+4, and hits are at least two edges apart, so a new hit
-finds at most (RL+1)/2 rounded down waiting, six at RL 11. The queue would
-first fill at RL 15.
+slot, the tracker entry, a no-data flag, the due edge and a flag for a WR
+sampled at RL 0 (17 bits). A hit waits from n+3 to n+RL+4, and hits are at
+least two edges apart, so a new hit finds at most (RL+1)/2 rounded down
+waiting, six at RL 11. The queue would first fill at RL 15.
+
+Every redirect keeps the RL that its WR was sampled with, as a read does, so
+it lands on the schedule of the fills sampled around it even when a lane
+reset, a TRAIN or a register write changes ``READ_LATENCY`` in between (commit
+a314226). The descriptor port register holds that RL for each descriptor. A
+WR sampled at RL 0 waits for the RL of a pending TRAIN, and with no TRAIN
+pending its redirect goes at once.
 
 The range of 4 to 11 is a choice of the interface. The front end sends every
 read-type descriptor at a fixed lead before its burst, so RL does not follow
@@ -595,10 +644,13 @@ bounds the extra time that a redirected line holds its queue slot, RL - 4
 edges beyond n+9, at 7 edges. The slot hold replaces a store of redirected
 beats, which would have needed RL - 4 beats of 263 bits per subchannel.
 
-The block checks neither bound, so the front end's lead is the only guard.
-A redirect also assumes that the fills still in flight use the RL of the hit,
-which fails while a subchannel is untrained, and the interface therefore
-allows an untrained subchannel nothing but TRAIN.
+Training fails above 11 and a ``READ_LATENCY`` write outside 4 to 11 is
+ignored, so RL never exceeds 11 (commit 16ff6c6). Nothing checks the lower
+bound, which is left to the front end's lead. One case still lets a redirect
+meet a fill. A WR sampled at RL 0 with no TRAIN pending is redirected at
+once, and it can meet the fill of a read sampled before a lane reset with
+the old RL, where the fill wins. The interface therefore allows an untrained
+subchannel nothing but TRAIN.
 
 Register bits
 =============
@@ -630,12 +682,13 @@ bits. This is a count from the plan, not from synthesis.
      - 1,120
      - line-status stage, read-return port register, descriptor pipeline
    * - cmd_queue x 2
-     - 1,844
-     - 16 entries of 52 bits and two port stages
+     - 1,856
+     - 16 entries of 52 bits, two port stages and the descriptor's RL
    * - write_path x 2
-     - 6,552
+     - 6,580
      - input register, queue of 8 beats, source register, PHY write
-       registers, redirect queue of 8 x 16 and redirect register of 264
+       registers, the write's RL, redirect queue of 8 x 17 and redirect
+       register of 264
    * - tracker
      - 4,784
      - 24 entries, four staging registers of two beats, six buffer write registers
@@ -649,7 +702,7 @@ bits. This is a count from the plan, not from synthesis.
      - 600
      - registers and bundles
    * - total
-     - 24,478
+     - 24,518
      -
 
 At 0.3645 um2 for the scan flop SDFHx1, the registers alone need about 8,900
@@ -1154,7 +1207,7 @@ Estimates and pending figures
      - **pending**
      - to be taken from the recorded run of the first synthesis
    * - register bits
-     - 24,478
+     - 24,518
      - derived in this plan, to be compared with the first synthesis
    * - core outline
      - 330.05 x 110.16 um
@@ -1176,5 +1229,5 @@ Estimates and pending figures
      - budget, to be measured on the first clock tree at SS
    * - read latency
      - 4 to 11
-     - the interface's range, set by the front end's lead and not checked by
-       the block
+     - the interface's range, set by the front end's lead. Training and
+       register writes hold the upper bound (commit 16ff6c6)
