@@ -172,7 +172,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=phase +phase=0 +seed=1",
+      "+test=phase +phase=1 +seed=1",
+      "+test=phase +phase=2 +seed=1",
+      "+test=phase +phase=3 +seed=1",
+      "+test=phase +phase=4 +seed=1",
+      "+test=phase +phase=5 +seed=1",
+      "+test=phase +phase=6 +seed=1",
+      "+test=phase +phase=7 +seed=1",
+      "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=codec +seed=2",
+      "+test=sparing +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
