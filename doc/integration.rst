@@ -138,8 +138,9 @@ specification, in the section named.
   burst, so that RL falls in the specified range (Parameters and constants).
 - TRAIN only with all 16 descriptor credits held, then nothing else on that
   subchannel until the TRAIN's credit returns (Training).
-- Nothing but TRAIN to an untrained subchannel, and the returns of reads sent
-  before a lane reset discarded (Read returns, Redirects).
+- Nothing but TRAIN to an untrained subchannel (Redirects), and after a lane
+  or core reset no TRAIN before edge r+5, r being the first core edge after
+  the reset input rises (Training).
 - From COPY_DONE(L) to RETIRED(L), L routed to S and new demand accesses of L
   held (Requests).
 - Write data with valid and ready, and ``fe_wr_ready`` allowed to stay low
@@ -158,6 +159,9 @@ The tracker's state is then gone, so the front end:
 - routes every line whose COPY_DONE it has seen and whose RETIRED it has not
   yet processed back to its failing rank F, which still holds the newest
   data, and releases the accesses of those lines that it holds there,
+- treats the line of every WR or SCRUB_WR whose beat 1 was due at or after
+  the edge at which ``fe_ready`` fell as lost until it is written again,
+  because the reset cut its data and left the DRAM line undefined,
 - waits for ``fe_ready`` to rise, counts the 16 credit pulses of each
   subchannel, and grants its request credits again.
 
@@ -173,9 +177,9 @@ After a core reset, or at power-up once all three resets have been released:
    takes a few mgmt_clk cycles after the reset to come back.
 #. Have the front end TRAIN each subchannel. When both TRAIN credits have
    returned, read ``STATUS``: both trained bits set, no training-failed bit,
-   ``READ_LATENCY`` within 4 to 11 in both fields and ``LANE_MISSING`` as
-   expected. A failed or out-of-range training is retried before anything
-   else.
+   ``READ_LATENCY`` of 4 or more in both fields and ``LANE_MISSING`` as
+   expected. Training fails by itself above 11, but not below 4. A failed or
+   out-of-range training is retried before anything else.
 #. Clear ``IRQ_STATUS`` by writing ones, then set ``IRQ_ENABLE``.
 #. Write the retired-row map of each subchannel, entries in increasing
    {rank, bank, row} order. The hardware has cleared both maps in the 256 core
@@ -186,29 +190,38 @@ After a core reset, or at power-up once all three resets have been released:
 #. To start a copy, set ``COPY_SRC_RANK``, ``COPY_DST_RANK``, ``COPY_START``
    and ``COPY_END``, then write ``CTRL`` with ``copy_start`` = 1 and the
    subchannel mask in ``copy_subch``. The same write sets ``patrol_en``, so
-   it carries 1 there if the patrol is to keep running. After a core reset
-   the copy restarts from the first line that the front end has not retired.
+   it carries 1 there if the patrol is to keep running.
    ``IRQ_STATUS.copy_done`` and ``STATUS.copy_busy`` = 0 mark its end, and the
    lanes stay out of reset until then.
+#. If a core reset cut a copy short, copy again exactly the lines that the
+   front end still routes to F, taking the list from the front end, one range
+   of consecutive lines per copy. Lines retire out of order, so the first line not yet
+   retired is no safe point to restart from. A line already on S would be
+   copied again and get older data from F.
 
 After a lane reset alone the registers keep their values except the training
 results (``READ_LATENCY``, ``LANE_OFFSET``, ``LANE_MISSING``, ``LANE_ERROR``,
 ``DRIFT_WARN`` and the training bits of ``STATUS``), so both subchannels are
-untrained. The front end discards the returns of the reads that it sent before
-the reset and trains each subchannel again (step 2), and the rest stands. After a mgmt reset alone
-nothing is reprogrammed, and ``mgmt_irq`` follows the interrupt state again
-within a few mgmt_clk cycles.
+untrained. The reads in flight complete at their edges, with their line or
+with status 3. The front end trains each subchannel again (step 2), no earlier
+than edge r+5, and the rest stands. After a mgmt reset alone nothing is
+reprogrammed, and ``mgmt_irq`` follows the interrupt state again within a few
+mgmt_clk cycles.
 
 Behaviour to plan for
 =====================
 
 - A TRAIN returns nothing on ``fe_rd``. Its credit marks the end of the
   training.
-- The block does not check RL. A training that measures a latency outside
-  its range succeeds, and software catches it in ``READ_LATENCY``.
+- A training that measures RL above 11 fails, like one with two lanes
+  missing. One that measures less than 4 succeeds, and software catches it
+  in ``READ_LATENCY``.
 - Every read of an untrained subchannel completes at once with status 3, and
   each one logs a no-burst record and raises the uncorrectable interrupt.
-- A write of ``READ_LATENCY`` sets both subchannels, and a write of ``CTRL``
-  sets all its fields.
+  Words that the lanes deliver while the subchannel is untrained are ignored
+  and not counted as stray beats.
+- A write of ``READ_LATENCY`` changes each subchannel whose field holds 4 to
+  11 and leaves the other as it was, so a field of 0 keeps that subchannel
+  unchanged. A write of ``CTRL`` sets all its fields.
 - The design review lists these and the other open deviations of the RTL
   (section "RTL as built").
