@@ -8,15 +8,17 @@ they changed. Each row gives a case that broke an earlier version of the plan,
 its severity, the fix now in the implementation plan and the interface
 specification, and the test or run that must show the fix.
 
-Tests are named by the top-level testbench's plusargs (for example
-``test=phase +phase=K``), and models by their Murphi files. The testbench and
-the physical runs are being written. A row is settled only when its test has
-run and its result is recorded with the runs.
+Tests are named by the testbench's runs (``+test=NAME``, listed in the
+verification notes, section "Runs") with the part of the run in parentheses,
+and models by their Murphi files. "bench: not yet covered" marks a case that
+no run drives yet. A row is settled only when its test has run and its result
+is recorded with the runs.
 
-The third table lists the places where the RTL as built departs from the
-plan's intent or leaves a hazard that the interface covers only by a rule on
-the front end or software. Every row there is open until the RTL or the plan
-changes.
+The third table lists the places where the RTL as built departed from the
+plan's intent or left a hazard that the interface covers only by a rule on
+the front end or software. A row stays open until the RTL or the plan
+changes, and a closed row names the commit that closed it. The last table
+holds the rule that the protocol models found wrong in the specification.
 
 Plan review
 ===========
@@ -41,8 +43,8 @@ Plan review
        from the demand line's write-queue slot, which stays allocated until
        then. The drain reads ahead into a staging register in an edge with no
        write, before the write is requested.
-     - model/tracker_pipeline.m. bench: planned (fill, redirect and drain
-       aimed at one macro in one edge, data checked on S)
+     - model/tracker_pipeline.m. +test=sparing (fill, redirect and drain on
+       one buffer macro)
    * - R2
      - A demand read of L on the spare returns stale data. The copy's write D0
        reaches S and COPY_DONE(L) goes out. A demand write W1 to F:L, sent
@@ -52,7 +54,8 @@ Plan review
      - high
      - A third message, RETIRED(L). The front end holds demand accesses of L
        from COPY_DONE(L) until RETIRED(L).
-     - model/copy_messages.m. test=copy with W1 in every edge around COPY_DONE
+     - model/copy_messages.m. +test=sparing (copy under demand writes, with
+       writes fired after COPY_DONE)
    * - R3
      - A re-armed copy entry never retires. ACK(L) arrives while the repeated
        write is pending and COPY_DONE is sent only once, so no second ACK
@@ -61,7 +64,7 @@ Plan review
      - ACK sets a sticky bit. The entry retires once the bit is set and no
        write is pending or in flight, and then sends RETIRED(L).
      - model/copy_messages.m and model/tracker_pipeline.m (leak and
-       deadlock). test=copy of a whole range under writes to the lines in flight
+       deadlock). +test=sparing (copy under demand writes)
    * - R4
      - A core reset alone replays the last register access. With a toggle
        handshake the mgmt side's request toggle stays 1 while the core side's
@@ -72,8 +75,8 @@ Plan review
        only lowers a level. After a reset each half waits for the other's
        level to be low. The mgmt half answers an access during a core reset
        with mgmt_err and makes no access.
-     - test=resets with core_rst_n and mgmt_rst_n each alone, after an odd
-       and an even number of accesses, and in each cycle of a handshake
+     - +test=reset (core and mgmt reset each alone after one and two
+       accesses, and in each cycle of a handshake)
    * - R5
      - A core reset alone leaves the front end holding the block's requests
        and credits. A queued SCRUB_WR is answered after the reset and writes
@@ -84,8 +87,8 @@ Plan review
        credits are reloaded. While it is low the front end discards the
        block's requests, zeroes both credit counts and routes unretired lines
        to F.
-     - test=resets with writebacks and descriptors outstanding, then full
-       traffic with data checked
+     - +test=reset (core reset alone in mid-traffic with writebacks held,
+       then traffic)
    * - R6
      - A lane reset alone completes the reads in flight as poisoned, but their
        bursts can still arrive. Matching bursts to reads in order then gives
@@ -95,8 +98,7 @@ Plan review
        whose edge passes without a burst completes with status 3 at its
        scheduled edge, and a beat that no descriptor expects is dropped and
        counted.
-     - test=resets with lane_rst_n asserted in every edge between a read
-       descriptor and its burst
+     - +test=reset (lane reset in each cycle of a read)
    * - R7
      - Six-state Gray pointers cannot show overflow. Through a synchronizer
        lag of two or three cycles, an overflow or an underrun reads the same
@@ -105,8 +107,8 @@ Plan review
      - A lap bit in every entry, checked at the capture register with no lag.
        Pointers of 2 x EB_DEPTH states serve the start and the lane side's
        overflow level.
-     - test=phase +phase=K for K = 0 to 7, with drift driven past each window
-       edge and LANE_ERROR checked both ways
+     - +test=phase +phase=K for K = 0 to 7 (window edges, one lane early and
+       one late, DRIFT_WARN and LANE_ERROR checked)
    * - R8
      - Starting the read pointers from the synchronized write pointers can
        leave one lane a beat off, depending on phase and corner. The decoder
@@ -115,8 +117,8 @@ Plan review
      - medium
      - Training aligns on data. Each lane's first valid word after a TRAIN
        sets its offset, and the early lanes are held back.
-     - test=phase +phase=K for K = 0 to 7 under slow drift, each with
-       identical corrected data and no correction on clean data
+     - +test=phase +phase=K for K = 0 to 7 (one read data signature for all
+       phases, no correction on clean data)
    * - R9
      - The window cannot start at distance 1. An entry written just before a
        core edge is less than a cycle old, and the 800 ps path from it cannot
@@ -126,7 +128,7 @@ Plan review
        distance estimate START (3, or 2 at depth 4), and the margins START -
        2 down and EB_DEPTH - 1 - START - k up tabulated by depth and offset.
        Depth 4 stays accepted with its limit stated.
-     - test=phase +phase=K at both window edges. run: planned (buffer to
+     - +test=phase (window edges). run: planned (buffer to
        capture delay read on the layout at both corners)
    * - R10
      - The core_clk tree adds up to about 390 ps at SS (mux 50, root 38, gate
@@ -169,7 +171,7 @@ Second review
    * - id
      - failing case
      - severity
-     - fix or reason for none
+     - handled, and by which rule
      - test or run
    * - \(a)
      - A demand write hits an entry after its line has been staged. The
@@ -177,66 +179,69 @@ Second review
        the entry's write, and S or R ends with data older than the demand
        write.
      - high
-     - The staged beats are overwritten by the demand beats as they leave for
-       the PHY. If the entry's write descriptor came before the demand write,
-       a copy entry requests its write again, and that write carries the
-       demand data.
-     - model/tracker_pipeline.m. test=copy
+     - Handled. The demand beats overwrite the staged beats as they leave
+       for the PHY. A copy entry whose write descriptor came before the
+       demand write is re-armed by descriptor order, and its further write
+       carries the demand data (interface specification, "Where requests
+       meet").
+     - model/tracker_pipeline.m. +test=sparing (copy under demand writes,
+       demand write at each edge after the copy read, patrol walk)
    * - \(b)
      - One device stops driving valid words. Every beat is then a lane short,
        every read completes poisoned, and training waits for the dead lane
        without end.
      - high
-     - A beat is accepted with nine of ten lanes valid, and the missing lane
-       enters the decoder as zero symbols, so it is corrected as a device
-       error. Training marks one missing lane in LANE_MISSING with offset 0
-       and ignores it until the next training. Two missing lanes fail the
-       training within 64 edges.
-     - bench: planned (one lane held invalid through training and traffic)
+     - Handled. A beat is accepted with nine of ten lanes valid, and the
+       missing lane is corrected as a device error. Training marks one
+       missing lane in LANE_MISSING and fails with two, within 64 edges
+       (interface specification, "Read returns" and "Training").
+     - +test=codec (training with one dead lane and with two)
    * - \(c)
      - A patrol read of S:L is issued while a copy of L is in flight. It reads
        the old contents of S, and its corrected writeback lands after the
        copy's write, so the freshly copied line is overwritten with stale
        data.
      - high
-     - A new entry is compared with every live entry of the same line. A
-       patrol of rank R waits while a copy entry has F or S equal to R, and a
-       copy waits while a patrol entry is on F or S.
-     - model/copy_messages.m (ownership invariant). bench: planned
+     - Handled by the allocation compare. A patrol of rank R waits while a
+       copy entry of the line has F or S equal to R, and a copy waits while
+       a patrol entry is on F or S (interface specification, "Patrol and
+       copy entries on one line").
+     - model/copy_messages.m (ownership). +test=sparing (patrol and copy on
+       one line)
    * - \(d)
      - The patrol reads an uncorrectable line and writes back the received
        symbols with fresh check symbols. The line then decodes as clean, and
        the corruption becomes silent.
      - high
-     - A patrol entry with an uncorrectable or no-burst line logs it, retires
-       and writes nothing, so the line stays uncorrectable until a demand
-       write replaces it. A copy writes such a line with the poison pattern.
-     - test=codec for the poison decode. bench: planned (patrol over a
-       two-device error)
+     - Handled. A patrol entry with an uncorrectable or no-burst line logs
+       it, retires and writes nothing. A copy writes such a line with the
+       poison pattern (interface specification, "Tracker").
+     - model/copy_messages.m. +test=sparing (patrol walk over uncorrectable
+       lines). +test=codec (poison decode)
    * - \(e)
      - A core reset comes between COPY_DONE(L) and RETIRED(L). The tracker is
        cleared, so RETIRED never comes and the front end holds L for good. If
        the front end released L to S instead, a repeated COPY_WR that never
        ran would leave S stale.
      - high
-     - While fe_ready is low the front end routes every line whose RETIRED it
-       has not processed back to F, which still holds the newest data, and
-       releases the held accesses there. Software restarts the copy from the
-       first line that is not retired.
-     - model/copy_messages.m (core reset). test=resets with a core reset in
-       each copy state
+     - Handled. While fe_ready is low the front end routes every line whose
+       RETIRED it has not processed back to F, which holds the newest data.
+       Software then copies again exactly the lines still routed to F, one
+       range at a time (row M1).
+     - model/copy_messages.m (core reset). +test=sparing (core reset in every
+       copy state)
    * - \(f)
      - Resetting one half of the register bridge during an access creates a
        request. With toggles reloaded from the other side's synchronized
        toggle, the reset races the synchronizer and can flip the toggle, and
        the core repeats the last access with its old bundle.
      - high
-     - Four-phase levels that reset to 0, so a reset only lowers a level. The
-       bundle is held unreset, a request cut by a reset reaches the core once
-       with that bundle or not at all, and each half waits for the other's
-       level to be low. The 32 ns minimum reset outlasts the return to idle.
-     - test=resets with mgmt_rst_n and core_rst_n alone in each cycle of a
-       handshake, then an access in the first cycle after release
+     - Handled by four-phase levels that reset to 0, so a reset only lowers a
+       level. A request cut by a reset reaches the core once or not at all,
+       and the 32 ns minimum reset outlasts the return to idle (interface,
+       "Register handshake" and "Resets").
+     - +test=reset (mgmt and core reset in each cycle of a handshake, access
+       in the first cycle after)
 
 RTL as built
 ============
@@ -260,35 +265,39 @@ RTL as built
      - Open. The interface states the longer hold. The redirect queue of 8
        hits cannot fill for RL up to 14, and a hit that finds it full is
        dropped under an assertion.
-     - bench: planned (back-to-back writes to lines under copy, fe_wr_ready
-       and throughput recorded)
+     - bench: not yet covered (back-to-back writes to lines under copy,
+       fe_wr_ready and throughput recorded)
    * - D2
-     - Training accepts any measured RL. A latency above 11, which the
-       interface's range excludes, is trained and used, and from RL 15 the
-       redirect queue can overflow and leave an entry live for good.
+     - Training accepted any measured RL. A latency above 11 was trained and
+       used, and from RL 15 the redirect queue could overflow and leave an
+       entry live for good.
      - medium
-     - Open. The front end's fixed lead keeps RL in 4 to 11, and software
-       can read READ_LATENCY after each training.
-     - bench: planned (TRAIN with the burst late enough for RL 12)
+     - Closed in 16ff6c6. Training fails above RL 11, also with one lane
+       missing, and a READ_LATENCY write outside 4 to 11 is ignored for its
+       subchannel. RL below 4 is still accepted.
+     - bench: not yet covered (the bench's PHY trains at RL 8 or 9)
    * - D3
-     - The read path does not ignore the capture registers of an untrained
-       subchannel. After a lane reset the lanes restart with offsets 0, and a
-       burst that still arrives for a read in flight is decoded from
-       unaligned lanes. With all lanes shifted alike it returns another
+     - The read path took the capture registers of an untrained subchannel.
+       After a lane reset a burst that still arrived was decoded from
+       unaligned lanes, and with all lanes shifted alike it returned another
        beat's data as clean.
      - high
-     - Open. The front end discards the returns of every read sampled before
-       a lane reset.
-     - test=resets with lane_rst_n between a read and its burst, bursts
-       still delivered
+     - Closed in 048ad57. No lane is valid while the subchannel is
+       untrained, so reads across a lane reset return their line or status
+       3, and the front end no longer discards them.
+     - +test=reset (lane reset in each cycle of a read). A word delivered to
+       an untrained subchannel: bench: not yet covered
    * - D4
-     - A demand write that hits an entry while its subchannel is untrained
-       is redirected with RL 0. Its macro write can then meet a fill of a
-       read still in flight with the old RL, where the fill wins and the
-       redirect is lost.
+     - A demand write that hit an entry was redirected with the RL at its
+       hit, which is 0 after a lane reset. Its macro write could then meet a
+       fill of a read still in flight with the old RL, where the fill wins
+       and the redirect is lost.
      - medium
-     - Open. An untrained subchannel gets no descriptor but TRAIN.
-     - bench: planned (lane reset with writes to tracked lines, the
+     - Partly closed in a314226. A redirect keeps the RL its WR was sampled
+       with. Open: a WR sampled at RL 0 with no TRAIN pending is redirected
+       at once and can still meet a fill. The front end sends an untrained
+       subchannel nothing but TRAIN.
+     - bench: not yet covered (lane reset with writes to tracked lines, the
        front-end rule switched off, assertion expected)
    * - D5
      - A COPY_RD that completes as no burst, for example across a lane reset,
@@ -298,4 +307,30 @@ RTL as built
      - medium
      - Open. Software keeps the lanes out of reset while a copy is busy and
        finds such lines by their no-burst records.
-     - test=copy with a lane reset in flight, records checked
+     - bench: not yet covered (copy with a lane reset in flight, records
+       checked)
+
+Protocol models
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - After a core reset, software restarted the copy from the first line
+       that the front end had not retired. Lines retire out of order, so a
+       later line can already be on S. The restart copies it again and
+       writes older F data over S.
+     - high
+     - Fixed in the specification. Software copies again exactly the lines
+       still routed to F, one range at a time (interface specification,
+       "Sparing").
+     - Found by model/copy_messages.m (mutant messages 9 keeps the old
+       rule). +test=sparing (core reset in every copy state, one line
+       retired out of order)
