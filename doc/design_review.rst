@@ -294,9 +294,9 @@ RTL as built
        and the redirect is lost.
      - medium
      - Partly closed in a314226. A redirect keeps the RL its WR was sampled
-       with. Open: a WR sampled at RL 0 with no TRAIN pending is redirected
-       at once and can still meet a fill. The front end sends an untrained
-       subchannel nothing but TRAIN.
+       with. It stays open for a WR sampled at RL 0 with no TRAIN pending,
+       which is redirected at once and can still meet a fill. The front end
+       sends an untrained subchannel nothing but TRAIN.
      - bench: not yet covered (lane reset with writes to tracked lines, the
        front-end rule switched off, assertion expected)
    * - D5

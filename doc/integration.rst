@@ -195,9 +195,9 @@ After a core reset, or at power-up once all three resets have been released:
    lanes stay out of reset until then.
 #. If a core reset cut a copy short, copy again exactly the lines that the
    front end still routes to F, taking the list from the front end, one range
-   of consecutive lines per copy. Lines retire out of order, so the first line not yet
-   retired is no safe point to restart from. A line already on S would be
-   copied again and get older data from F.
+   of consecutive lines per copy. Lines retire out of order, so the first line
+   not yet retired is no safe point to restart from. A line already on S would
+   be copied again and get older data from F.
 
 After a lane reset alone the registers keep their values except the training
 results (``READ_LATENCY``, ``LANE_OFFSET``, ``LANE_MISSING``, ``LANE_ERROR``,
