@@ -1,0 +1,119 @@
+CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_PROJECT := $(abspath $(CHECKS_DIR)/..)
+
+# LAYOUT UNDER CHECK
+# The final layout of the flow's variant, with the parasitics that the last
+# sign-off run extracted, one SPEF a corner. Without them the timing checks
+# extract the layout themselves with the kit's rules; a layout without wires
+# gets placement estimates, which fail their parasitics item.
+CHECK_OUT ?= $(CHECKS_PROJECT)/build/checks
+CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CHECK_SPEF ?= $(wildcard $(CHECKS_PROJECT)/build/signoff/scrb/parasitics)
+CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECK_SCAN_REPORT ?= $(FLOW_LOGS)/3_3_place_gp.log
+CHECK_THREADS ?= 1
+CHECK_TIMER ?= openroad -no_splash -exit
+SIMULATE ?= $(CHECKS_PROJECT)/tools/simulate.sh
+CHECK_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CHECK_OUT) CHECK_THREADS=$(CHECK_THREADS) \
+  CHECK_RUN="$(FLOW_VARIANT)/$(notdir $(basename $(CHECK_DEF))), layout sha1 $$(sha1sum < $(CHECK_DEF) | cut -c1-12)"
+
+# $(call own_check,NAME,LOG,COMMAND): runs a check, prints its verdict lines
+# and fails with it.
+define own_check
+	@mkdir -p $(dir $(CHECK_OUT)/$(2))
+	@$(3) > $(CHECK_OUT)/$(2).log 2>&1; status=$$?; \
+	  grep -E '^$(1): ' $(CHECK_OUT)/$(2).log; \
+	  [ $$status -eq 0 ] || { echo "$(2): failed, see $(CHECK_OUT)/$(2).log"; exit 1; }
+endef
+
+# $(call own_check_fails,NAME,LOG,REASON,COMMAND): the same check on a bad
+# input must run to its summary and fail, with a line that gives the reason.
+define own_check_fails
+	@mkdir -p $(dir $(CHECK_OUT)/$(2))
+	@$(4) > $(CHECK_OUT)/$(2).log 2>&1; status=$$?; \
+	  grep -E '^$(1): FAIL $(3)' $(CHECK_OUT)/$(2).log | head -n 3 | grep . || \
+	    { echo "$(2): no failure of the kind that the case makes, see $(CHECK_OUT)/$(2).log"; exit 1; }; \
+	  grep -E '^$(1): [0-9]+ passed, [1-9][0-9]* failed$$' $(CHECK_OUT)/$(2).log || \
+	    { echo "$(2): the check did not run to a failing summary"; exit 1; }; \
+	  [ $$status -ne 0 ] || { echo "$(2): the check exited 0 on a bad input"; exit 1; }; \
+	  echo "$(2): failed as it must"
+endef
+
+OWN_CHECKS = clock-tree gray-buses buffer-read util-vt scan-shift four-state
+
+.PHONY: own-checks own-checks-bad $(addprefix own-,$(OWN_CHECKS)) $(addprefix own-bad-,$(OWN_CHECKS))
+
+# Every check runs, whatever the others gave.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$$check || failed="$$failed $$check"; \
+	done; \
+	echo "own-checks: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+own-checks-bad:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-bad-$$check || failed="$$failed $$check"; \
+	done; \
+	echo "own-checks-bad: not seen to fail:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# CHECKS ON THE LAYOUT
+own-clock-tree:
+	$(call own_check,clock_tree,clock_tree,$(CHECK_ENV) $(CHECK_TIMER) $(CHECKS_DIR)/clock_tree_report.tcl)
+
+own-gray-buses:
+	$(call own_check,gray_buses,gray_buses,$(CHECK_ENV) CHECK_TABLE=$(CHECKS_PROJECT)/doc/gray_buses.rst \
+	  $(CHECK_TIMER) $(CHECKS_DIR)/gray_bus_table.tcl)
+
+own-buffer-read:
+	$(call own_check,buffer_read,buffer_read,$(CHECK_ENV) $(CHECK_TIMER) $(CHECKS_DIR)/buffer_read_delay.tcl)
+
+own-util-vt:
+	$(call own_check,util_vt,util_vt,$(CHECK_ENV) $(CHECK_TIMER) $(CHECKS_DIR)/util_vt.tcl)
+
+own-scan-shift:
+	$(call own_check,scan_shift,scan_shift,CHECK_OUT=$(CHECK_OUT) CHECK_THREADS=$(CHECK_THREADS) \
+	  SIMULATE=$(SIMULATE) $(CHECKS_DIR)/scan_shift_sim.sh $(CHECK_NETLIST) $(CHECK_SCAN_REPORT))
+
+own-four-state:
+	$(call own_check,four_state,four_state,CHECK_OUT=$(CHECK_OUT) CHECK_THREADS=$(CHECK_THREADS) \
+	  SIMULATE=$(SIMULATE) $(CHECKS_DIR)/four_state_sim.sh)
+
+# BAD INPUTS
+# Each case breaks what its check measures; the clock tree's has its limits
+# tightened below the layout's figures.
+CHECK_BAD = $(CHECK_OUT)/bad
+CASES = $(CHECKS_PROJECT)/tests/cases
+
+own-bad-clock-tree:
+	$(call own_check_fails,clock_tree,bad/clock_tree,SS lane_clk_[0-9]+ insertion,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD) \
+	  CHECK_INSERTION_PS=50 CHECK_SKEW_PS=5 $(CHECK_TIMER) $(CHECKS_DIR)/clock_tree_report.tcl)
+
+own-bad-gray-buses:
+	$(call own_check_fails,gray_buses,bad/gray_buses,SS write pointer of lane 5:,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD) \
+	  CHECK_EDIT=$(CASES)/gray_bit_cut.tcl CHECK_TABLE=$(CHECK_BAD)/gray_buses.rst \
+	  $(CHECK_TIMER) $(CHECKS_DIR)/gray_bus_table.tcl)
+
+own-bad-buffer-read:
+	$(call own_check_fails,buffer_read,bad/buffer_read,SS lane 4: .*pin_data_q,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD) \
+	  CHECK_EDIT=$(CASES)/buffer_read_stranger.tcl $(CHECK_TIMER) $(CHECKS_DIR)/buffer_read_delay.tcl)
+
+own-bad-util-vt:
+	$(call own_check_fails,util_vt,bad/util_vt,SLVT share,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD) \
+	  CHECK_EDIT=$(CASES)/slvt_swap.tcl $(CHECK_TIMER) $(CHECKS_DIR)/util_vt.tcl)
+
+own-bad-scan-shift: $(CHECK_BAD)/scan_cut_chain.v
+	$(call own_check_fails,scan_shift,bad/scan_shift,chain [0-9]+: ,CHECK_OUT=$(CHECK_BAD) CHECK_THREADS=$(CHECK_THREADS) \
+	  SIMULATE=$(SIMULATE) $(CHECKS_DIR)/scan_shift_sim.sh $< $(CHECK_SCAN_REPORT))
+
+$(CHECK_BAD)/scan_cut_chain.v: $(CHECK_NETLIST) $(CASES)/scan_cut_chain.awk
+	@mkdir -p $(dir $@)
+	awk -f $(CASES)/scan_cut_chain.awk $< > $@
+
+# The resets come 200 ns late, after the check has begun.
+own-bad-four-state:
+	$(call own_check_fails,four_state,bad/four_state,[a-z_]+ unknown at,CHECK_OUT=$(CHECK_BAD) CHECK_THREADS=$(CHECK_THREADS) \
+	  SIMULATE=$(SIMULATE) $(CHECKS_DIR)/four_state_sim.sh +reset_at_ns=200)
