@@ -9,8 +9,9 @@ SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: help ci ci-function ci-early model signoff clean
+.PHONY: help ci ci-function ci-early model signoff signoff-command clean
 
 help:
 	@echo "make ci          the landing checks (function sign-off, flow through global placement, equivalence, early sign-off, floorplan check)"
@@ -29,6 +30,16 @@ ci-early: early-def
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/ci-early
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# SIGN-OFF
+# The whole layout from a clean checkout, then the sign-off command, then the project's own checks
+# (scan shift, four-state reset, clock trees, Gray buses, buffer read delay, utilization and SLVT).
+signoff: final
+	$(MAKE) --no-print-directory signoff-command
+	$(MAKE) --no-print-directory own-checks
+
+signoff-command:
+	signoff run $(CONFIG) -j 4 --out build/signoff/scrb
 
 # MODELS
 model:
