@@ -29,7 +29,7 @@ ci-function:
 ci-early: early-def
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/ci-early
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # SIGN-OFF
 # The whole layout from a clean checkout, then the sign-off command, then the project's own checks
