@@ -1,0 +1,358 @@
+============
+Verification
+============
+
+The top-level testbench ``scrb_tb`` checks ``scrb`` at its ports against a
+reference model written from the interface specification. It plays the PHY,
+the front end and the register master, and it compares every read return,
+every PHY write beat, every block request, every credit pulse and every
+register access with what the model expects. A run prints ``BENCH FAIL`` with
+its reason and stops at the first mismatch, and prints ``BENCH PASS`` as its
+last line only when every check of the run has passed.
+
+Structure
+=========
+
+The bench has three files in ``tb/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - contents
+   * - ``scrb_ref_pkg.sv``
+     - codes, register map and timing constants; the RS(10,8) encoder and
+       decoder, the line decode as the read path does it, the poison pattern;
+       the random streams and the content of unwritten lines; the lane
+       schedule that the bench and the lane drivers share
+   * - ``scrb_lane_phy.sv``
+     - one PHY lane: its clock with a phase of K/8 ns plus a skew within one
+       cycle and a slow bounded wander (1 ps steps, 100 to 160 ps either way),
+       an excursion on request, a stop during a lane reset, and its read word
+       driven 0.2 ns after each rising edge
+   * - ``scrb_tb.sv``
+     - clocks and resets, the DRAM model, the front-end model, the register
+       master, the scoreboard and the runs
+
+We kept the codec self-contained. Its own check runs at time zero against a
+shift-and-add multiply and the test vectors of the interface specification,
+and a fault there fails the run before the block is looked at.
+
+The PHY and the DRAM
+--------------------
+
+The DRAM model holds 2 subchannels x 4 ranks of lines, kept in descriptor
+order: a write-type descriptor stores the encoded line that the block must put
+on ``phy_wr_data``, and the PHY check fails the run if any other beat leaves.
+A line never written holds a fixed pattern of its address. Reads return the
+stored line with the faults that a test injects: a failing device of a rank
+(a nonzero symbol in every codeword), an error added to the next read of a
+line, lanes without valid in the next read, a dead lane (valid held low), and
+errors stored in a line until it is written again.
+
+Every read-type descriptor, TRAIN included, gets its burst on the ten lanes at
+lane tick n+3 and n+4, which the block trains to a read latency of 8 or 9.
+Tick n of a lane is the lane edge that belongs to core edge n, so drift moves a
+word in time but never from one beat to the next, as a strobe does.
+
+The front end
+-------------
+
+The front-end model keeps the obligations of the interface specification and
+checks the block against them:
+
+- descriptors on credits, in one order, at most one per subchannel in two
+  edges, with write data transferred beforehand on ``fe_wr`` (random gaps, the
+  WR binds the oldest complete line);
+- TRAIN only with all 16 credits home, then nothing else on that subchannel
+  until the TRAIN's credit returns, and reads only on a trained subchannel;
+- request credits granted after ``fe_ready`` and returned with each answer,
+  answers after a random or set latency, in any order, per operation or per
+  line held back by a test;
+- L routed to S and its demand accesses held from the processing of
+  COPY_DONE(L) to RETIRED(L), and every unretired line routed back to F when
+  ``fe_ready`` falls.
+
+Tests can also queue a descriptor for a given edge, a WR without data, or a
+demand write fired by an event of an entry (its read or write request or
+descriptor, or COPY_DONE) plus an offset.
+
+The scoreboard
+--------------
+
+These are checked in every core cycle from edge 2 on:
+
+- ``fe_rd``: valid exactly at n+RL+4 and n+RL+5 of each RD, with its tag, the
+  line's status and data from the model's decode, and nothing at other edges;
+- ``phy_wr``: ``phy_wr_en`` exactly at n+8 and n+9 of each write-type
+  descriptor, all 320 bits with check symbols; a SCRUB_WR or COPY_WR must
+  carry the newest data of its line in descriptor order, with the poison
+  pattern over the decoders' output for a copy of status 2 or 3;
+- credits: 16 reload pulses on the 16 edges after ``fe_ready`` rises
+  (which must be the third or fourth edge after the core reset), then one
+  pulse per descriptor no earlier than the edge after its release (n+RL+2
+  for a read, n+10 for a write, n+3 for an ACK, n+73 for a TRAIN), never
+  more than 16, and all 16 home whenever the block is idle;
+- requests: only with a request credit granted one edge earlier; patrol reads
+  in walk order with the retired rows skipped and the interval kept; copy
+  reads in line order and each line once; each entry's life in order; no
+  allocation on a line that a live entry covers; COPY_DONE not before the copy
+  data has left, once; RETIRED after ACK + 3 and after the last copy write,
+  with the spare line then holding the newest data of L;
+- every read line is checked against the newest data written to it, so a read
+  of a line on the rank that the front end routes it to cannot return stale
+  data;
+- core reset: ``fe_ready`` and every output at 0 from the first edge that
+  samples the reset, and every return due from that edge cancelled;
+- register port: one ``mgmt_ack`` cycle per access and none without one, an
+  answer within 16 mgmt_clk cycles for the register file and counters, and
+  the port outputs at 0 in mgmt reset.
+
+Registers, counters and records are read at points where their value is
+known: ``ERR_COUNT`` per corrected device once per line and per status-2 line,
+records in event order with every field and a cycle count near the event,
+``RECORD_COUNT``, ``STRAY_COUNT``, ``IRQ_STATUS`` with ``mgmt_irq`` against
+``IRQ_ENABLE``.
+
+All random choices come from the bench's own streams seeded by ``+seed``, so a
+run draws the same data in every simulator and from any start state.
+
+Runs
+====
+
+Each run is the bench with ``+test=NAME`` and further plusargs. The sign-off
+adds ``+period_ns=1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - plusargs
+     - what the run does
+   * - ``+test=workload +seed=1``
+     - Training, 100 mixed reads and writes, then 2,060 reads back to back on
+       both subchannels. Prints ``FIGURE read_bits_per_cycle`` over the read
+       window (first to last read beat) and the window's start and end times.
+   * - ``+test=phase +phase=K +seed=1``, K = 0 to 7
+     - Lane phases K/8 ns plus skew and wander. Training, 180 mixed accesses
+       on clean data that must decode with status 0, ``LANE_ERROR``,
+       ``RECORD_COUNT`` and ``IRQ_STATUS`` at 0. Prints the read data
+       signature, which must be the same for all eight runs, and the read
+       latency from the latest lane's pin to ``fe_rd_valid``, checked against
+       14 cycles. Then one lane runs 5 cycles early and one 5 cycles late:
+       ``DRIFT_WARN`` must show each, ``LANE_ERROR`` must name exactly those two
+       and set ``lane_overflow``. The lanes come back, a lane reset and a TRAIN
+       follow, and reads must be clean again.
+   * - ``+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
+     - All three resets together from a random start state, 32 ns, with a
+       register write in the first mgmt cycle after them. Core reset alone in
+       mid-traffic with patrol writebacks held by the front end (and a
+       register read during it that must get ``mgmt_err``). Lane reset in
+       each edge from 2 edges before to 13 edges after a read descriptor
+       (two reads per subchannel per reset), training after it, reads after
+       the training. Mgmt reset after one and two accesses, and in each of 10
+       mgmt cycles of a write, with traffic running and a read in the first
+       mgmt cycle after it. Core reset after one and two accesses with a write
+       at its end, and in each of the 28 core cycles
+       of a write handshake. All three
+       together in mid-traffic with a write in flight. Lane reset alone in
+       mid-traffic with the lane clocks stopped for 20 ns and TRAIN at r+5,
+       the first edge the front end may use.
+   * - ``+test=codec +seed=2``
+     - Training with one dead lane (``LANE_MISSING``, reads corrected), with
+       two dead lanes (training failed, interrupt), with a burst late enough
+       for RL 12 (training failed), and again with all lanes.
+       Counters for one error in each device, a line with two devices in two
+       codewords and two uncorrectable lines, and a bitwise W0C write. All 255
+       error values at all ten devices on both subchannels (640 reads). Two
+       devices in one codeword, equal values (S0 = 0), a correctable codeword
+       beside an uncorrectable one, one lane invalid in an accepted beat, two
+       invalid lanes (no burst). A WR without data (zeros with the poison
+       pattern, protocol record) and its read back. Stray beats and a bitwise
+       W0C of ``STRAY_COUNT``. The record rings wrapped, checked at their
+       newest and oldest records, and a record read at 14 offsets around the
+       edge in which its record is written. The lane offsets of subchannel 1
+       after a full training.
+   * - ``+test=sparing +seed=4``
+     - Register file: ID, field widths, an RO write, ``READ_LATENCY``
+       writes outside 4 to 11 (ignored), ``RETIRED_MAP``, and 15 unmapped
+       words. Patrol over two rows each retired on one subchannel,
+       with an invalid map entry that must end the list, corrected, clean and
+       uncorrectable lines, demand writes racing four of them, the position
+       after stopping, and the lines read back. Copy of 14 lines per
+       subchannel from a rank with a failing device under demand writes in
+       every entry state, held reads of lines in flight, a copy start written
+       while the copy is busy (ignored), and the lines read on S. A copy of
+       40 lines per subchannel with demand writes fired at random states of
+       its entries and traffic beside it. Fills and redirects back to back into one buffer while entries
+       drain. A demand write at each edge from the copy read to RL+6 after it,
+       with the write answered at once and every other line uncorrectable.
+       Tracker full. Copy held behind a patrol of its spare line and the
+       reverse. Protocol errors. Core reset with copy entries in four states
+       and one line retired out of order, then the copy restarted without it.
+
+Review findings and model cases
+===============================
+
+The table names the run that covers each finding of the design reviews and
+each case of the protocol models. The bench sees the block only at its ports,
+so a finding about an internal schedule is shown by the data that comes out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - finding
+     - run
+     - how
+   * - R1, P6
+     - sparing
+     - Copy reads answered first and demand writes to the previous line in
+       the next slot, so fills and redirects take every edge of both beat
+       macros while the entries drain. Every spare line is compared with the
+       newest data at RETIRED and read back.
+   * - R2, M1, P1
+     - sparing
+     - Demand writes to F:L at 1 to 12 edges after the COPY_WR descriptor and
+       at 1 to 10 edges after COPY_DONE, before the front end routes L (it
+       takes COPY_DONE 12 edges late), and 1 to 5 edges after the COPY_WR
+       request. Reads of L queued after COPY_DONE are held and go to S after
+       RETIRED.
+   * - R3, M2, P7
+     - sparing
+     - Re-armed copies retire; a second COPY_WR held until after the ACK;
+       two writes to one copied line; 80 lines copied under writes at random
+       entry states; each copy ends with copy_busy 0 and the copy_done
+       interrupt.
+   * - R4, (f)
+     - reset
+     - mgmt and core resets after one and two accesses and within a write
+       handshake; the written register checked, no acknowledge without an
+       access, a read or write in the first cycle after each reset.
+   * - R5
+     - reset
+     - Core reset with SCRUB_WR requests held by the front end and traffic in
+       flight; no write leaves after it, registers at reset values, credits
+       and traffic checked after it.
+   * - R6, D3
+     - reset
+     - Lane reset in each edge from 2 before to 13 after a read descriptor
+       while the PHY still delivers the bursts; each read returns at its own
+       edge with its tag, either as decoded or with status 3 and zero data
+       (status 3 wherever its burst came in the reset), and the reads after
+       the next training are correct.
+   * - R7, R9
+     - phase
+     - At each of the eight phases one lane overflows and one underruns;
+       ``DRIFT_WARN`` shows both and ``LANE_ERROR`` names exactly those two.
+   * - R8
+     - phase
+     - Eight phases give the same data signature and status 0 on every line.
+   * - (a), P2 to P5
+     - sparing
+     - A demand write at every edge from 2 to RL+6 after the copy read, with
+       the copy write answered at once, half the lines uncorrectable on F;
+       writes after the COPY_WR request (staged line).
+   * - (b)
+     - codec
+     - Training and traffic with one dead lane; two dead lanes fail the
+       training.
+   * - (c), M3
+     - sparing
+     - A copy held behind a patrol of its spare line and a patrol held behind
+       a copy of its line; every allocation is checked against the live
+       entries of its line.
+   * - (d), M4
+     - sparing
+     - Patrol over two-device lines: no SCRUB_WR, a type-2 record, the line
+       still reads status 2, and a demand write clears it.
+   * - (e), M5, M6
+     - sparing
+     - Core reset with copy entries before COPY_RD, before COPY_DONE is
+       taken, re-armed after the ACK and with RETIRED untaken, and one line
+       retired out of order; all read back on F (or S) with their newest
+       data; the copy restarted without the retired line, and a copy read of
+       a moved line fails the run.
+   * - D2
+     - codec
+     - A TRAIN whose burst arrives for RL 12 fails, with ``READ_LATENCY`` 0
+       and the training_fail interrupt.
+   * - M7
+     - sparing
+     - A corrected patrol line written by demand after its SCRUB_WR request
+       and before the answer; the writeback carries the demand data.
+
+Results
+=======
+
+All twelve runs pass on the RTL of commit efbf732, in Verilator 5.046 and in
+the simulator, and the phase runs give the same signature in both. The
+figures below come from the Verilator runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 16 36
+
+   * - run
+     - core cycles
+     - figures
+   * - ``+test=workload +seed=1``
+     - 2,501
+     - read_bits_per_cycle 512, read latency 8.661 ns
+   * - ``+test=phase +phase=K +seed=1``, K = 0 to 7
+     - 1,261 each
+     - the same signature in all eight, read latency 8.09 to 8.78 ns
+       (9 cycles against 14)
+   * - ``+test=reset +seed=3 ...``
+     - 6,385
+     -
+   * - ``+test=codec +seed=2``
+     - 4,261
+     -
+   * - ``+test=sparing +seed=4``
+     - 8,397
+     -
+
+The read latency runs from the time the latest lane's word of beat 0 is on
+its pin (0.2 ns after its lane edge) to the core edge that drives
+``fe_rd_valid``.
+
+The twelve runs take about 31,600 core cycles, 9 s together in Verilator
+when it is built as the sign-off builds it (functions split, ``-O1``). With
+Verilator's default ``-Os`` the same runs take about five times as long,
+almost all of it in ``write_path``.
+
+Each of these faults, planted one at a time in a copy of the RTL, failed the
+run named: the poison byte 0xA4 instead of 0xA5 (codec, sparing), one credit
+short in the reload (workload), no re-arm of a copy entry hit after its write
+(sparing), the retired-row map ignored on subchannel 1 (sparing), and stray
+beats not counted (codec).
+
+Known misses
+============
+
+- The bench cannot see the buffer macros, so R1 is shown by data only, not
+  by the absence of two accesses in one edge.
+- The PHY's lead is fixed, so every run trains to RL 8 or 9 (one training is
+  pushed to 12 to see it fail). The model cases at RL 4, 6 and 11 run at RL
+  8 or 9 instead.
+- D1 (``fe_wr_ready`` held low by redirects), D4 (a redirect on an untrained
+  subchannel) and D5 (a copy across a lane reset) are not run. D4 and D5
+  need the front end to break its own rules.
+- Copies cover at most 40 lines per subchannel, not a whole rank, and the
+  tracker is filled by one copy of 28 lines.
+- Only ``EB_DEPTH`` 6 is run, because the bench cannot override the
+  parameter. Scan mode is not exercised.
+- The random start state comes from Verilator's runtime options in the reset
+  run only. Other seeds of it stop on RTL assertions that fire before the
+  reset has acted.
+- ``DRIFT_WARN`` is polled, so the bench does not show that it rises before
+  the lap error, only that it rises.
+- Counter and ``STRAY_COUNT`` saturation, ``PATROL_START`` taking effect at
+  the next enable, and ``LANE_OFFSET`` writes are not checked.
+- Counters are not corrected for a read that a lane reset turns to status
+  3, so the runs with lane resets do not read ``ERR_COUNT``.
+- The record cycle field is checked within a window around its event, not to
+  the cycle. Records of reads that met a lane reset are checked for type and
+  line only.
