@@ -105,6 +105,7 @@ These are checked in every core cycle from edge 2 on:
   data;
 - core reset: ``fe_ready`` and every output at 0 from the first edge that
   samples the reset, and every return due from that edge cancelled;
+- ``scan_out`` at 0, as the RTL ties it before scan insertion;
 - register port: one ``mgmt_ack`` cycle per access and none without one, an
   answer within 16 mgmt_clk cycles for the register file and counters, and
   the port outputs at 0 in mgmt reset.
