@@ -58,6 +58,8 @@ rm -f "$work/in/net_full.v"
 cp -r "$stages" "$work/in/stages"
 
 # JOB
+# The reference holds x where the RTL leaves a value open (reads past the end of an array, unset
+# defaults; ref.findings lists them as x), so an x of the reference may take any value.
 libs_yaml=$(printf "'%s', " "${plain[@]}")
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -67,7 +69,7 @@ verilog_design1_top: 'scrb'
 verilog_design2_top: 'scrb'
 liberty_files: [${libs_yaml%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
