@@ -102,53 +102,69 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # TREE BALANCE
 # In shift mode scan_clk drives every tree through its multiplexer. The lane
 # and management trees are short beside the core tree, so their registers
 # launched too early for hold on the functional crossings into the core and
 # at the register port's outputs. Each of them gets a chain of buffers at its
-# root until its mean latency at the slow corner reaches the core tree's.
-proc delay_tree_root {block mux index master target clock} {
-  set root [[$mux findITerm Y] getNet]
-  set loads [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  lassign [$mux getLocation] x y
-  set count 0
-  set net $root
-  while {$target - [mean_clock_arrival $clock slow] > 10.0} {
-    set buffer [odb::dbInst_create $block $master "clock_delay_${index}_$count"]
-    set next [odb::dbNet_create $block "clock_delay_${index}_$count"]
-    $next setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $next
+# root until its registers are clocked, at the slow corner, as late on
+# average as the core registers that they cross to: those of the lane's read
+# side in its slice, and the request synchronizer for the management tree.
+proc register_clock_pins {block prefix} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string equal -length [string length $prefix] $prefix $name]
+        && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend pins [get_pins "[$inst getName]/CLK"]
     }
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells [$buffer getName]]
-    set net $next
-    incr count
-    estimate_parasitics -placement
   }
-  return $count
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 estimate_parasitics -placement
-set target [mean_clock_arrival core_clk slow]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set roots {}
 for {set lane 0} {$lane < 20} {incr lane} {
-  lappend roots "g_lane_clock\\\[$lane\\\].u_clock_mux.u_select" lane_clk_$lane
+  lappend roots "g_lane_clock\\\[$lane\\\].u_clock_mux.u_select" \
+    [register_clock_pins $block "g_lane\[$lane\].u_lane_rx."] \
+    [mean_arrival [register_clock_pins $block "g_lane\[$lane\].u_eb_read."]]
 }
-lappend roots u_mgmt_clock_mux.u_select mgmt_clk
+lappend roots u_mgmt_clock_mux.u_select [register_clock_pins $block u_mgmt_bridge.mgmt_] \
+  [mean_arrival [register_clock_pins $block u_mgmt_bridge.u_request_sync.]]
 set index 0
-foreach {name clock} $roots {
-  set count [delay_tree_root $block [$block findInst $name] $index $delay_master $target $clock]
-  puts [format "clock tree: %s delayed by %d buffers, mean latency %.1f against %.1f at the slow corner" \
-    $clock $count [mean_clock_arrival $clock slow] $target]
+foreach {name pins target} $roots {
+  set mux [$block findInst $name]
+  set loads [lmap iterm [[[$mux findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set count 0
+  while {$target - [mean_arrival $pins] > 10.0} {
+    delay_chain_step $block $loads "clock_delay_${index}_$count" [$mux getLocation] placement
+    incr count
+  }
+  puts [format "clock tree: %s delayed by %d buffers, mean arrival %.1f against %.1f at the slow corner" \
+    $name $count [mean_arrival $pins] $target]
   incr index
 }
+
+# SCAN CONTROLS
+# scan_en and scan_mode are held by case analysis in both modes, and their
+# buffer trees, left alone by repair, ended up to 29% over the slew limit
+# once routed. They are repaired with the case lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# SCAN CLOCK BALANCE
+balance_scan_clock $block scan_clock_delay placement
 global_connect
 read_sdc $::env(FLOW_SDC_FILE)
 

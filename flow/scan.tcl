@@ -189,7 +189,7 @@ proc scan_remove_ties {net} {
 }
 
 # Port buffering ran before the chains reached the scan ports, so each scan
-# port gets its own buffer here, beside its pin.
+# port gets its own buffer here, beside its pin, which repair must keep.
 proc scan_buffer_ports {count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -216,6 +216,7 @@ proc scan_buffer_ports {count} {
       set box [[lindex [$bterm getBPins] 0] getBBox]
       $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 1080}]
       $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
       incr buffered
     }
   }
