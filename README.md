@@ -62,7 +62,7 @@ We kept EB_DEPTH at 6 and neither padded nor cut the design.
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and ECO scripts and settings |
 | `tools/` | the synthesis script, the make include and the notes on the tools that run each step |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks, the layout picture and the landing script |
 | `doc/` | the plan, the interface specification, integration notes, verification notes and the review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 
