@@ -1,7 +1,8 @@
 # DELAY CHAINS
 # Puts one more buffer of a chain ahead of the given loads, beside the cell
 # that drives them, and keeps it from repair. A net kept from repair is
-# opened for the edit alone. The parasitics are estimated
+# opened for the edit alone. Cells and nets need names of their own, since a
+# netlist cannot give one name to both. The parasitics are estimated
 # again in the way of the stage (placement or global_routing).
 proc delay_chain_step {block loads name location parasitics} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -9,7 +10,7 @@ proc delay_chain_step {block loads name location parasitics} {
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   set buffer [odb::dbInst_create $block $master $name]
-  set next [odb::dbNet_create $block $name]
+  set next [odb::dbNet_create $block ${name}_output]
   $next setSigType CLOCK
   [$buffer findITerm A] connect $net
   foreach iterm $loads {

@@ -66,6 +66,8 @@ export CTS_ARGS = -max_skew 40 -max_slew 55 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
+# Hold is repaired in shift mode as well.
+export FLOW_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/shift.sdc
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

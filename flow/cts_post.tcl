@@ -169,6 +169,8 @@ global_connect
 read_sdc $::env(FLOW_SDC_FILE)
 
 # TIMING REPAIR
+source [file join [file dirname [info script]] modes.tcl]
+add_shift_mode
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,8 +1,10 @@
-# Prints, for each corner, the worst and total slack of setup and hold with
-# the count of failing ends, and each clock's latency and skew at its
-# registers, in lines that start with the stage's name.
+# Prints, for each scene (corner, and mode where there are two), the worst
+# and total slack of setup and hold with the count of failing ends, and each
+# functional clock's latency and skew at its registers, in lines that start
+# with the stage's name.
 proc report_stage {stage} {
-  foreach corner {slow fast} {
+  set scenes [expr {[info exists ::report_scenes] ? $::report_scenes : {slow fast}}]
+  foreach corner $scenes {
     foreach {check delay} {setup max hold min} {
       set total 0.0
       set failing 0
