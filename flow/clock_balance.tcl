@@ -4,14 +4,14 @@
 # opened for the edit alone. Cells and nets need names of their own, since a
 # netlist cannot give one name to both. The parasitics are estimated
 # again in the way of the stage (placement or global_routing).
-proc delay_chain_step {block loads name location parasitics} {
+proc delay_chain_step {block loads name location parasitics {type CLOCK}} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set net [[lindex $loads 0] getNet]
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   set buffer [odb::dbInst_create $block $master $name]
   set next [odb::dbNet_create $block ${name}_output]
-  $next setSigType CLOCK
+  $next setSigType $type
   [$buffer findITerm A] connect $net
   foreach iterm $loads {
     $iterm disconnect
