@@ -11,16 +11,16 @@ flat block, `scrb`, on the ASAP7 kit, with ten SRAM macros.
 
 ## Targets and results
 
-The layout has been routed to GDS (runs 004 and 006 in `runs/`), but the whole sign-off has not been run
+The layout has been routed to GDS (runs 004, 006 and 007 in `runs/`), but the whole sign-off has not been run
 on it yet, so nothing below is signed off. Layout figures are the flow's own, on extracted wires, and the
 project's scripts in `scripts/`; function figures come from the sign-off command's function checks in a
 landing run on a clean checkout at commit 4d295cd.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS / FF | 0 ps or better | +40.5 / +234.7 ps after the tree and repair; the placed design before repair reads -132.6 ps at SS (syndrome sums behind the lane-valid mask) | flow, final extracted, run 006; placed estimate on the landing run at 4d295cd |
-| hold, func, SS / FF | 0 ps or better | +13.0 / +6.2 ps | flow, final extracted, run 006 |
-| hold, shift | 0 ps or better | open: -206 ps in sign-off on run 004's layout; run 006 balances the trees for it, not yet re-run | runs 005, 006 |
+| setup, func, SS / FF | 0 ps or better | +46.2 / +226.7 ps after the tree and repair; the placed design before repair reads -132.6 ps at SS (syndrome sums behind the lane-valid mask) | flow, final extracted, run 007 at 5493185; placed estimate on the landing run at 4d295cd |
+| hold, func, SS / FF | 0 ps or better | +30.7 / +6.0 ps | flow, final extracted, run 007 |
+| hold, shift | 0 ps or better | +29.4 / +6.0 ps at SS / FF in the flow; sign-off read -242 / -116 ps on run 006's layout and has not been re-run | runs 005 to 007 |
 | core_clk insertion / skew at SS | 350 / 80 ps | 381 / 53.6 ps (missed; the latest sink is an SRAM clock pin) | scripts/clock_tree_report.tcl, run 004 layout |
 | lane_clk insertion / skew at SS | 350 / 80 ps | 120 to 127 / at most 10.9 ps on run 004; run 006 delays the lane trees to 294 to 351 ps for shift-mode hold, so the limit is open there | scripts/clock_tree_report.tcl, run 004; runs/006 |
 | Gray buses: delay / spread, SS and FF | 600 / 150 ps | at most 159.3 / 31.7 ps (all 40 buses) | scripts/gray_bus_table.tcl, run 004, `doc/gray_buses.rst` |
@@ -33,7 +33,7 @@ landing run on a clean checkout at commit 4d295cd.
 | utilization | 52% | 51.5% placed, 53.8% final | scripts/check_floorplan.tcl, 4d295cd and run 004 |
 | SLVT share of cells | at most 28% | 2.9% | scripts/util_vt.tcl, run 004 |
 | static IR drop per rail | 3% | open: not run | |
-| instances | about 53,000 | 82,445 synthesized (24,533 registers); about 105,000 standard cells routed | synthesis at 4d295cd; run 006 |
+| instances | about 53,000 | 82,445 synthesized (24,533 registers); 115,853 standard cells routed, 20,846 of them hold buffers | synthesis at 4d295cd; run 007 |
 
 The design is larger than the plan's 53,000 instances at every allowed EB_DEPTH (77,353 cells at depth 4,
 81,782 at 6 and 84,249 at 8, in an earlier synthesis of the same RTL units), mostly in storage that the
