@@ -76,11 +76,8 @@ set_output_delay {*}$outside -min 0 $fe_outputs
 set_max_delay 800 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # No hold check on an input that functional mode never samples.
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# scan_out carries the last flip-flop of its chain, which nothing outside
-# uses in functional mode, so it is bounded rather than timed to a clock.
-set_max_delay 800 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# No hold check on an output that functional mode never uses.
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# scan_out needs neither: the layout gates each chain's output with
+# scan_mode, so it stays low in functional mode, as the RTL ties it.
 
 # REGISTER PORT
 set outside [at_mean_arrival mgmt_clk]
