@@ -189,36 +189,42 @@ proc scan_remove_ties {net} {
 }
 
 # Port buffering ran before the chains reached the scan ports, so each scan
-# port gets its own buffer here, beside its pin, which repair must keep.
+# input gets its own buffer here, beside its pin, which repair must keep.
+# Each scan output gets an AND gate with scan_mode instead: the RTL ties the
+# scan outputs low, and in functional mode they stay low after scan insertion.
 proc scan_buffer_ports {count} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set mode [[$block findBTerm scan_mode] getNet]
   set buffered 0
   for {set chain 0} {$chain < $count} {incr chain} {
     foreach {port direction} [list "scan_in\[$chain\]" input "scan_out\[$chain\]" output] {
       set bterm [$block findBTerm $port]
       set outer [$bterm getNet]
       set inner [odb::dbNet_create $block "${port}_buffered"]
-      set buffer [odb::dbInst_create $block $master "scan_port_buffer_${chain}_$direction"]
       if {$direction eq "input"} {
+        set cell [odb::dbInst_create $block $buffer_master "scan_port_buffer_${chain}_$direction"]
         foreach iterm [$outer getITerms] {
           $iterm disconnect
           $iterm connect $inner
         }
-        [$buffer findITerm A] connect $outer
-        [$buffer findITerm Y] connect $inner
+        [$cell findITerm A] connect $outer
+        [$cell findITerm Y] connect $inner
       } else {
+        set cell [odb::dbInst_create $block $gate_master "scan_port_gate_$chain"]
         $bterm disconnect
         $bterm connect $inner
-        [$buffer findITerm A] connect $outer
-        [$buffer findITerm Y] connect $inner
+        [$cell findITerm A] connect $outer
+        [$cell findITerm B] connect $mode
+        [$cell findITerm Y] connect $inner
       }
       set box [[lindex [$bterm getBPins] 0] getBBox]
-      $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 1080}]
-      $buffer setPlacementStatus PLACED
-      $buffer setDoNotTouch 1
+      $cell setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 1080}]
+      $cell setPlacementStatus PLACED
+      $cell setDoNotTouch 1
       incr buffered
     }
   }
-  puts "scan: $buffered scan ports buffered"
+  puts "scan: $buffered scan ports buffered or gated"
 }

@@ -228,7 +228,7 @@ proc domain {inst} {
   return $net
 }
 # The next chain element and the ports that a scan net reaches, through the
-# buffers that repair put on it.
+# buffers that repair put on it and the scan output's gate.
 proc next_in_chain {net} {
   set found {}
   set ports {}
@@ -245,7 +245,7 @@ proc next_in_chain {net} {
       set master [[$inst getMaster] getName]
       if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
         lappend found $inst
-      } elseif {[string match BUF* $master]} {
+      } elseif {[string match BUF* $master] || ($pin eq "A" && [string match AND2* $master])} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
