@@ -189,9 +189,10 @@ proc scan_remove_ties {net} {
 }
 
 # Port buffering ran before the chains reached the scan ports, so each scan
-# input gets its own buffer here, beside its pin, which repair must keep.
-# Each scan output gets an AND gate with scan_mode instead: the RTL ties the
-# scan outputs low, and in functional mode they stay low after scan insertion.
+# port gets its own buffer here, beside its pin, which repair must keep. Each
+# scan output passes an AND gate with scan_mode ahead of its buffer: the RTL
+# ties the scan outputs low, and in functional mode they stay low after scan
+# insertion.
 proc scan_buffer_ports {count} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -212,12 +213,20 @@ proc scan_buffer_ports {count} {
         [$cell findITerm A] connect $outer
         [$cell findITerm Y] connect $inner
       } else {
-        set cell [odb::dbInst_create $block $gate_master "scan_port_gate_$chain"]
+        set gate [odb::dbInst_create $block $gate_master "scan_port_gate_$chain"]
+        set gated [odb::dbNet_create $block "${port}_gated"]
+        set cell [odb::dbInst_create $block $buffer_master "scan_port_buffer_${chain}_$direction"]
         $bterm disconnect
         $bterm connect $inner
-        [$cell findITerm A] connect $outer
-        [$cell findITerm B] connect $mode
+        [$gate findITerm A] connect $outer
+        [$gate findITerm B] connect $mode
+        [$gate findITerm Y] connect $gated
+        [$cell findITerm A] connect $gated
         [$cell findITerm Y] connect $inner
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $gate setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 1080}]
+        $gate setPlacementStatus PLACED
+        $gate setDoNotTouch 1
       }
       set box [[lindex [$bterm getBPins] 0] getBBox]
       $cell setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 1080}]
@@ -226,5 +235,5 @@ proc scan_buffer_ports {count} {
       incr buffered
     }
   }
-  puts "scan: $buffered scan ports buffered or gated"
+  puts "scan: $buffered scan ports buffered, the outputs behind a gate with scan_mode"
 }
