@@ -74,6 +74,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_pre_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_global.tcl
+# The ECO stage: the routed database is timed on extracted wires and its last
+# misses repaired, before fill.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
