@@ -39,6 +39,27 @@ proc tree_nets {root} {
   return $found
 }
 
+# CLOCK TREE VT
+# The tree builder takes RVT buffers, and the clock gates are RVT. With them
+# core_clk reached its latest register 366.6 ps after its pin at the slow
+# corner, over the 350 ps limit, and the lane trees sat at the limit (run 009).
+# Every buffer of the trees and every clock gate takes its LVT twin, which has
+# the same footprint and pins; the trees' balance scales with them. The SRAM
+# clock buffers below copy these leaves, and the delay chains stay RVT.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] && ![string match ICG*_ASAP7_75t_R $master_name]} continue
+  if {![regsub {_R$} $master_name _L twin_name]} continue
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    error "clock tree: no LVT twin $twin_name for [$inst getName]"
+  }
+  $inst swapMaster $twin
+  incr swapped
+}
+puts "clock tree: $swapped tree buffers and clock gates swapped to LVT"
+
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the
 # level above the register leaf nearest that pin (on its own clock, not behind
@@ -132,12 +153,17 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# A lane tree is delayed no further than a mean arrival of 320 ps at the slow
+# corner on placement estimates: on run 009's routed layout the lane trees'
+# latest registers came up to 10 ps after their placed mean, and the limit is
+# 350 ps from the pin.
+set ::lane_tree_mean_cap 320.0
 estimate_parasitics -placement
 set roots {}
 for {set lane 0} {$lane < 20} {incr lane} {
   lappend roots "g_lane_clock\\\[$lane\\\].u_clock_mux.u_select" \
     [register_clock_pins $block "g_lane\[$lane\].u_lane_rx."] \
-    [mean_arrival [register_clock_pins $block "g_lane\[$lane\].u_eb_read."]]
+    [expr {min($::lane_tree_mean_cap, [mean_arrival [register_clock_pins $block "g_lane\[$lane\].u_eb_read."]])}]
 }
 lappend roots u_mgmt_clock_mux.u_select [register_clock_pins $block u_mgmt_bridge.mgmt_] \
   [mean_arrival [register_clock_pins $block u_mgmt_bridge.u_request_sync.]]
