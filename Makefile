@@ -34,9 +34,12 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # SIGN-OFF
 # The whole layout from a clean checkout, then the sign-off command, then the project's own checks
 # (scan shift, four-state reset, clock trees, Gray buses, buffer read delay, utilization and SLVT).
+# The own checks run whatever the command's verdict, and the target fails if either failed.
 signoff: final
-	$(MAKE) --no-print-directory signoff-command
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 signoff-command:
 	signoff run $(CONFIG) -j 4 --out build/signoff/scrb

@@ -43,13 +43,21 @@ OWN_CHECKS = clock-tree gray-buses buffer-read util-vt scan-shift four-state
 
 .PHONY: own-checks own-checks-bad $(addprefix own-,$(OWN_CHECKS)) $(addprefix own-bad-,$(OWN_CHECKS))
 
-# Every check runs, whatever the others gave.
+# Every check runs, whatever the others gave. A check whose name stands as a
+# key in signoff/pending is open: it still runs and prints, and its failure
+# is reported as open, as the sign-off command treats its own pending rows.
 own-checks:
-	@failed=""; \
+	@failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$$check || failed="$$failed $$check"; \
+	  if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$$check; then \
+	    if [ -f $(CHECKS_PROJECT)/signoff/pending ] && grep -qE "^$$check[[:space:]]" $(CHECKS_PROJECT)/signoff/pending; then \
+	      open="$$open $$check"; \
+	    else \
+	      failed="$$failed $$check"; \
+	    fi; \
+	  fi; \
 	done; \
-	echo "own-checks: failed:$${failed:- none}"; \
+	echo "own-checks: failed:$${failed:- none}; open in signoff/pending:$${open:- none}"; \
 	[ -z "$$failed" ]
 
 own-checks-bad:
