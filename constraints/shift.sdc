@@ -38,3 +38,13 @@ set_input_delay {*}$outside -max 2000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# SYNCHRONIZER FIRST STAGES
+# The first flip-flop of every synchronizer is kept out of the chains, and no
+# value of it reaches a scan input: every scan input is driven by the chain
+# before it, through buffers and lockup latches only, which the floorplan check
+# traces for each chain and each scan flip-flop. What these flip-flops capture
+# while the chains shift is thus never shifted out, so their hold is not a
+# shift path. Repaired all the same, it padded single bits of Gray pointers
+# until their spread reached 172 ps at SS, over the 150 ps limit.
+set_false_path -hold -to [get_pins {*_sync.meta*/D}]

@@ -32,3 +32,11 @@ foreach inst [$block getInsts] {
 set cell [$block findInst {g_lane\[0\].u_lane_rx.overflow$_DFF_P_}]
 $cell setPlacementStatus PLACED
 $cell setLocation [expr {[[$map getBBox] xMin] - 500}] [expr {[[$map getBBox] yMin] - 540}]
+
+# A scan flip-flop of lane 5 takes its scan input from a synchronizer's first
+# stage instead of the chain before it.
+set victim [$block findInst {g_lane\[5\].u_lane_rx.pin_data_q\[0\]$_DFF_P_}]
+set first_stage [$block findInst {g_lane\[5\].u_lane_rx.u_read_sync.meta\[0\]$_DFF_P_}]
+set scan_input [$victim findITerm SI]
+$scan_input disconnect
+$scan_input connect [[$first_stage findITerm QN] getNet]
