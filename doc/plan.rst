@@ -888,6 +888,26 @@ Two branches leave the root on their own:
   along the south edge. It is balanced to the mean arrival of the register
   tree within 50 ps at every corner.
 
+As built
+--------
+
+The tree builder makes the core tree from the output of ``clock_mux``,
+whose cell is first moved to the centre of its sinks, so no trunk is drawn
+by hand. Every buffer of the trees and every clock gate is LVT. With the RVT
+cells that the tree builder chose, the latest core register had 366.6 ps of
+insertion at SS (run 009). The SRAM clock pins come off the clock while the
+tree is built, and each then gets a buffer of its own beside its pin, hung
+on the nearest register leaf. The port registers have no branch of their
+own. Sign-off's port-skew check holds them within 50 ps of the mean arrival
+at every corner, and they stayed within 11 ps (run 009).
+
+In shift mode scan_clk drives every tree, and the lane and management trees
+are short beside the core tree. Each of them therefore gets a chain of
+buffers at its root until its registers are clocked, at SS, about as late as
+the core registers they cross to, so that hold on the crossings needs few
+buffers. A lane tree's mean arrival is held at 320 ps or less on placement
+estimates, to keep its latest register inside the 350 ps limit.
+
 Lane trees
 ----------
 
@@ -1189,6 +1209,13 @@ less about 410 synchronizer flops), so about 1,000 per chain, balanced within
   Synchronous resets sit in the functional data path, so a reset does not
   disturb a shift.
 - A scan-shift simulation flushes every chain.
+- The shift constraints set the hold of every synchronizer's first stage
+  false. Those flops are out of the chains, and every scan input is driven
+  by the chain before it through buffers and lockup latches only, which the
+  floorplan check traces for all 24 chains and every scan flop. What a first
+  stage captures during a shift therefore never reaches a scan output. Hold
+  repaired there anyway padded single Gray bits to 172 ps of spread at SS
+  (run 010).
 
 Estimates and pending figures
 =============================
