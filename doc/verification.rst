@@ -174,7 +174,8 @@ adds ``+period_ns=1``.
        W0C of ``STRAY_COUNT``. The record rings wrapped, checked at their
        newest and oldest records, and a record read at 14 offsets around the
        edge in which its record is written. The lane offsets of subchannel 1
-       after a full training.
+       after a full training. All 22 error counters of rank 1 on both
+       subchannels read back at the end.
    * - ``+test=sparing +seed=4``
      - Register file: ID, field widths, an RO write, ``READ_LATENCY``
        writes outside 4 to 11 (ignored), ``RETIRED_MAP``, and 15 unmapped
@@ -192,6 +193,9 @@ adds ``+period_ns=1``.
        Tracker full. Copy held behind a patrol of its spare line and the
        reverse. Protocol errors. Core reset with copy entries in four states
        and one line retired out of order, then the copy restarted without it.
+       A demand write between the read and the fill of copy entries 16 and
+       17, with the 16 entries below them waiting, and a copy of 12 lines
+       whose source and spare rank are the same, with all 12 entries live.
 
 Review findings and model cases
 ===============================
@@ -357,3 +361,26 @@ Known misses
 - The record cycle field is checked within a window around its event, not to
   the cycle. Records of reads that met a lane reset are checked for type and
   line only.
+- ``IRQ_STATUS.lane_overflow`` is not checked.
+- The sparing run copies with the source rank equal to the spare rank, which
+  the interface specification neither allows nor forbids. It is the only
+  way the bench reaches tracker entry 6 of subchannel 1 through a copy.
+
+Surviving mutants
+=================
+
+The sign-off's mutants check drew 30 mutants, 20 of them in control logic.
+Three survive the bench (figures from a mutants run on the merged bench,
+93.3% of all and 95% of control mutants caught):
+
+- A bit of lane 10's write-pointer synchronizer reset to 1. The wrong value
+  lasts one core cycle after reset, long before the first start at r+8, and
+  only moves the distance estimate in that cycle. The specification defines
+  no value before the first start.
+- Lane 1's clock select stuck in functional mode while ``scan_mode`` is 1.
+  Scan mode is not exercised at RTL, and ``scan_out`` is tied low there. The
+  scan-shift simulation of the final netlist does not run the lane clocks.
+- Lane 14's lane-side reset of its read-pointer synchronizer removed. Words
+  written during a lane reset are overwritten within six lane cycles, the
+  read side first reads at r+8, and the core's copy of the lane reset acts
+  at once, so no port shows it.
