@@ -51,3 +51,12 @@ design area                 28,772 um2 (54%)         29,673 um2 (55%)
 Slacks are the flow's on extracted wires unless marked s/o (sign-off). Half
 the hold buffers come from shift mode. The stages took 2:49 (clock tree),
 1:13 (global route), 0:26 (detailed route) and 0:41 (final report) minutes.
+The sign-off's slack, electrical and routing checks passed on this layout
+(setup +50 ps, hold +2 ps); its structure check failed only on the 64
+lockup latches, which no [[allow]] entry lists.
+
+When the RTL changed (the tracker's request-credit register), the layout ran
+again from synthesis, and two scan inputs then missed shift hold at the fast
+corner by 6.6 and 1.2 ps on the extracted wires, after meeting it by 15 ps on
+the global routes. Each scan input now gets two more buffers after the hold
+repair on the global routes, which left shift hold at +3.8 ps.
