@@ -20,6 +20,11 @@ run    stage reached               WNS (ps)   TNS    hold (ps)        overflow  
 005    sign-off layout checks      --         --     -206 (shift)     --        0      --               --
 006    final, extracted            +40.5      0      +6.2             18        0      28,772 (54%)     3ee1f7c
 007    final, extracted            +46.2      0      +6.0, +6.0 sh.   15        0      29,673 (55%)     5493185
+008    sign-off (stopped)          --         --     --               --        --     --               38b7ad7
+009    sign-off, whole             +45.8      0      +10.1, +7.8 sh.  --        0      29,453 (55%)     be00091
+010    final, ECO; sign-off        +47.2      0      +12.3, +12.3 sh. 19        --     29,561 (55%)     3515845
+       (stopped)
+011    final; sign-off, whole      +34.6      0      +8.2, +8.2 sh.   37        0      29,484 (55%)     8f80fc4
 =====  ==========================  =========  =====  ===============  ========  =====  ===============  =======
 
 The records:
@@ -31,3 +36,15 @@ The records:
 - ``005-layout-check.rst``: the first sign-off of the layout
 - ``006-shift-balance.rst``: trees balanced for shift, port buffers
 - ``007-shift-hold.rst``: scan clock balance and shift-mode repair
+- ``008-full-signoff.rst``: the first whole sign-off, stopped; scan outputs
+  driven in functional mode
+- ``009-full-signoff.rst``: the first whole sign-off to report every check
+- ``010-lvt-tree-eco.rst``: LVT clock trees, the ECO stage, Gray-bus spread
+- ``011-signoff.rst``: shift-mode exception on synchronizer first stages,
+  sign-off of the RTL freeze
+
+The RTL is frozen at commit 4d295cd; run 011 signs it off.
+
+``signoff.csv`` holds the sign-off's main figures of run 011. It is written
+by the sign-off command (``signoff run signoff/scrb.toml --record``), not by
+hand, and each later whole run must come within 2% of it.
