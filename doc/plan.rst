@@ -1229,16 +1229,19 @@ Estimates and pending figures
      - source and status
    * - cell area
      - 7,400 um2
-     - first estimate, to be replaced by the first synthesis (pending)
+     - first estimate. Measured: 17,888 um2 of standard cells routed (run
+       011)
    * - cell count
-     - **pending**
-     - to be taken from the recorded run of the first synthesis
+     - 82,435
+     - synthesis at EB_DEPTH 6, frozen RTL (run 011); 113,905 standard
+       cells routed
    * - register bits
      - 24,518
-     - derived in this plan, to be compared with the first synthesis
+     - derived in this plan; synthesis has 24,533 registers (run 011)
    * - core outline
      - 330.05 x 110.16 um
-     - derived from the first estimate, recomputed from the measured area
+     - derived from the first estimate. Built: 403.38 x 132.84 um, 51.5%
+       placed and 55.0% final (run 011)
    * - SRAM read delay and setup
      - 240 ps, 50 ps
      - fakeram typical-only model with 10% derate, estimate
@@ -1247,13 +1250,15 @@ Estimates and pending figures
      - the requirement's assumption, estimate
    * - logic power
      - 100 mW
-     - allowance, to be replaced by the power analysis of the workload run
+     - allowance. Sign-off: 105.0 mW in the workload, SRAMs included (run
+       011)
    * - IR drop
      - 11.7 mV worst
-     - hand estimate, to be replaced by sign-off
+     - hand estimate. Sign-off: 6.94 mV (0.99%) on VDD at the map SRAM,
+       supplies ideal at the M7 pins (run 011)
    * - core_clk insertion and skew
      - 330 ps, 60 ps
-     - budget, to be measured on the first clock tree at SS
+     - budget. Measured at SS: 329.8 ps and 39.7 ps (run 011)
    * - read latency
      - 4 to 11
      - the interface's range, set by the front end's lead. Training and
