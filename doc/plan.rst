@@ -964,9 +964,10 @@ the width.
      - 7,400 um2
      - 36,237 um2, 329.7 x 109.9 um, set on the grids as 330.05 x 110.16 um
        (6,112 sites by 408 rows)
-   * - measured, first synthesis
-     - **pending**
-     - **pending**
+   * - measured, synthesis with the scan swap
+     - about 16,150 um2 placed (run 011)
+     - 53,585 um2, 403.38 x 132.84 um (7,470 sites by 492 rows), 51.5%
+       placed
 
 The measured figure replaces the estimate when the first synthesis has run,
 and the outline is frozen at RTL freeze. Each 1,000 um2 of cells adds 1,923
