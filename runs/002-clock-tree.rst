@@ -3,7 +3,7 @@
 ===============================
 
 Three runs of the clock tree stage, each timed after repair with the
-constraints read again on the built tree (laypnr's own tree report; slow
+constraints read again on the built tree (the layout tool's own tree report; slow
 corner).
 
 In the first run the SRAM clock pins were taken off before the tree and put
