@@ -305,10 +305,12 @@ RTL as built
        a line that was good on F, and the front end then routes the line
        to S.
      - medium
-     - Open. Software keeps the lanes out of reset while a copy is busy and
-       finds such lines by their no-burst records.
-     - bench: not yet covered (copy with a lane reset in flight, records
-       checked)
+     - Closed in COMMIT. A copy entry whose read completes with status 3
+       keeps the line on F, logs the no-burst record and requests COPY_RD
+       again. Only a line read with a burst and status 2 is written to S
+       with the poison pattern.
+     - +test=sparing (copy with a lane reset in flight, reads of the line on
+       S compared with F, records checked): bench: not yet covered
 
 Protocol models
 ===============

@@ -443,7 +443,8 @@ A request driven at edge t uses one request credit. A subchannel sends at most
 one request per edge. The order among entries is the block's choice. For one
 entry the requests follow its life: the read, then the write, then for a copy
 COPY_DONE, further COPY_WR requests if the entry is written again, and
-RETIRED. COPY_DONE(F:L) is driven no earlier than edge m+9 for the COPY_WR
+RETIRED. A copy read that completes with status 3 is followed by a further
+COPY_RD of the same entry before any COPY_WR. COPY_DONE(F:L) is driven no earlier than edge m+9 for the COPY_WR
 sampled at edge m, the edge at which beat 1 of that COPY_WR is on
 ``phy_wr_data``. RETIRED(F:L) is driven no earlier than three edges after the
 ACK and nine edges after the last COPY_WR of the entry, and only once every
@@ -665,7 +666,7 @@ Data sources
   - WR: the queued line, or all zero with poison when none is queued.
   - SCRUB_WR: the entry's staged line, which is the corrected read data or
     the data of a later demand write (see `Tracker`_).
-  - COPY_WR: the entry's staged line. A line of status 2 or 3 is written with
+  - COPY_WR: the entry's staged line. A line of status 2 is written with
     the poison pattern, so it stays uncorrectable on S. The data under the
     pattern is the line as the decoders left it: corrected where a codeword
     was correctable, received where it was not, and zero in a beat that was
@@ -785,8 +786,8 @@ Drain
   fill or a redirect. There is one staging register per buffer kind per
   subchannel. The block then requests the write (SCRUB_WR R:L or COPY_WR S:L).
   When the write descriptor is sampled at edge m, the staged beats leave at
-  m+8 and m+9, encoded. A beat of a copy line of status 2 or 3 is staged with
-  a poison flag, and it leaves with the poison pattern.
+  m+8 and m+9, encoded. A beat of a copy line of status 2 is staged with a
+  poison flag, and it leaves with the poison pattern.
 
 Patrol
   A clean line retires the entry at once, with no writeback. A corrected line
@@ -796,7 +797,9 @@ Patrol
   replaces it.
 
 Copy
-  After the COPY_WR data has left, the block sends COPY_DONE(F:L). ACK sets a
+  A fill of status 3 does not count as the entry's line. The entry requests
+  COPY_RD of F:L again, with its own id, and stays unfilled until a fill of
+  status 0 to 2 lands. After the COPY_WR data has left, the block sends COPY_DONE(F:L). ACK sets a
   sticky bit in the entry. The entry retires when the sticky bit is set and no
   write of it is pending or in flight, and then the block sends RETIRED(F:L).
   COPY_DONE is sent once per entry.
@@ -1051,11 +1054,16 @@ retired is wrong, because lines retire out of order. The front end answers
 requests in any order and a re-armed entry waits for its further COPY_WR, so a
 later line can already be on S while an earlier one is not.
 
-A copy line read with status 3 is written to S with the poison pattern, like
-an uncorrectable one. A lane reset while a copy is busy turns every COPY_RD in
-flight into such a line, so S then holds poisoned copies of lines that were
-good on F. Software keeps the lanes out of reset while ``STATUS.copy_busy`` is
-1, and finds any such lines by their records of type 3.
+A copy line read with status 2 is written to S with the poison pattern, so it
+stays uncorrectable there. A copy line read with status 3 is never written to
+S. Its entry keeps the line routed to F, drives a new COPY_RD request of F:L
+with the same id and waits for that read's line (see `Tracker`_). Each read
+writes its own record, so a COPY_RD that completes with no burst leaves one
+record of type 3 for F:L and is followed on ``fe_req_op`` by a further COPY_RD
+of F:L. A lane reset while a copy is busy therefore costs reads and records
+but no data on S. The front end answers the new COPY_RD like any other, so it
+reaches the lanes once the subchannel is trained again, and the entry keeps
+reading until a burst arrives.
 
 Registers
 =========
@@ -1424,4 +1432,3 @@ violation is not specified, except for the protocol errors that it flags.
 - A copy range holds no line whose RETIRED has been processed. After a core
   reset, software copies again the lines still routed to F, one range at a
   time.
-- The lanes stay out of reset while ``STATUS.copy_busy`` is 1.
