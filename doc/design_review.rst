@@ -305,7 +305,7 @@ RTL as built
        a line that was good on F, and the front end then routes the line
        to S.
      - medium
-     - Closed in COMMIT. A copy entry whose read completes with status 3
+     - Closed in f62277e. A copy entry whose read completes with status 3
        keeps the line on F, logs the no-burst record and requests COPY_RD
        again. Only a line read with a burst and status 2 is written to S
        with the poison pattern.
