@@ -275,7 +275,9 @@ RTL as built
      - Closed in 16ff6c6. Training fails above RL 11, also with one lane
        missing, and a READ_LATENCY write outside 4 to 11 is ignored for its
        subchannel. RL below 4 is still accepted.
-     - bench: not yet covered (the bench's PHY trains at RL 8 or 9)
+     - +test=codec (trainings at RL 6 and 11 accepted and read, one at RL
+       12 failed). RL 4: bench: not yet covered (the PHY cannot lead by
+       that much)
    * - D3
      - The read path took the capture registers of an untrained subchannel.
        After a lane reset a burst that still arrived was decoded from

@@ -138,10 +138,13 @@ adds ``+period_ns=1``.
    * - ``+test=phase +phase=K +seed=1``, K = 0 to 7
      - Lane phases K/8 ns plus skew and wander. Training, 180 mixed accesses
        on clean data that must decode with status 0, ``LANE_ERROR``,
-       ``RECORD_COUNT`` and ``IRQ_STATUS`` at 0. Prints the read data
-       signature, which must be the same for all eight runs, and the read
-       latency from the latest lane's pin to ``fe_rd_valid``, checked against
-       14 cycles. Then one lane runs 5 cycles early and one 5 cycles late:
+       ``RECORD_COUNT`` and ``IRQ_STATUS`` at 0, ``lane_overflow`` included.
+       Prints one ``PHASE_REPORT`` line (phase, base offset, drift profile,
+       a 32-bit hash of all corrected read data in order, the number of
+       lanes set in ``LANE_ERROR``, and the least and greatest read latency
+       in core cycles), whose signature must be the same for all eight runs.
+       The read latency from the latest lane's pin to ``fe_rd_valid`` is
+       checked against 14 cycles. Then one lane runs 5 cycles early and one 5 cycles late:
        ``DRIFT_WARN`` must show each, ``LANE_ERROR`` must name exactly those two
        and set ``lane_overflow``. The lanes come back, a lane reset and a TRAIN
        follow, and reads must be clean again.
@@ -163,7 +166,9 @@ adds ``+period_ns=1``.
    * - ``+test=codec +seed=2``
      - Training with one dead lane (``LANE_MISSING``, reads corrected), with
        two dead lanes (training failed, interrupt), with a burst late enough
-       for RL 12 (training failed), and again with all lanes.
+       for RL 12 (training failed), and again with all lanes. Subchannel 1
+       then trains with the PHY's lead moved for RL 6 and RL 11, and reads
+       at each.
        Counters for one error in each device, a line with two devices in two
        codewords and two uncorrectable lines, and a bitwise W0C write. All 255
        error values at all ten devices on both subchannels (640 reads). Two
@@ -282,7 +287,8 @@ so a finding about an internal schedule is shown by the data that comes out.
    * - D2
      - codec
      - A TRAIN whose burst arrives for RL 12 fails, with ``READ_LATENCY`` 0
-       and the training_fail interrupt.
+       and the training_fail interrupt. Trainings for RL 6 and 11 are
+       accepted with that RL, and reads at each decode.
    * - M7
      - sparing
      - A corrected patrol line written by demand after its SCRUB_WR request
@@ -339,16 +345,19 @@ Known misses
 
 - The bench cannot see the buffer macros, so R1 is shown by data only, not
   by the absence of two accesses in one edge.
-- The PHY's lead is fixed, so every run trains to RL 8 or 9 (one training is
-  pushed to 12 to see it fail). The model cases at RL 4, 6 and 11 run at RL
-  8 or 9 instead.
+- The PHY's lead can only be moved later than its own delay allows, so RL 4
+  is not reached. The codec run trains at RL 6, 8 or 9, 11 and 12 (failed),
+  and every other run at RL 8 or 9.
 - D1 (``fe_wr_ready`` held low by redirects), D4 (a redirect on an untrained
   subchannel) and D5 (a copy across a lane reset) are not run. D4 and D5
   need the front end to break its own rules.
 - Copies cover at most 40 lines per subchannel, not a whole rank, and the
   tracker is filled by one copy of 28 lines.
-- Only ``EB_DEPTH`` 6 is run, because the bench cannot override the
-  parameter. Scan mode is not exercised.
+- The sign-off bench may not override the block's parameters, so it runs
+  ``EB_DEPTH`` 6 only. ``scripts/eb_depth_runs.sh`` builds a copy of the
+  bench that hands another depth to the block and runs the twelve runs of
+  the design description. At depth 4 the reset run fails (below). Scan mode
+  is not exercised.
 - The random start state comes from Verilator's runtime options in the reset
   run only. Other seeds of it stop on RTL assertions that fire before the
   reset has acted.
@@ -361,10 +370,47 @@ Known misses
 - The record cycle field is checked within a window around its event, not to
   the cycle. Records of reads that met a lane reset are checked for type and
   line only.
-- ``IRQ_STATUS.lane_overflow`` is not checked.
 - The sparing run copies with the source rank equal to the spare rank, which
   the interface specification neither allows nor forbids. It is the only
   way the bench reaches tracker entry 6 of subchannel 1 through a copy.
+
+Elastic buffer depth 4
+======================
+
+We ran the twelve runs with ``EB_DEPTH`` 4 (``scripts/eb_depth_runs.sh 4``,
+same seeds, phases and drift profile) and compared them with the sign-off
+bench at depth 6. Eleven pass. The eight phase runs give the same signature
+(71ce086e) and no lane overflow at both depths, so the corrected data are
+identical. The read latency from the lane pin is one cycle shorter at depth
+4 (7 to 8 cycles against 8 to 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - run
+     - depth 6
+     - depth 4
+     - note
+   * - workload, codec, sparing
+     - pass
+     - pass
+     -
+   * - phase 0 to 7
+     - pass
+     - pass
+     - overflow 0, signature 71ce086e at both depths
+   * - reset, seed 3
+     - pass
+     - fail
+     - subchannel 0 does not train after a lane reset in the cycles of a
+       read (``STATUS`` 2 at 1026.3 ns)
+
+The lanes of the reset run have random phases (no ``+phase``) and were not
+shifted, so the failure is one of training after a lane reset, not of drift
+past the window edge. The bench cannot see the buffer distance. The log
+lines are kept in ``runs/eb4-drift.log``. Depth 4 is a known miss until the
+cause is found.
 
 Surviving mutants
 =================
