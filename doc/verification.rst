@@ -162,7 +162,8 @@ adds ``+period_ns=1``.
        of a write handshake. All three
        together in mid-traffic with a write in flight. Lane reset alone in
        mid-traffic with the lane clocks stopped for 20 ns and TRAIN at r+5,
-       the first edge the front end may use.
+       the first edge the front end may use. The first mgmt edge is not
+       judged, because from a random start the reset acts on it.
    * - ``+test=codec +seed=2``
      - Training with one dead lane (``LANE_MISSING``, reads corrected), with
        two dead lanes (training failed, interrupt), with a burst late enough
@@ -348,19 +349,22 @@ Known misses
 - The PHY's lead can only be moved later than its own delay allows, so RL 4
   is not reached. The codec run trains at RL 6, 8 or 9, 11 and 12 (failed),
   and every other run at RL 8 or 9.
-- D1 (``fe_wr_ready`` held low by redirects), D4 (a redirect on an untrained
-  subchannel) and D5 (a copy across a lane reset) are not run. D4 and D5
-  need the front end to break its own rules.
 - Copies cover at most 40 lines per subchannel, not a whole rank, and the
   tracker is filled by one copy of 28 lines.
 - The sign-off bench may not override the block's parameters, so it runs
   ``EB_DEPTH`` 6 only. ``scripts/eb_depth_runs.sh`` builds a copy of the
   bench that hands another depth to the block and runs the twelve runs of
-  the design description. At depth 4 the reset run fails (below). Scan mode
-  is not exercised.
+  the design description. At depth 4 the reset run fails (below).
 - The random start state comes from Verilator's runtime options in the reset
-  run only. Other seeds of it stop on RTL assertions that fire before the
-  reset has acted.
+  run only. Of seeds 1 to 12 (``+test=reset +seed=N +verilator+rand+reset+2
+  +verilator+seed+N``), seeds 1, 2, 3, 5, 8, 10 and 11 pass. Seeds 4, 6, 7,
+  9 and 12 stop at 1 ns, before the reset has acted, on RTL assertions
+  (``queue_room`` in ``error_log``, ``response_only_when_pending`` in
+  ``mgmt_bridge``, ``fill_redirect_apart`` in ``line_buffer``) that are not
+  yet gated by reset.
+- Scan mode (clock selects passing ``scan_clk``, reset synchronizers held
+  out of reset), the pointer synchronizers' value after reset, D1, D3 and
+  D4 of the review, and D5 (a copy across a lane reset) are not run.
 - ``DRIFT_WARN`` is polled, so the bench does not show that it rises before
   the lap error, only that it rises.
 - Counter and ``STRAY_COUNT`` saturation, ``PATROL_START`` taking effect at
