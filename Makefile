@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: help ci ci-function ci-early model signoff signoff-command clean
 
