@@ -102,3 +102,29 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	mkdir -p $(PROJECT_DIR)/handoff
 	cp $^ $(PROJECT_DIR)/handoff/
+
+# LANE PHASE REPORT
+# The table of the bench's phase sweep, from the logs of a sign-off run.
+LANE_PHASE_BENCH ?= $(BUILD)/signoff/scrb/bench
+LANE_PHASE_RUN ?= $(HANDOFF_RUN)
+
+.PHONY: lane-phase-report lane-phase-report-bad
+
+lane-phase-report:
+	@test -n "$(LANE_PHASE_RUN)" || { echo "lane-phase-report: name the run, as in make lane-phase-report LANE_PHASE_RUN=LABEL"; exit 1; }
+	tclsh $(PROJECT_DIR)/scripts/lane_phase_report.tcl $(LANE_PHASE_BENCH) $(PROJECT_DIR)/doc/lane_phase.rst \
+	  "$(LANE_PHASE_RUN)" $$(git -C $(PROJECT_DIR) rev-parse --short HEAD)
+
+# The bad case lacks a log and a field, has a differing signature and an
+# overflow: the report must name all four and write nothing.
+lane-phase-report-bad:
+	@rm -rf $(BUILD)/checks/bad/lane_phase && mkdir -p $(BUILD)/checks/bad/lane_phase
+	@tclsh $(PROJECT_DIR)/scripts/lane_phase_report.tcl $(PROJECT_DIR)/tests/cases/lane_phase_bad \
+	  $(BUILD)/checks/bad/lane_phase/lane_phase.rst case abc > $(BUILD)/checks/bad/lane_phase/report.log 2>&1; status=$$?; \
+	  cat $(BUILD)/checks/bad/lane_phase/report.log; \
+	  for reason in 'phase 7: no log' 'field read_latency_max missing' 'signatures differ' 'overflow 2'; do \
+	    grep -q "FAIL .*$$reason" $(BUILD)/checks/bad/lane_phase/report.log || { echo "lane-phase-report-bad: '$$reason' not reported"; exit 1; }; \
+	  done; \
+	  [ $$status -ne 0 ] || { echo "lane-phase-report-bad: the report exited 0 on a bad input"; exit 1; }; \
+	  [ ! -e $(BUILD)/checks/bad/lane_phase/lane_phase.rst ] || { echo "lane-phase-report-bad: a table was written"; exit 1; }; \
+	  echo "lane-phase-report-bad: failed as it must"
