@@ -93,3 +93,21 @@ scheme = "qualified"
 from = ["u_mgmt_bridge.response_rdata", "u_mgmt_bridge.response_err"]
 to = ["u_mgmt_bridge.mgmt_rdata", "u_mgmt_bridge.mgmt_err"]
 reason = "the response's fields are held from before the acknowledge level's rise until the request falls, and the management side takes them on the synchronized acknowledge level"
+
+# HAND-OFF VIEWS
+# Committed under handoff/ by make handoff-commit; make handoff writes them again.
+[[rebuilt]]
+committed = "handoff/scrb.lef"
+built = "build/handoff/scrb.lef"
+
+[[rebuilt]]
+committed = "handoff/scrb_*.lib"
+built = "build/handoff/scrb_*.lib"
+
+[[rebuilt]]
+committed = "handoff/scrb_*.sdc"
+built = "build/handoff/scrb_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/scrb_clock_insertion.tsv"
+built = "build/handoff/scrb_clock_insertion.tsv"
