@@ -225,3 +225,168 @@ Behaviour to plan for
   unchanged. A write of ``CTRL`` sets all its fields.
 - The design review lists these and the other open deviations of the RTL
   (section "RTL as built").
+
+Hand-off
+========
+
+The views for the top are built by ``make handoff HANDOFF_RUN=LABEL`` from
+the final layout and the sign-off parasitics, and the small ones are kept in
+``handoff/`` (see its README). The figures in this section come from run 011.
+The manifest in ``build/handoff`` gives each view's size and SHA-256, the
+commit and the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - contents
+   * - ``scrb.gds``
+     - merged final GDS
+   * - ``scrb.v``, ``scrb_pg.v``
+     - final netlist, without and with supply pins
+   * - ``scrb_synth.v``
+     - synthesized netlist
+   * - ``scrb.lef``
+     - abstract, 405.54 x 135 um
+   * - ``scrb_SS.lib``, ``scrb_FF.lib``
+     - timing models, library names ``scrb_SS`` and ``scrb_FF``
+   * - ``scrb_func.sdc``, ``scrb_shift.sdc``, ``scrb_budgets.sdc``
+     - the block's constraints and its port delays
+   * - ``scrb_clock_insertion.tsv``
+     - insertion of each clock at SS and FF
+   * - ``scrb_SS.spef``, ``scrb_FF.spef``
+     - extracted parasitics
+
+Pins
+----
+
+All 2,690 signal pins lie on the south edge, on M5, in the spine order of
+the floorplan. The supplies are M7 straps, which are the block's pins, and the
+abstract closes M1 to M7 over the whole outline, so the top routes over the
+block on M8 and M9 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - pins, west to east
+     - layer
+     - notes
+   * - lanes 0 to 9 (``lane_clk``, ``phy_rd_*``, ``phy_wr_data``, front-end
+       data), subchannel 0 control, ``scan_in[11:0]``, ``scan_out[11:0]``,
+       register port, ``mgmt_rst_n``, ``lane_rst_n``
+     - M5
+     - from 4.08 um
+   * - ``core_clk``
+     - M5
+     - at the middle of the edge, 202.76 um
+   * - ``core_rst_n``, ``fe_ready``, ``scan_clk``, ``scan_mode``,
+       ``scan_en``, ``scan_in[23:12]``, ``scan_out[23:12]``, subchannel 1
+       control, lanes 10 to 19
+     - M5
+     - to 401.47 um
+   * - ``VDD``, ``VSS``
+     - M7
+     - straps 0.544 um wide on a 10.8 um pitch
+
+Clocks
+------
+
+Each clock enters at its port and reaches its registers through the clock
+multiplexer at its root. Insertion is the latency from the port to each
+register's clock pin, midway between its early and late arrival, with the
+SRAMs and clock gates left out and no driver on the port. Port delays count
+from the mean, so the top balances its tree to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - clock
+     - registers
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+     - FF mean / SS mean
+   * - ``core_clk``
+     - 19,341
+     - 223.5 / 235.4 / 253.0
+     - 131.5 / 146.7 / 158.4
+     - 0.62
+   * - ``lane_clk[0]``
+     - 257
+     - 273.1 / 274.1 / 300.1
+     - 144.0 / 145.0 / 147.0
+     - 0.53
+   * - ``lane_clk[1]`` to ``lane_clk[19]``
+     - 257 to 259
+     - 248.9 to 255.3 (mean)
+     - 132.5 to 136.2 (mean)
+     - 0.53
+   * - ``mgmt_clk``
+     - 97
+     - 248.6 / 249.8 / 272.5
+     - 134.3 / 135.1 / 136.9
+     - 0.54
+
+The table of every clock is ``scrb_clock_insertion.tsv``. The clock tree
+check of the same run reports a larger core_clk insertion (329.8 ps at SS),
+because it takes the latest arrival at any sink, the SRAMs included, with the
+port's driver. ``scan_clk`` was not measured.
+
+Port timing
+-----------
+
+The port delays of the functional and shift constraints, listed above under
+Port budgets, were met in run 011 with the rest of the block: the worst
+functional slack was +34.6 ps for setup at SS and +8.2 ps for hold at FF, and
+in shift +4,623 ps and +8.2 ps. The timing models carry the same paths. They
+were written from the functional constraints without ``set_driving_cell``,
+so the top's own driver is counted once, and each port is timed against the
+clock that the constraints give it.
+
+Resets
+------
+
+The three resets are active low and asynchronous, each with its own
+synchronizers inside the block. The top must assert each for at least 32 ns,
+and its path to the block's pin is bounded, not timed. ``scan_mode`` must be
+held at 0 in functional mode.
+
+Power
+-----
+
+Run 011 read 105.0 mW in total at the sign-off's power corner. The ten SRAMs
+are counted at 3 mW each, since their models have no power data. The IR drop
+was 0.99% of VDD and 0.96% on VSS, with the supplies taken as ideal at the M7
+pins, so the top's own drop to those pins comes on top.
+
+Scan
+----
+
+There are 24 chains, each from ``scan_in[c]`` to ``scan_out[c]``, clocked by
+``scan_clk`` while ``scan_mode`` and ``scan_en`` are 1. Chains change clock
+tree through lockup latches. In shift mode every port has 2 ns of the 10 ns
+scan clock outside the block. In functional mode ``scan_out`` stays low.
+
+Front end
+---------
+
+The front end keeps the checklist above, taken from the interface
+specification (section "Front-end and software obligations"), and the flush
+after ``fe_ready`` falls.
+
+Open items
+----------
+
+- The sign-off parasitics of run 011 are one extraction, written alike for
+  SS, TT and FF (the three files are equal). The FF timing model therefore has
+  the same wire parasitics as the SS model, and only its cells are fast.
+- ``scrb_func.sdc``, ``scrb_shift.sdc`` and the timing models' own
+  constraints take each port's clock reference from the sign-off helper that
+  places it at the mean arrival of the registers. The top needs the same
+  helper, or ``scrb_budgets.sdc`` with the insertion table.
+- The netlists are not committed (the final one is 2 MB compressed); they are
+  in ``build/handoff``.
+- The bounded paths from ``scan_in`` and the resets are not checked in the
+  timing models.
