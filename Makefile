@@ -18,6 +18,8 @@ help:
 	@echo "make ci          the landing checks (function sign-off, flow through global placement, equivalence, early sign-off, floorplan check)"
 	@echo "make model       the Murphi models of the copy protocol (outside CI)"
 	@echo "make synth | floorplan | place | equiv"
+	@echo "make handoff HANDOFF_RUN=LABEL   the views for the top in build/handoff; make handoff-commit copies the small ones to handoff/"
+	@echo "make lane-phase-report LANE_PHASE_RUN=LABEL   doc/lane_phase.rst from a sign-off run's phase tests"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and the project's own checks"
 
 # LANDING CHECKS

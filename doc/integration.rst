@@ -350,7 +350,8 @@ Resets
 
 The three resets are active low and asynchronous, each with its own
 synchronizers inside the block. The top must assert each for at least 32 ns,
-and its path to the block's pin is bounded, not timed. ``scan_mode`` must be
+and may release it at any phase, since the block bounds the path from the
+pin to its synchronizers and checks no hold there. ``scan_mode`` must be
 held at 0 in functional mode.
 
 Power
