@@ -144,3 +144,16 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def
 layout-picture: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_CHECK_ENV) FLOW_DEF=$< FLOW_PICTURE=$(PROJECT_DIR)/doc/layout.png \
 	  $(PICTURE_RUN) $(PROJECT_DIR)/scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
+
+# Placement by unit, three clock trees and the global route's guide usage,
+# drawn from the final DEF and the route guides. PICTURE_RUN_NAME names the
+# run in each caption.
+PICTURE_RUN_NAME ?= $(notdir $(FLOW_BUILD))
+PICTURE_SCRIPT = $(PROJECT_DIR)/scripts/layout_pictures.py
+
+.PHONY: pictures
+pictures: layout-picture $(PROJECT_DIR)/doc/placement.png $(PROJECT_DIR)/doc/clocks.png $(PROJECT_DIR)/doc/congestion.png
+
+$(PROJECT_DIR)/doc/%.png: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/route.guide $(PICTURE_SCRIPT)
+	FLOW_LEFS="$(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))" FLOW_GUIDES=$(FLOW_RESULTS)/route.guide \
+	  $(PYTHON_EXE) $(PICTURE_SCRIPT) $* $< $@ $(PICTURE_RUN_NAME) > $(FLOW_LOGS)/$*_picture.log 2>&1

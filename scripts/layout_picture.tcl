@@ -20,5 +20,5 @@ if {![info exists ::picture_layout_read]} {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Shape Types/Pins" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1200 $::env(FLOW_PICTURE)
+  save_image -width 900 $::env(FLOW_PICTURE)
 }
