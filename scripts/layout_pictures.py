@@ -212,7 +212,13 @@ elif kind == "congestion":
         layer(30 + level).insert(db.Box(gx * 570, gy * 570, gx * 570 + 570, gy * 570 + 570))
     for level, color in enumerate(ramp):
         colors[30 + level] = (color, color)
-        legend.append((f"{level * 20}-{level * 20 + 20}% of peak ({peak} guides)", color))
+        legend.append((f"{level * 20}-{level * 20 + 20}% of the peak", color))
+    for shape in layer(4).each():
+        layer(50).insert(shape)
+    for shape in layer(5).each():
+        layer(51).insert(shape)
+    colors[50] = (0xffffff, 0x000000)
+    colors[51] = (0x000000, 0x000000)
 elif kind == "placement":
     legend = [(label, color) for label, pattern, color in units] + [("unassigned", unknown_color), ("pins", 0x000000)]
 
@@ -229,6 +235,8 @@ for index, (label, color) in enumerate(legend):
     text.size = 3500
     layer(5).insert(text)
 caption = {"placement": "Placement by unit", "clocks": "Clock trees", "congestion": "Global-route guide usage per routing cell"}[kind]
+if kind == "congestion":
+    caption += f" (peak {peak} guides)"
 text = db.Text(f"{caption}, run {run_name}", db.Trans(db.Vector(x0, y1 + 3000)))
 text.size = 4500
 layer(5).insert(text)
@@ -253,7 +261,7 @@ for number in sorted(colors):
     properties.dither_pattern = 0
     if number == 2 and kind == "congestion":
         continue
-    if number == 4:
+    if number in (4, 50):
         properties.dither_pattern = 1
         properties.width = 2
     view.insert_layer(view.end_layers(), properties)
