@@ -334,6 +334,70 @@ short in the reload (workload), no re-arm of a copy entry hit after its write
 (sparing), the retired-row map ignored on subchannel 1 (sparing), and stray
 beats not counted (codec).
 
+Equivalence
+===========
+
+The sign-off compares the final netlist with the RTL register by register in
+functional mode, with ``scan_en`` and ``scan_mode`` held at 0. In run 011 it
+proved 76,565 of the 76,736 compare points. The other 171 were left undecided
+by the proof and rest on 20,000 random cycles only, so the RTL check of that
+run is not a full proof. The check's point list of run 011 names them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - registers
+     - points
+     - logic in front
+   * - ``syndrome1_q[7:2]`` of every decoder
+       (``g_subchannel[0..1].u_read_path.g_codeword[0..3].u_decoder``)
+     - 48
+     - S1, the alpha-weighted sum of the ten symbols
+   * - ``g_subchannel[0].u_write_path.phy_data[319:256]``, all bits but 296
+     - 62
+     - the encoder's check symbols c8 (bits 256 to 287) and c9 (288 to 319)
+       of the four codewords
+   * - ``g_subchannel[1].u_write_path.phy_data[319:256]``, all bits but 288,
+       296 and 311
+     - 61
+     - the same
+
+Only 48 of the 171 points are syndrome registers. ``syndrome0_q`` and
+``syndrome1_q[1:0]`` were proved, as were the five check-symbol bits left out
+above.
+
+Every open point is a wide XOR of register bits in both designs (a fixed
+linear map over GF(2) of the symbols or of the 64 data bits). The likely cause
+is that synthesis ordered the two XOR trees differently. A SAT sweep then
+finds no inner point that the two share, and a resolution proof that two
+parity trees agree grows exponentially with their width, so the proof ends at
+its conflict limit (3,000 conflicts a point in run 011).
+
+Separate proof
+--------------
+
+We set out to prove the 171 next-state functions outside the sign-off. Both
+designs are cut at their registers, the registers are paired by name, and
+each point is proved as a combinational miter. A linear function has a BDD of
+linear size in any variable order, so an engine built on BDDs or on XOR
+reasoning should close these points where SAT sweeping does not. The
+check-symbol points are sums over 64 data bits, so under the project's rule
+their proof must run on Z3 through smtbmc or on ABC's ``pdr``. Yices is not
+used for them.
+
+So far only the first step has run. The final netlist of run 011 was read
+with the kit's Liberty models (SS corner, three thresholds, the memory macros
+as black boxes) and flattened in 40 s, to 938,648 gate cells, 48,974
+flip-flops, 92 flip-flops with set or clear and 126 lockup latches. The
+pairing of the flattened flip-flops with the RTL registers was not finished,
+so no miter was built and no point of the 171 has a new proof. There is no
+make target and no bad case for this proof yet.
+
+Until the separate proof exists, the 171 points count as undecided. The codec
+run of the bench and the sign-off's random cycles are the only evidence for
+them, and the equivalence row of the README must not be read as a full proof.
+
 Known misses
 ============
 

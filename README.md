@@ -37,7 +37,7 @@ parasitics, and cell counts from the flow's reports of the same run.
 | throughput, corrected data bits per core cycle | 512 | 512 | bench `+test=workload`, run 011 |
 | coverage, lines / branches | 90% / 90% | 97.9% / 96.9% | sign-off coverage, run 011 |
 | mutants caught, all / control | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%) | sign-off mutants, run 011 |
-| equivalence, final netlist to synthesis and to RTL | proved | proved in functional mode (scan held off); 171 of 76,736 RTL points rest on random runs | sign-off equiv and rtl, run 011 |
+| equivalence, final netlist to synthesis and to RTL | proved | to synthesis: proved; to RTL: 76,565 of 76,736 points proved in functional mode (scan held off), 171 undecided and resting on random cycles (Verification, section Equivalence) | sign-off equiv and rtl, run 011 |
 | gate-level simulation | every bench run | 24 of 24, synthesized and final netlists | sign-off gatesim, run 011 |
 | scan shift through every chain | all 24 chains | pass, 1004 to 1005 flip-flops a chain | scripts/scan_shift_sim.sh, run 011 |
 | control outputs known after reset (four-state) | none unknown | pass | scripts/four_state_sim.sh, run 011 |
