@@ -388,10 +388,13 @@ used for them.
 
 So far only the first step has run. The final netlist of run 011 was read
 with the kit's Liberty models (SS corner, three thresholds, the memory macros
-as black boxes) and flattened in 40 s, to 938,648 gate cells, 48,974
-flip-flops, 92 flip-flops with set or clear and 126 lockup latches. The
-pairing of the flattened flip-flops with the RTL registers was not finished,
-so no miter was built and no point of the 171 has a new proof. There is no
+as black boxes) and flattened in Yosys in 40 s, to 938,648 gate cells,
+48,974 flip-flops, 92 flip-flops with set or clear and 126 lockup latches, and
+cut at its flip-flops. The RTL side did not elaborate: with the kit's cells
+read as black boxes for the clock muxes, Yosys's SystemVerilog front end
+stopped on an internal assertion (a duplicate cell name) within 90 s. The
+registers were therefore never paired, no miter was built and no point of
+the 171 has a new proof. There is no
 make target and no bad case for this proof yet.
 
 Until the separate proof exists, the 171 points count as undecided. The codec
