@@ -38,14 +38,23 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # The whole layout from a clean checkout, then the sign-off command, then the project's own checks
 # (scan shift, four-state reset, clock trees, Gray buses, buffer read delay, utilization and SLVT).
 # The own checks run whatever the command's verdict, and the target fails if either failed.
+# The hand-off views are built first, since the sign-off holds the committed ones equal to them.
+# RUN names the run in the views' manifest and the lane-phase report; SIGNOFF_FLAGS may add --record
+# or --release.
+RUN ?= local
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN_JOBS ?= 4
+
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory lane-phase-report LANE_PHASE_RUN=$(RUN) || status=1; \
 	exit $$status
 
 signoff-command:
-	signoff run $(CONFIG) -j 4 --out build/signoff/scrb
+	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/scrb
 
 # MODELS
 model:

@@ -1,5 +1,10 @@
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_SPEF ?= $(BUILD)/signoff/scrb/parasitics
+# The views are timed on the flow's own extraction of the final layout, so
+# that they exist before the sign-off run that holds them equal to the
+# committed copies. The kit has one set of extraction rules, so both corners
+# read the same parasitics.
+HANDOFF_SPEF ?= $(HANDOFF_DIR)/parasitics
+HANDOFF_FLOW_SPEF = $(FLOW_RESULTS)/6_final.spef
 HANDOFF_DEF ?= $(FLOW_RESULTS)/6_final.def
 HANDOFF_TIMER ?= openroad -no_splash -threads 1 -exit
 HANDOFF_CORNERS = SS FF
@@ -19,11 +24,11 @@ handoff: $(HANDOFF_DIR)/MANIFEST.tsv
 # results are checked here rather than named as prerequisites, which would
 # start the layout again.
 HANDOFF_INPUTS = $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/1_2_yosys.v $(HANDOFF_DEF) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF)/$(corner).spef)
+  $(HANDOFF_FLOW_SPEF)
 HANDOFF_MISSING = $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifneq ($(HANDOFF_MISSING),)
-$(error handoff: missing $(HANDOFF_MISSING); run make final and make signoff-command first)
+$(error handoff: missing $(HANDOFF_MISSING); run make final first)
 endif
 endif
 
@@ -40,9 +45,12 @@ $(HANDOFF_DIR)/scrb_synth.v:
 	@mkdir -p $(dir $@)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $@
 
-$(HANDOFF_DIR)/scrb_%.spef:
+$(HANDOFF_SPEF)/%.spef:
 	@mkdir -p $(dir $@)
-	cp $(HANDOFF_SPEF)/$*.spef $@
+	cp $(HANDOFF_FLOW_SPEF) $@
+
+$(HANDOFF_DIR)/scrb_%.spef: $(HANDOFF_SPEF)/%.spef
+	cp $< $@
 
 # ABSTRACT
 $(HANDOFF_DIR)/scrb.lef $(HANDOFF_DIR)/scrb_pg.v &: $(HANDOFF_SCRIPTS)/handoff_abstract.tcl
@@ -60,7 +68,7 @@ $(HANDOFF_DIR)/model/func.sdc: $(PROJECT_DIR)/constraints/func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/scrb_%.lib $(HANDOFF_DIR)/insertion_%.tsv $(HANDOFF_DIR)/budgets_%.sdc &: $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_SCRIPTS)/handoff_corner.tcl
+$(HANDOFF_DIR)/scrb_%.lib $(HANDOFF_DIR)/insertion_%.tsv $(HANDOFF_DIR)/budgets_%.sdc &: $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_SCRIPTS)/handoff_corner.tcl $(HANDOFF_SPEF)/%.spef
 	@mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model/func.sdc \
 	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_corner.tcl > $(HANDOFF_LOGS)/corner_$*.log 2>&1 \
