@@ -47,7 +47,7 @@ SIGNOFF_RUN_JOBS ?= 4
 
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(RUN) || status=1; \
+	$(MAKE) --no-print-directory -j 3 handoff HANDOFF_RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory lane-phase-report LANE_PHASE_RUN=$(RUN) || status=1; \
