@@ -4,24 +4,9 @@ source [file join [file dirname [info script]] timing_setup.tcl]
 
 # ENDPOINTS OF HOLD BUFFERS
 # Every chain of repair's hold buffers (named hold<N>) is followed to the pins
-# that it feeds. One session, for one mode's constraints at one corner, writes
-# each such pin with its worst hold path: slack, startpoint and both clocks.
-proc hold_buffer_ends {} {
-  set block [ord::get_db_block]
-  set ends [dict create]
-  foreach inst [$block getInsts] {
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set sink [$iterm getInst]
-      if {[regexp {^hold[0-9]+$} [$sink getName]]} continue
-      dict incr ends "[$sink getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $ends
-}
-
-
+# that it feeds. One session, for one mode's constraints (CHECK_SDC) at one
+# corner (CHECK_CORNER), writes each such pin with its share of buffers and
+# its worst hold path: slack, startpoint, both clocks and the cell.
 check_load_design
 set block [ord::get_db_block]
 
@@ -49,7 +34,7 @@ foreach inst [$block getInsts] {
   }
   # A buffer that feeds several ends is shared out among them.
   foreach end $seen {
-    dict set behind $end [expr {[dict exists $behind $end] ? [dict get $behind $end] : 0.0} + 1.0 / [llength $seen]]
+    dict set behind $end [expr {([dict exists $behind $end] ? [dict get $behind $end] : 0.0) + 1.0 / [llength $seen]}]
   }
 }
 
