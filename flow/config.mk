@@ -65,7 +65,10 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export CTS_ARGS = -max_skew 40 -max_slew 55 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold repair aims 5 ps over the constraints' 10 ps uncertainty: sign-off's
+# hold slack on run 011 lay within 3 ps of the flow's final report in every
+# mode and corner. The ECO stage repairs what routing takes after that.
+export HOLD_SLACK_MARGIN = 5
 # Hold is repaired in shift mode as well.
 export FLOW_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/shift.sdc
 
@@ -77,6 +80,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_global.tcl
 # The ECO stage: the routed database is timed on extracted wires and its last
 # misses repaired, before fill.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
+# The ECO stage keeps 3 ps of hold on the extracted routes, the largest gap
+# to sign-off's hold slack on run 011 (shift mode, slow corner).
+export ECO_HOLD_MARGIN = 3
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl

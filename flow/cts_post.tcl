@@ -125,6 +125,68 @@ read_sdc $::env(FLOW_SDC_FILE)
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# SRAM CLOCK LEVEL
+# The SRAMs need 50 ps of hold at their inputs at every corner, with their
+# typical view derated by a tenth, and a leaf-level clock made that the
+# largest share of hold repair. Each SRAM buffer is moved up its tree one
+# level at a time while the SRAM's inputs keep 20 ps of setup at the slow
+# corner and its clock pin stays within 65 ps of the latest register, which
+# leaves 15 ps of the 80 ps skew limit for routing. Clocking an SRAM early
+# only helps the setup of its outputs.
+proc sram_input_setup {macro} {
+  set pins [get_pins -quiet -filter "direction == input" [$macro getName]/*]
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -to $pins -group_path_count 1 -endpoint_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? 1e9 : $worst}]
+}
+
+estimate_parasitics -placement
+set latest_register 0.0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
+}
+for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
+  set buffer [$block findInst "sram_clock_buffer_$index"]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro [$iterm getInst]
+    }
+  }
+  set clock_pin [get_pins [$macro getName]/clk]
+  set levels 0
+  while {1} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set above [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $above
+    estimate_parasitics -placement
+    if {[sram_input_setup $macro] < 20.0
+        || [get_property $clock_pin arrival_max_rise] < $latest_register - 65.0} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    incr levels
+  }
+  puts [format "clock tree: %s %d levels up, clock at %.1f ps against the latest register at %.1f ps, input setup %.1f ps" \
+    [$macro getName] $levels [get_property $clock_pin arrival_max_rise] $latest_register [sram_input_setup $macro]]
+}
+
 # TREE BALANCE
 # In shift mode scan_clk drives every tree through its multiplexer. The lane
 # and management trees are short beside the core tree, so their registers
@@ -198,7 +260,10 @@ read_sdc $::env(FLOW_SDC_FILE)
 source [file join [file dirname [info script]] modes.tcl]
 add_shift_mode
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+allow_hold_cells
+repair_timing_helper -hold
+bar_hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

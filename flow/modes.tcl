@@ -21,3 +21,17 @@ proc add_shift_mode {{parasitics ""}} {
   set_mode func
   set ::report_scenes {slow fast shift_slow shift_fast}
 }
+
+# HOLD DELAY CELLS
+# The bar on every xp cell also bars the kit's hold delay cells HB1xp67 to
+# HB4xp67, and hold was then padded with chains of buffers. Hold repair alone
+# takes them, since they give several times a buffer's delay on the same
+# sites; they are barred again afterwards, so that no setup or slew repair
+# puts a delay cell on a path.
+proc allow_hold_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+}
+
+proc bar_hold_cells {} {
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+}

@@ -59,7 +59,9 @@ if {$misses == 0} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  allow_hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
+  bar_hold_cells
   detailed_placement
 
   # New, resized and moved cells: their nets are routed again.

@@ -14,7 +14,9 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 balance_scan_clock $block scan_clock_route_delay global_routing
 add_shift_mode
 estimate_parasitics -global_routing
+allow_hold_cells
 repair_timing_helper -hold
+bar_hold_cells
 
 # SCAN INPUT RESERVE
 # The scan inputs' hold in shift mode, counted against the registers' mean
