@@ -15,17 +15,21 @@ in both modes at SS and FF on the sign-off parasitics
 class, and the scene with the least slack is the one that the chain was
 built for. A buffer that feeds several ends is shared among them.
 
-======================================  ========  ==================================
-end                                     buffers   scene with the least hold slack
-======================================  ========  ==================================
-port registers behind inputs            6,649     shift FF 6,021, shift SS 628
-scan inputs                             5,672     func FF 5,621, shift FF 46, none 5
-same-domain register pairs              3,749     shift FF 3,641, func FF 108
-functional crossings timed in shift     1,590     shift only, no func path
-SRAM input pins                         1,147     func FF 1,142, shift FF 5
-output ports                            2         --
-total                                   18,809
-======================================  ========  ==================================
+======================================  ========  ========  ==================================
+end                                     run 011   run 012   scene with the least slack, run 011
+======================================  ========  ========  ==================================
+port registers behind inputs            6,649     3,379     shift FF 6,021, shift SS 628
+scan inputs                             5,672     5,203     func FF 5,621, shift FF 46, none 5
+same-domain register pairs              3,749     2,035     shift FF 3,641, func FF 108
+functional crossings timed in shift     1,590     278       shift only, no func path
+SRAM input pins                         1,147     79        func FF 1,142, shift FF 5
+output ports                            2         20        --
+total                                   18,809    10,994
+======================================  ========  ========  ==================================
+
+Run 012 is timed on the flow's own extraction (6_final.spef), run 011 on
+the sign-off parasitics. Of run 012's hold cells 8,206 are HB1xp67 to
+HB4xp67 and 2,788 are buffers.
 
 Note that the table's sessions read the functional constraints without the
 flow's case analysis on scan_en, so the scan inputs also count their
@@ -57,3 +61,47 @@ Fix
   clock stays within 65 ps of core_clk's latest register.
 * HOLD_SLACK_MARGIN is 5 ps, and the ECO stage keeps 3 ps of hold on the
   extracted routes (ECO_HOLD_MARGIN).
+
+Results
+-------
+
+The clock tree stage's repair placed 500 and 5,163 hold cells (13,064 in
+run 011), global routing 2,342 and 3,098 (2,281 and 3,472). The SRAM buffers
+went up one to three levels, with their clocks 248 to 308 ps after the pin
+against 297.3 ps for the latest register, on placement estimates::
+
+    clock tree: u_tracker.g_buffer\[0\].u_line_buffer.g_copy_macro\[1\].u_copy.u_macro 3 levels up, clock at 247.9 ps against the latest register at 297.3 ps, input setup 27.6 ps
+
+The ECO stage found nothing under its margins::
+
+    eco: 0 ends under the margins (setup 0 ps, hold 3 ps)
+
+=====================================  ===================  ===================
+item (flow's final report)             run 011              run 012
+=====================================  ===================  ===================
+hold buffers                           18,809               10,994
+utilization placed / final             51.5% / 55.0%        51.5% / 53.7%
+design area                            29,484 um2           28,799 um2
+setup slow / fast, func                +35.4 / +240.2 ps    +11.3 / +224.3 ps
+hold slow / fast, func                 +32.9 / +9.9 ps      +27.4 / +8.6 ps
+hold slow / fast, shift                +13.9 / +9.9 ps      +12.0 / +8.6 ps
+core_clk latency, slow, every sink     218.0 to 321.6 ps    196.9 to 322.7 ps
+=====================================  ===================  ===================
+
+The final utilization is the project's own check (53.7% of the 53,585 um2
+core, within 2 points of 52%). The stage report's core_clk span counts the
+SRAM clock pins, and at 125.8 ps at SS it is wider than in run 011
+(103.6 ps), because the SRAMs are now clocked early.
+
+Open
+----
+
+* The scan_clk distribution was not rebuilt as one balanced tree. The
+  chains at the multiplexers' scan inputs still pad every branch to the
+  latest, and the port registers, scan inputs and register pairs timed in
+  shift still take most of the hold cells.
+* Sign-off was not run on this layout, so its setup and hold at SS, TT and
+  FF in both modes are unchecked.
+* The SRAM step bounds the clock pins against the latest register on
+  placement estimates; the skew over every sink, macros included, is not
+  yet held to 80 ps by it.
