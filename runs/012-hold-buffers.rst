@@ -89,9 +89,17 @@ core_clk latency, slow, every sink     218.0 to 321.6 ps    196.9 to 322.7 ps
 =====================================  ===================  ===================
 
 The final utilization is the project's own check (53.7% of the 53,585 um2
-core, within 2 points of 52%). The stage report's core_clk span counts the
-SRAM clock pins, and at 125.8 ps at SS it is wider than in run 011
-(103.6 ps), because the SRAMs are now clocked early.
+core, within 2 points of 52%). The project's clock-tree check passes all 86
+items on the flow's extraction: core_clk 317.6 ps insertion and 53.1 ps skew
+over its registers at SS (196.8 and 46.7 ps at FF), and the lanes at most
+331.1 ps and 9.6 ps at SS.
+
+The stage report's core_clk span counts the SRAM clock pins as well, and it
+is 196.9 to 322.7 ps at SS, 125.8 ps, against 103.6 ps in run 011. The SRAM
+step held every SRAM within 65 ps of the latest register on placement
+estimates (248 ps and later), but on the routed wires the earliest SRAM
+clock came 50 ps sooner, so the skew over every sink, macros included, is
+over the 80 ps limit in this run.
 
 Open
 ----
@@ -102,6 +110,8 @@ Open
   shift still take most of the hold cells.
 * Sign-off was not run on this layout, so its setup and hold at SS, TT and
   FF in both modes are unchecked.
-* The SRAM step bounds the clock pins against the latest register on
-  placement estimates; the skew over every sink, macros included, is not
-  yet held to 80 ps by it.
+* Skew over every core_clk sink, macros included, is 125.8 ps at SS (limit
+  80 ps). The SRAM step must bound the clock pins with more margin than
+  placement estimates give, or be checked again after global routing; the
+  project's clock-tree check leaves the macros out of its skew, so it does
+  not see this.
