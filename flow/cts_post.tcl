@@ -130,9 +130,11 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # typical view derated by a tenth, and a leaf-level clock made that the
 # largest share of hold repair. Each SRAM buffer is moved up its tree one
 # level at a time while the SRAM's inputs keep 20 ps of setup at the slow
-# corner and its clock pin stays within 65 ps of the latest register, which
-# leaves 15 ps of the 80 ps skew limit for routing. Clocking an SRAM early
-# only helps the setup of its outputs.
+# corner and its clock pin stays within 15 ps of the latest register. The
+# routed SRAM clocks came about 50 ps earlier than this estimate, and the
+# latest register 10 ps later (run 012, 65 ps bound: 125.8 ps over every
+# core_clk sink), so 15 ps keeps the SRAMs inside the 80 ps skew limit.
+# Clocking an SRAM early only helps the setup of its outputs.
 proc sram_input_setup {macro} {
   set pins [get_pins -quiet -filter "direction == input" [$macro getName]/*]
   set worst ""
@@ -175,7 +177,7 @@ for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
     $input connect $above
     estimate_parasitics -placement
     if {[sram_input_setup $macro] < 20.0
-        || [get_property $clock_pin arrival_max_rise] < $latest_register - 65.0} {
+        || [get_property $clock_pin arrival_max_rise] < $latest_register - 15.0} {
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
