@@ -93,3 +93,20 @@ scheme = "qualified"
 from = ["u_mgmt_bridge.response_rdata", "u_mgmt_bridge.response_err"]
 to = ["u_mgmt_bridge.mgmt_rdata", "u_mgmt_bridge.mgmt_err"]
 reason = "the response's fields are held from before the acknowledge level's rise until the request falls, and the management side takes them on the synchronized acknowledge level"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/tracker_skip_entry.patch"
+fails = "bench:run/test=sparing,seed=4"
+
+[[fault]]
+patch = "tests/faults/eb_no_lap_check.patch"
+fails = "bench:run/test=phase,phase=0,seed=1"
+
+# Crossings read the final netlist, so the build puts the resynthesised
+# netlist, linked without a layout, in place of the final DEF. The links to
+# an earlier run's results are removed first, so that synthesis writes new files.
+[[fault]]
+patch = "tests/faults/sync_one_stage.patch"
+build = "rm -f build/flow/results/asap7/scrb/eb6/1_2_yosys.* && make synth FLOW_THREADS=1 && openroad -no_splash -exit tests/faults/netlist_def.tcl"
+fails = "crossings:synchroniser/g_lane[*].u_eb_read.read_gray"
