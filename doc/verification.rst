@@ -334,6 +334,40 @@ short in the reload (workload), no re-arm of a copy entry hit after its write
 (sparing), the retired-row map ignored on subchannel 1 (sparing), and stray
 beats not counted (codec).
 
+Planted faults
+==============
+
+The faults that the sign-off plants, one at a time in a copy of the project,
+are listed under ``[[fault]]`` in the sign-off configuration, each with the
+item that it must fail. We ran each one by hand in a scratch copy with the
+target check alone (``--only``), on the layout of run 011 for the crossings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - fault
+     - failed item
+     - check time
+   * - the tracker's line compare skips entry 0
+     - bench, run ``test=sparing,seed=4`` (a write beat differs)
+     - 165 s
+   * - the elastic buffer drops its lap check
+     - bench, runs ``test=phase`` K = 0 to 7 (lane error not raised)
+     - 167 s
+   * - a synchronizer with one stage
+     - crossings, ``synchroniser/g_lane[*].u_eb_read.read_gray``
+     - 18 s synthesis, 214 s check
+
+The synchronizer fault is resynthesised (which takes under half a minute)
+and linked without a layout, because crossings read the final netlist. The
+same build without the patch passes all 11 items of crossings (198 s), so
+the failure comes from the fault and not from the missing layout.
+
+A write pointer that crosses in binary is not planted. Crossings check the
+synchronizer's structure and not Gray coding, and a binary pointer decoded
+consistently passes the zero-delay bench, so no check can catch it.
+
 Known misses
 ============
 
