@@ -358,11 +358,21 @@ target check alone (``--only``), on the layout of run 011 for the crossings:
    * - a synchronizer with one stage
      - crossings, ``synchroniser/g_lane[*].u_eb_read.read_gray``
      - 18 s synthesis, 214 s check
+   * - the hold-only false path of the buffer entries widened to setup
+     - own buffer-read check, every lane at SS and FF (no path left)
+     - 349 s
 
 The synchronizer fault is resynthesised (which takes under half a minute)
 and linked without a layout, because crossings read the final netlist. The
 same build without the patch passes all 11 items of crossings (198 s), so
 the failure comes from the fault and not from the missing layout.
+
+The widened false path removes the 500 ps bound on the entry read, a real
+path. The sign-off's exceptions check only asks that an exception matches
+paths and is no blanket, so we hold this fault to the project's buffer-read
+check, on the layout and parasitics of run 011, where it passed at 436.9 ps.
+The sign-off's constrained check should also see the lost bound, but the
+timing group takes over an hour on this layout and was not run for it.
 
 A write pointer that crosses in binary is not planted. Crossings check the
 synchronizer's structure and not Gray coding, and a binary pointer decoded

@@ -110,3 +110,10 @@ fails = "bench:run/test=phase,phase=0,seed=1"
 patch = "tests/faults/sync_one_stage.patch"
 build = "rm -f build/flow/results/asap7/scrb/eb6/1_2_yosys.* && make synth FLOW_THREADS=1 && openroad -no_splash -exit tests/faults/netlist_def.tcl"
 fails = "crossings:synchroniser/g_lane[*].u_eb_read.read_gray"
+
+# The buffer read is the project's own check on the layout; it reads the
+# parasitics of the last sign-off run if they are in the build.
+[[fault]]
+patch = "tests/faults/entry_false_path.patch"
+command = "make own-buffer-read"
+says = "buffer_read: FAIL SS lane 0: 34 capture registers"
