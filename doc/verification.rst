@@ -375,8 +375,9 @@ The sign-off's constrained check should also see the lost bound, but the
 timing group takes over an hour on this layout and was not run for it.
 
 A write pointer that crosses in binary is not planted. Crossings check the
-synchronizer's structure and not Gray coding, and a binary pointer decoded
-consistently passes the zero-delay bench, so no check can catch it.
+synchronizer's structure and not Gray coding, and a binary pointer that is
+decoded consistently behaves the same in the zero-delay bench, so we know of
+no check that would catch it. It was not run.
 
 Known misses
 ============
