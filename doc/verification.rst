@@ -362,6 +362,10 @@ target check alone (``--only``), on the layout of run 011 for the crossings:
      - own buffer-read check, every lane at SS and FF (no path left)
      - 349 s
 
+In the sign-off's faults check on the first three entries, both bench
+faults failed the same items again. That run had not finished the
+synchronizer fault when these notes were written.
+
 The synchronizer fault is resynthesised (which takes under half a minute)
 and linked without a layout, because crossings read the final netlist. The
 same build without the patch passes all 11 items of crossings (198 s), so
