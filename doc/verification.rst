@@ -362,9 +362,10 @@ target check alone (``--only``), on the layout of run 011 for the crossings:
      - own buffer-read check, every lane at SS and FF (no path left)
      - 349 s
 
-In the sign-off's faults check on the first three entries, both bench
-faults failed the same items again. That run had not finished the
-synchronizer fault when these notes were written.
+The sign-off's faults check, run on the first three entries with one
+thread, passed all three in 1136 s. Each fault failed the item listed above,
+and the clean copy passed bench and crossings. The fourth entry is an own
+command and was added after that run, so it has only been run by hand.
 
 The synchronizer fault is resynthesised (which takes under half a minute)
 and linked without a layout, because crossings read the final netlist. The
