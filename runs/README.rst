@@ -25,6 +25,8 @@ run    stage reached               WNS (ps)   TNS    hold (ps)        overflow  
 010    final, ECO; sign-off        +47.2      0      +12.3, +12.3 sh. 19        --     29,561 (55%)     3515845
        (stopped)
 011    final; sign-off, whole      +34.6      0      +8.2, +8.2 sh.   37        0      29,484 (55%)     8f80fc4
+012    final, extracted            +11.3      0      +8.6, +8.6 sh.   --        --     28,799 (54%)     f48d612
+013    final; sign-off, whole      +36.7      0      +4.8, +1.5 sh.   2         0      28,843 (54%)     f9a81c0
 =====  ==========================  =========  =====  ===============  ========  =====  ===============  =======
 
 The records:
@@ -42,9 +44,15 @@ The records:
 - ``010-lvt-tree-eco.rst``: LVT clock trees, the ECO stage, Gray-bus spread
 - ``011-signoff.rst``: shift-mode exception on synchronizer first stages,
   sign-off of the RTL freeze
+- ``012-hold-buffers.rst``: hold buffers by end and scene, hold delay cells,
+  SRAM clocks up their tree, the hold margin
+- ``013-signoff.rst``: sign-off of the RTL frozen at 91c6df7 with the hold
+  fixes; the SRAM clock bound that keeps the skew over every sink
+- ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
-The RTL is frozen at commit 4d295cd; run 011 signs it off.
+The RTL is frozen at commit 91c6df7; run 013 signs it off. Run 011 signed
+off the earlier freeze at 4d295cd.
 
-``signoff.csv`` holds the sign-off's main figures of run 011. It is written
+``signoff.csv`` holds the sign-off's main figures of run 013. It is written
 by the sign-off command (``signoff run signoff/scrb.toml --record``), not by
 hand, and each later whole run must come within 2% of it.
