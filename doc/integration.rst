@@ -230,8 +230,9 @@ Hand-off
 ========
 
 The views for the top are built by ``make handoff HANDOFF_RUN=LABEL`` from
-the final layout and the sign-off parasitics, and the small ones are kept in
-``handoff/`` (see its README). The figures in this section come from run 011.
+the final layout and the flow's extraction of it, and the small ones are kept
+in ``handoff/`` (see its README). The figures in this section come from run
+013.
 The manifest in ``build/handoff`` gives each view's size and SHA-256, the
 commit and the run.
 
@@ -309,24 +310,24 @@ from the mean, so the top balances its tree to it.
      - FF min / mean / max (ps)
      - FF mean / SS mean
    * - ``core_clk``
-     - 19,341
-     - 223.5 / 235.4 / 253.0
-     - 131.5 / 146.7 / 158.4
+     - 19,365
+     - 226.8 / 241.4 / 271.2
+     - 137.8 / 149.6 / 164.0
      - 0.62
    * - ``lane_clk[0]``
      - 257
-     - 273.1 / 274.1 / 300.1
-     - 144.0 / 145.0 / 147.0
+     - 278.5 / 279.5 / 304.4
+     - 146.9 / 147.8 / 148.8
      - 0.53
    * - ``lane_clk[1]`` to ``lane_clk[19]``
      - 257 to 259
-     - 248.9 to 255.3 (mean)
-     - 132.5 to 136.2 (mean)
+     - 254.5 to 280.3 (mean)
+     - 135.9 to 148.3 (mean)
      - 0.53
    * - ``mgmt_clk``
      - 97
-     - 248.6 / 249.8 / 272.5
-     - 134.3 / 135.1 / 136.9
+     - 246.2 / 247.4 / 269.1
+     - 132.3 / 133.0 / 134.4
      - 0.54
 
 The table of every clock is ``scrb_clock_insertion.tsv``. The clock tree
@@ -380,9 +381,10 @@ after ``fe_ready`` falls.
 Open items
 ----------
 
-- The sign-off parasitics of run 011 are one extraction, written alike for
-  SS, TT and FF (the three files are equal). The FF timing model therefore has
-  the same wire parasitics as the SS model, and only its cells are fast.
+- The kit has one set of extraction rules, so the parasitics are one
+  extraction for SS and FF alike (run 011's sign-off files for SS, TT and FF
+  were equal too). The FF timing model therefore has the same wire
+  parasitics as the SS model, and only its cells are fast.
 - ``scrb_func.sdc``, ``scrb_shift.sdc`` and the timing models' own
   constraints take each port's clock reference from the sign-off helper that
   places it at the mean arrival of the registers. The top needs the same

@@ -231,6 +231,18 @@ latency is then ``EB_DEPTH + 4``.
 
 Every accepted depth stays within 14 cycles for every lane.
 
+We keep ``EB_DEPTH`` at 6. Depth 4 would bring the design nearest the
+specification's size (77,353 cells against 81,782 at depth 6 in one
+synthesis of the same units), so the whole bench was run at depth 4 with the
+same drift profile, phase offsets and seeds. Eleven of the twelve runs pass,
+and the eight phase runs give the same corrected-data signature and no
+overflow as at depth 6. The reset run fails: after a lane reset in each
+cycle of a read, subchannel 0 does not train again (status 2 where 1 is
+expected, core edge 1025). The excerpt is kept with the run records
+(elastic buffer depth 4), and the cause has not been found. Depth 4 thus
+fails one of the specification's runs, and the design is neither padded nor
+cut to reach the estimated size.
+
 Write path
 ----------
 
@@ -901,6 +913,18 @@ on the nearest register leaf. The port registers have no branch of their
 own. Sign-off's port-skew check holds them within 50 ps of the mean arrival
 at every corner, and they stayed within 11 ps (run 009).
 
+The SRAMs need 50 ps of hold at their inputs at every corner, and at the
+register leaves that hold was padded in full. After the tree is built, each
+SRAM's clock buffer is therefore moved up its tree one buffer level at a
+time, while the SRAM's inputs keep 20 ps of setup at SS and its clock pin
+stays within 15 ps ahead of the latest core register on placement
+estimates. Routing brought the SRAM clocks about 50 ps earlier than that
+estimate, and a bound of 65 ps put the skew over every core_clk sink at
+125.8 ps (run 012), hence the 15 ps. Hold repair alone may use the kit's hold
+delay cells (HB1xp67 to HB4xp67), which the bar on every xp cell otherwise
+keeps out; with them and a hold margin of 5 ps over the constraints'
+uncertainty, the hold cells fell from 18,809 (run 011) to 10,613 (run 013).
+
 In shift mode scan_clk drives every tree, and the lane and management trees
 are short beside the core tree. Each of them therefore gets a chain of
 buffers at its root until its registers are clocked, at SS, about as late as
@@ -1233,16 +1257,18 @@ Estimates and pending figures
      - first estimate. Measured: 17,888 um2 of standard cells routed (run
        011)
    * - cell count
-     - 82,435
-     - synthesis at EB_DEPTH 6, frozen RTL (run 011); 113,905 standard
-       cells routed
+     - 83,392
+     - synthesis at EB_DEPTH 6, frozen RTL (run 013); 105,860 standard
+       cells routed, 10,613 of them hold cells. This measured size is the
+       planned size; it is about 1.6 times the specification's estimate of
+       53,000 instances
    * - register bits
      - 24,518
-     - derived in this plan; synthesis has 24,533 registers (run 011)
+     - derived in this plan; synthesis has 24,557 registers (run 013)
    * - core outline
      - 330.05 x 110.16 um
      - derived from the first estimate. Built: 403.38 x 132.84 um, 51.5%
-       placed and 55.0% final (run 011)
+       placed and 53.8% final (run 013)
    * - SRAM read delay and setup
      - 240 ps, 50 ps
      - fakeram typical-only model with 10% derate, estimate
