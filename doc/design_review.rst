@@ -311,8 +311,11 @@ RTL as built
        keeps the line on F, logs the no-burst record and requests COPY_RD
        again. Only a line read with a burst and status 2 is written to S
        with the poison pattern.
-     - +test=sparing (copy with a lane reset in flight, reads of the line on
-       S compared with F, records checked): bench: not yet covered
+     - +test=sparing (copy of 6 lines per subchannel with a lane reset at
+       the edge of a copy read; each read without a burst is requested
+       again by its entry, no COPY_WR follows it, the spare lines equal F
+       without poison and read back on S, one type 3 record per repeated
+       read)
 
 Protocol models
 ===============

@@ -66,7 +66,8 @@ checks the block against them:
   edges, with write data transferred beforehand on ``fe_wr`` (random gaps, the
   WR binds the oldest complete line);
 - TRAIN only with all 16 credits home, then nothing else on that subchannel
-  until the TRAIN's credit returns, and reads only on a trained subchannel;
+  until the TRAIN's credit returns, and every other descriptor, answers
+  included, only on a trained subchannel;
 - request credits granted after ``fe_ready`` and returned with each answer,
   answers after a random or set latency, in any order, per operation or per
   line held back by a test;
@@ -96,7 +97,10 @@ These are checked in every core cycle from edge 2 on:
   more than 16, and all 16 home whenever the block is idle;
 - requests: only with a request credit granted one edge earlier; patrol reads
   in walk order with the retired rows skipped and the interval kept; copy
-  reads in line order and each line once; each entry's life in order; no
+  reads in line order and each line once, except that an entry whose copy
+  read completed with no burst reads its line again (a lane reset met the
+  read, or the decode predicts status 3), and then sends no COPY_WR for the
+  lost read; each entry's life in order; no
   allocation on a line that a live entry covers; COPY_DONE not before the copy
   data has left, once; RETIRED after ACK + 3 and after the last copy write,
   with the spare line then holding the newest data of L;
@@ -202,6 +206,13 @@ adds ``+period_ns=1``.
        A demand write between the read and the fill of copy entries 16 and
        17, with the 16 entries below them waiting, and a copy of 12 lines
        whose source and spare rank are the same, with all 12 entries live.
+       Last, a copy of 6 lines per subchannel from a rank without faults
+       with a lane reset at the edge at which a copy read is sampled, so
+       that its burst never arrives. The front end answers the repeated
+       COPY_RD only after the training. The spare lines must equal F
+       without poison and read back on S, and each repeated read must leave
+       one record of type 3 (in the seed 4 run one read on subchannel 0 and
+       two on subchannel 1 are repeated).
 
 Review findings and model cases
 ===============================
@@ -285,6 +296,12 @@ so a finding about an internal schedule is shown by the data that comes out.
        retired out of order; all read back on F (or S) with their newest
        data; the copy restarted without the retired line, and a copy read of
        a moved line fails the run.
+   * - D5
+     - sparing
+     - A lane reset at the edge of a copy read. Each read that completes
+       without a burst is followed by a further COPY_RD of its entry and
+       by no COPY_WR, and it leaves one record of type 3. Every spare line
+       equals F without poison at RETIRED and on a read back from S.
    * - D2
      - codec
      - A TRAIN whose burst arrives for RL 12 fails, with ``READ_LATENCY`` 0
@@ -431,7 +448,7 @@ Known misses
   yet gated by reset.
 - Scan mode (clock selects passing ``scan_clk``, reset synchronizers held
   out of reset), the pointer synchronizers' value after reset, D1, D3 and
-  D4 of the review, and D5 (a copy across a lane reset) are not run.
+  D4 of the review are not run.
 - ``DRIFT_WARN`` is polled, so the bench does not show that it rises before
   the lap error, only that it rises.
 - Counter and ``STRAY_COUNT`` saturation, ``PATROL_START`` taking effect at
