@@ -167,7 +167,8 @@ adds ``+period_ns=1``.
        together in mid-traffic with a write in flight. Lane reset alone in
        mid-traffic with the lane clocks stopped for 20 ns and TRAIN at r+5,
        the first edge the front end may use. The first mgmt edge is not
-       judged, because from a random start the reset acts on it.
+       judged, because from a random start the reset acts on it. Last, scan
+       mode (below).
    * - ``+test=codec +seed=2``
      - Training with one dead lane (``LANE_MISSING``, reads corrected), with
        two dead lanes (training failed, interrupt), with a burst late enough
@@ -213,6 +214,40 @@ adds ``+period_ns=1``.
        without poison and read back on S, and each repeated read must leave
        one record of type 3 (in the seed 4 run one read on subchannel 0 and
        two on subchannel 1 are repeated).
+
+Scan mode
+---------
+
+The reset run ends in scan mode, as the interface specification states it
+under Resets (Scan mode and synchronizer values). We hold all three reset
+inputs low for 40 core cycles, so that every domain is in reset, and then
+set ``scan_mode`` to 1 with the resets still low and toggle ``scan_clk`` at
+10 ns. The functional clocks keep running at their own rates the whole time,
+so a domain root that passes its functional clock, alone or beside
+``scan_clk``, runs about ten times too fast. The per-cycle checks are off
+while ``scan_mode`` is 1, and the bench drives the register port itself on
+``scan_clk``. It checks:
+
+- ``fe_ready`` high at the first or second ``scan_clk`` edge, although
+  ``core_rst_n`` is low, so the core's reset synchronizer holds the core out
+  of reset at once;
+- exactly 16 credit pulses on each subchannel, sampled once per ``scan_clk``
+  edge, so the core is clocked by ``scan_clk`` only;
+- a read of ``ID`` answered on ``scan_clk`` without ``mgmt_err``, with
+  ``mgmt_rst_n`` low;
+- ``LANE_ERROR`` at 0, read after the first start of the read pointers, so
+  all 20 lane roots run on ``scan_clk`` in step with the core.
+
+The bench then sets ``scan_mode`` back to 0, holds the resets for another
+32 ns, trains and runs traffic.
+
+Each of these changes, planted one at a time in a copy of the RTL, failed the
+reset run in the simulator: lane 1's select inverter fed 0 (a lap error on
+lane 1 only), the select of every root, of the core root or of the mgmt root
+held in functional mode, every select inverter fed 0, and the ``scan_mode``
+term removed from the output of every reset synchronizer (``fe_ready`` at the
+third edge). The same term removed from a single lane's synchronizer was not
+caught (see Surviving mutants).
 
 Review findings and model cases
 ===============================
@@ -446,9 +481,14 @@ Known misses
   (``queue_room`` in ``error_log``, ``response_only_when_pending`` in
   ``mgmt_bridge``, ``fill_redirect_apart`` in ``line_buffer``) that are not
   yet gated by reset.
-- Scan mode (clock selects passing ``scan_clk``, reset synchronizers held
-  out of reset), the pointer synchronizers' value after reset, D1, D3 and
-  D4 of the review are not run.
+- In scan mode the bench shows the core, mgmt and lane roots on
+  ``scan_clk`` and the core out of reset at once. It cannot show that a
+  lane's or the lane copy's synchronizer holds its domain out of reset from
+  the first ``scan_clk`` edge, because the first start of the read pointers
+  comes later and aligns every lane again. Shifting the chains is not run at
+  RTL, since they are inserted in layout.
+- The pointer synchronizers' value after reset, D1, D3 and D4 of the review
+  are not run.
 - ``DRIFT_WARN`` is polled, so the bench does not show that it rises before
   the lap error, only that it rises.
 - Counter and ``STRAY_COUNT`` saturation, ``PATROL_START`` taking effect at
