@@ -265,8 +265,10 @@ RTL as built
      - Open. The interface states the longer hold. The redirect queue of 8
        hits cannot fill for RL up to 14, and a hit that finds it full is
        dropped under an assertion.
-     - bench: not yet covered (back-to-back writes to lines under copy,
-       fe_wr_ready and throughput recorded)
+     - +test=sparing (40 writes per subchannel back to back to lines under
+       copy, every one a hit; the bench holds each hit's write-data line to
+       n+RL+5 and fails a line taken into a full queue; 0.244 writes per
+       cycle against 0.333 without hits)
    * - D2
      - Training accepted any measured RL. A latency above 11 was trained and
        used, and from RL 15 the redirect queue could overflow and leave an
@@ -287,8 +289,9 @@ RTL as built
      - Closed in 048ad57. No lane is valid while the subchannel is
        untrained, so reads across a lane reset return their line or status
        3, and the front end no longer discards them.
-     - +test=reset (lane reset in each cycle of a read). A word delivered to
-       an untrained subchannel: bench: not yet covered
+     - +test=reset (lane reset in each cycle of a read; full bursts on both
+       subchannels after a lane reset and before the TRAIN, not returned,
+       logged or counted as strays)
    * - D4
      - A demand write that hit an entry was redirected with the RL at its
        hit, which is 0 after a lane reset. Its macro write could then meet a

@@ -65,6 +65,10 @@ checks the block against them:
 - descriptors on credits, in one order, at most one per subchannel in two
   edges, with write data transferred beforehand on ``fe_wr`` (random gaps, the
   WR binds the oldest complete line);
+- the write-data queue of 4 lines: beat 0 of a line may only be taken while
+  fewer than 4 lines are held, where a line's space is freed at n+9 for its
+  WR, or at n+RL+5 when the WR hits a copy entry (a hit on a patrol entry is
+  counted at n+9, which only loosens the check);
 - TRAIN only with all 16 credits home, then nothing else on that subchannel
   until the TRAIN's credit returns, and every other descriptor, answers
   included, only on a trained subchannel;
@@ -166,7 +170,10 @@ adds ``+period_ns=1``.
        of a write handshake. All three
        together in mid-traffic with a write in flight. Lane reset alone in
        mid-traffic with the lane clocks stopped for 20 ns and TRAIN at r+5,
-       the first edge the front end may use. The first mgmt edge is not
+       the first edge the front end may use. Three full bursts on both
+       subchannels after a lane reset and before the TRAIN, which must
+       return nothing and leave ``STATUS``, ``STRAY_COUNT`` and
+       ``RECORD_COUNT`` as they were. The first mgmt edge is not
        judged, because from a random start the reset acts on it. Last, scan
        mode (below).
    * - ``+test=codec +seed=2``
@@ -213,7 +220,11 @@ adds ``+period_ns=1``.
        COPY_RD only after the training. The spare lines must equal F
        without poison and read back on S, and each repeated read must leave
        one record of type 3 (in the seed 4 run one read on subchannel 0 and
-       two on subchannel 1 are repeated).
+       two on subchannel 1 are repeated). Then 40 writes and 20 reads per
+       subchannel back to back over 8 lines, with write data offered in
+       every edge, first to lines with no entry and then to 8 lines per
+       subchannel whose copy entries wait for their COPY_WR, so that every
+       write hits. Each window prints a ``DEMAND_RATE`` line per subchannel.
 
 Scan mode
 ---------
@@ -292,13 +303,19 @@ so a finding about an internal schedule is shown by the data that comes out.
      - Core reset with SCRUB_WR requests held by the front end and traffic in
        flight; no write leaves after it, registers at reset values, credits
        and traffic checked after it.
+   * - D1
+     - sparing
+     - Writes back to back to lines under copy, all 80 hitting copy entries.
+       The write-queue check holds each hit's line to n+RL+5 and fails a
+       fifth line taken before then. The rates are in Results.
    * - R6, D3
      - reset
      - Lane reset in each edge from 2 before to 13 after a read descriptor
        while the PHY still delivers the bursts; each read returns at its own
        edge with its tag, either as decoded or with status 3 and zero data
        (status 3 wherever its burst came in the reset), and the reads after
-       the next training are correct.
+       the next training are correct. Full bursts that arrive on untrained
+       subchannels are not returned, logged or counted as strays.
    * - R7, R9
      - phase
      - At each of the eight phases one lane overflows and one underruns;
@@ -350,9 +367,9 @@ so a finding about an internal schedule is shown by the data that comes out.
 Results
 =======
 
-All twelve runs pass on the RTL of commit efbf732, in Verilator 5.046 and in
-the simulator, and the phase runs give the same signature in both. The
-figures below come from the Verilator runs.
+All twelve runs pass on the RTL of commit 91c6df7, in Verilator 5.046 (the
+sign-off bench check) and in the simulator, and the phase runs give the same
+signature in both. The figures below come from the Verilator runs.
 
 .. list-table::
    :header-rows: 1
@@ -369,20 +386,49 @@ figures below come from the Verilator runs.
      - the same signature in all eight, read latency 8.09 to 8.78 ns
        (9 cycles against 14)
    * - ``+test=reset +seed=3 ...``
-     - 6,385
+     - 7,707
      -
    * - ``+test=codec +seed=2``
-     - 4,261
+     - 5,385
      -
    * - ``+test=sparing +seed=4``
-     - 8,397
-     -
+     - 10,668
+     - demand rates below
 
 The read latency runs from the time the latest lane's word of beat 0 is on
 its pin (0.2 ns after its lane edge) to the core edge that drives
 ``fe_rd_valid``.
 
-The twelve runs take about 31,600 core cycles, 9 s together in Verilator
+The demand rates of the sparing run are the same on both subchannels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 18 22
+
+   * - window
+     - cycles
+     - writes per cycle
+     - reads per cycle
+     - write beats taken / offered
+   * - no entry on the lines
+     - 120
+     - 0.333
+     - 0.167
+     - 73 / 119
+   * - every write hits a copy entry
+     - 164
+     - 0.244
+     - 0.122
+     - 72 / 164
+
+Without hits the 60 descriptors leave at the full rate of one per two edges.
+With every write hitting an entry, the later release of each line (n+RL+5
+at RL 8 or 9 against n+9) holds ``fe_wr_ready`` low for more than half of
+the offered beats, and writes and reads both slow to about 73% of the full
+rate. Reads wait only behind the writes in the front end's own order. Both
+windows reach the 4 lines of the queue.
+
+The twelve runs take about 36,300 core cycles, 12 s together in Verilator
 when it is built as the sign-off builds it (functions split, ``-O1``). With
 Verilator's default ``-Os`` the same runs take about five times as long,
 almost all of it in ``write_path``.
@@ -390,8 +436,10 @@ almost all of it in ``write_path``.
 Each of these faults, planted one at a time in a copy of the RTL, failed the
 run named: the poison byte 0xA4 instead of 0xA5 (codec, sparing), one credit
 short in the reload (workload), no re-arm of a copy entry hit after its write
-(sparing), the retired-row map ignored on subchannel 1 (sparing), and stray
-beats not counted (codec).
+(sparing), the retired-row map ignored on subchannel 1 (sparing), stray
+beats not counted (codec), the write-data slot of a hit released without
+waiting for its redirect (sparing, by the write-queue check), and the lane
+valids of an untrained subchannel let through (reset, ``STRAY_COUNT``).
 
 Equivalence
 ===========
@@ -487,8 +535,8 @@ Known misses
   the first ``scan_clk`` edge, because the first start of the read pointers
   comes later and aligns every lane again. Shifting the chains is not run at
   RTL, since they are inserted in layout.
-- The pointer synchronizers' value after reset, D1, D3 and D4 of the review
-  are not run.
+- The pointer synchronizers' value after reset and D4 of the review are not
+  run.
 - ``DRIFT_WARN`` is polled, so the bench does not show that it rises before
   the lap error, only that it rises.
 - Counter and ``STRAY_COUNT`` saturation, ``PATROL_START`` taking effect at
