@@ -302,8 +302,10 @@ RTL as built
        with. It stays open for a WR sampled at RL 0 with no TRAIN pending,
        which is redirected at once and can still meet a fill. The front end
        sends an untrained subchannel nothing but TRAIN.
-     - bench: not yet covered (lane reset with writes to tracked lines, the
-       front-end rule switched off, assertion expected)
+     - by hand only: +test=sparing +seed=4 +untrained_writes (lane reset
+       with writes to a line whose copy read is in flight, the front-end
+       rule switched off; the line buffer's fill_redirect_apart check fires
+       and the run fails, so it is not a listed run)
    * - D5
      - A COPY_RD that completes as no burst, for example across a lane reset,
        is copied to S with the poison pattern, so S holds a poisoned copy of

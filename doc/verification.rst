@@ -308,6 +308,16 @@ so a finding about an internal schedule is shown by the data that comes out.
      - Writes back to back to lines under copy, all 80 hitting copy entries.
        The write-queue check holds each hit's line to n+RL+5 and fails a
        fifth line taken before then. The rates are in Results.
+   * - D4
+     - none (by hand)
+     - ``+test=sparing +seed=4 +untrained_writes`` switches the front-end
+       rule off at the end of the run. It waits for a copy read, resets the
+       lanes and sends four writes to that line at READ_LATENCY 0, at 3 and
+       1 edges before and after the read's own RL. The run must fail. In
+       the simulator the line buffer's ``fill_redirect_apart`` check fires
+       three times, at 10,759.5 to 10,762.5 ns, and the bench then stops with
+       its own failure. It is not a listed run, because a listed run must
+       pass.
    * - R6, D3
      - reset
      - Lane reset in each edge from 2 before to 13 after a read descriptor
@@ -535,8 +545,9 @@ Known misses
   the first ``scan_clk`` edge, because the first start of the read pointers
   comes later and aligns every lane again. Shifting the chains is not run at
   RTL, since they are inserted in layout.
-- The pointer synchronizers' value after reset and D4 of the review are not
-  run.
+- The pointer synchronizers' value after reset is not run (see Surviving
+  mutants). D4 is shown only by hand with ``+untrained_writes``, which
+  must fail, so the sign-off does not repeat it.
 - ``DRIFT_WARN`` is polled, so the bench does not show that it rises before
   the lap error, only that it rises.
 - Counter and ``STRAY_COUNT`` saturation, ``PATROL_START`` taking effect at
