@@ -258,7 +258,9 @@ lane 1 only), the select of every root, of the core root or of the mgmt root
 held in functional mode, every select inverter fed 0, and the ``scan_mode``
 term removed from the output of every reset synchronizer (``fe_ready`` at the
 third edge). The same term removed from a single lane's synchronizer was not
-caught (see Surviving mutants).
+caught. That lane then stays in reset for the first two ``scan_clk`` edges
+only, and the first start of the read pointers, at edge r+8 on
+``scan_clk``, takes each lane's pointer as it is.
 
 Review findings and model cases
 ===============================
@@ -602,18 +604,33 @@ cause is found.
 Surviving mutants
 =================
 
-The sign-off's mutants check drew 30 mutants, 20 of them in control logic.
-Three survive the bench (figures from a mutants run on the merged bench,
-93.3% of all and 95% of control mutants caught):
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic. On the bench before the scan-mode section three of them
+survived, numbered 9, 12 and 94 in the check's list. With the scan-mode
+section the check catches 29 of 30 (96.7%) and 19 of 20 control mutants
+(95%, one more proved equivalent and replaced), so 12 is now caught, by the
+reset run (``LANE_ERROR`` reads 00000002). The figures come from a mutants
+run of the sign-off on the present bench (627 s). Two survive, and we see no port at which the bench could catch them:
 
-- A bit of lane 10's write-pointer synchronizer reset to 1. The wrong value
-  lasts one core cycle after reset, long before the first start at r+8, and
-  only moves the distance estimate in that cycle. The specification defines
-  no value before the first start.
-- Lane 1's clock select stuck in functional mode while ``scan_mode`` is 1.
-  Scan mode is not exercised at RTL, and ``scan_out`` is tied low there. The
-  scan-shift simulation of the final netlist does not run the lane clocks.
-- Lane 14's lane-side reset of its read-pointer synchronizer removed. Words
-  written during a lane reset are overwritten within six lane cycles, the
-  read side first reads at r+8, and the core's copy of the lane reset acts
-  at once, so no port shows it.
+- 9: the first flop of lane 10's write-pointer synchronizer takes bit 0 of
+  the synchronizer's reset multiplexer inverted. In reset it therefore holds
+  0001, where the interface specification (Resets, Scan mode and
+  synchronizer values) gives 0000. In reset the core read side takes no
+  word, and the synchronizer shows the pointer's own value from the second
+  edge after the release, six edges before the first start, so the reset
+  value never reaches a port. The inverted bit also stays after reset and
+  puts lane 10's synchronized count one entry off. That moves lane 10's read
+  pointer by one entry at each start, which the training's lane offsets
+  absorb, and its distance estimate by one, which shows only in
+  ``DRIFT_WARN[10]``. The bench judges ``DRIFT_WARN`` only for the lanes
+  that it moves, because in a clean run the wander also moves a lane's
+  estimate by one when the lane's edge lies near a core edge.
+- 94: the ``scan_mode`` term of lane 14's lane-side reset synchronizer is
+  stuck at 0, so the lane's pin register, write pointer, read-pointer
+  synchronizer and overflow level are never reset. At a lane reset the core
+  read side restarts from the synchronized write count at r+8, whatever the
+  count is, and the words written during the reset are overwritten within
+  six lane cycles, before the read side reads. The overflow level is
+  ignored until the pointers have settled after a start, and a lane of an
+  untrained subchannel is never valid. From a random start the write
+  pointer returns to its range within one lap, long before r+8.

@@ -66,9 +66,11 @@ check holds clock pins to 60 ps at the typical corner); antenna rules (the kit h
 - The design is about 1.5 times the plan's 53,000 instances (see above).
 - The core tree is the tree builder's, from the clock multiplexer, not the plan's hand-drawn trunk; it
   meets insertion and skew (implementation plan, Clock trees, As built).
-- The open deviations D1, D4 and D5 of the design review (RTL as built).
-- Three mutants of 30 survive the bench, one of them in control logic; the reasons are in
-  the verification notes (Surviving mutants), with the bench's known misses.
+- The open deviations D1 and D4 of the design review (RTL as built). D4 is shown only by hand,
+  with a plusarg that breaks the front-end rule (verification notes, Review findings).
+- Two mutants survive the current bench, one of 30 over all modules and one of 20 in control
+  logic (the table above gives run 011); the reasons are in the verification notes (Surviving
+  mutants), with the bench's known misses.
 - RTL assertions fire from a random start state before the reset has acted (seen with some seeds in
   both simulators); the listed reset run uses a seed that passes.
 - The SRAMs have typical timing views only, so paths through them are estimates, derated by 10%.
