@@ -610,7 +610,8 @@ survived, numbered 9, 12 and 94 in the check's list. With the scan-mode
 section the check catches 29 of 30 (96.7%) and 19 of 20 control mutants
 (95%, one more proved equivalent and replaced), so 12 is now caught, by the
 reset run (``LANE_ERROR`` reads 00000002). The figures come from a mutants
-run of the sign-off on the present bench (627 s). Two survive, and we see no port at which the bench could catch them:
+run of the sign-off on the present bench (627 s). Two survive, and we see no
+port at which the bench could catch them:
 
 - 9: the first flop of lane 10's write-pointer synchronizer takes bit 0 of
   the synchronizer's reset multiplexer inverted. In reset it therefore holds
