@@ -318,8 +318,9 @@ so a finding about an internal schedule is shown by the data that comes out.
        1 edges before and after the read's own RL. The run must fail. In
        the simulator the line buffer's ``fill_redirect_apart`` check fires
        three times, at 10,759.5 to 10,762.5 ns, and the bench then stops with
-       its own failure. It is not a listed run, because a listed run must
-       pass.
+       its own failure. In Verilator, built as the sign-off builds it, the
+       check fires at 10,760 ns and stops the run. It is not a listed run,
+       because a listed run must pass.
    * - R6, D3
      - reset
      - Lane reset in each edge from 2 before to 13 after a read descriptor
