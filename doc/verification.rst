@@ -521,6 +521,56 @@ Until the separate proof exists, the 171 points count as undecided. The codec
 run of the bench and the sign-off's random cycles are the only evidence for
 them, and the equivalence row of the README must not be read as a full proof.
 
+Planted faults
+==============
+
+The faults that the sign-off plants, one at a time in a copy of the project,
+are listed under ``[[fault]]`` in the sign-off configuration, each with the
+item that it must fail. We ran each one by hand in a scratch copy with the
+target check alone (``--only``), on the layout of run 011 for the crossings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - fault
+     - failed item
+     - check time
+   * - the tracker's line compare skips entry 0
+     - bench, run ``test=sparing,seed=4`` (a write beat differs)
+     - 165 s
+   * - the elastic buffer drops its lap check
+     - bench, runs ``test=phase`` K = 0 to 7 (lane error not raised)
+     - 167 s
+   * - a synchronizer with one stage
+     - crossings, ``synchroniser/g_lane[*].u_eb_read.read_gray``
+     - 18 s synthesis, 214 s check
+   * - the hold-only false path of the buffer entries widened to setup
+     - own buffer-read check, every lane at SS and FF (no path left)
+     - 349 s
+
+The sign-off's faults check, run on the first three entries with one
+thread, passed all three in 1136 s. Each fault failed the item listed above,
+and the clean copy passed bench and crossings. The fourth entry is an own
+command and was added after that run, so it has only been run by hand.
+
+The synchronizer fault is resynthesised (which takes under half a minute)
+and linked without a layout, because crossings read the final netlist. The
+same build without the patch passes all 11 items of crossings (198 s), so
+the failure comes from the fault and not from the missing layout.
+
+The widened false path removes the 500 ps bound on the entry read, a real
+path. The sign-off's exceptions check only asks that an exception matches
+paths and is no blanket, so we hold this fault to the project's buffer-read
+check, on the layout and parasitics of run 011, where it passed at 436.9 ps.
+The sign-off's constrained check should also see the lost bound, but the
+timing group takes over an hour on this layout and was not run for it.
+
+A write pointer that crosses in binary is not planted. Crossings check the
+synchronizer's structure and not Gray coding, and a binary pointer that is
+decoded consistently behaves the same in the zero-delay bench, so we know of
+no check that would catch it. It was not run.
+
 Known misses
 ============
 
