@@ -265,8 +265,10 @@ RTL as built
      - Open. The interface states the longer hold. The redirect queue of 8
        hits cannot fill for RL up to 14, and a hit that finds it full is
        dropped under an assertion.
-     - bench: not yet covered (back-to-back writes to lines under copy,
-       fe_wr_ready and throughput recorded)
+     - +test=sparing (40 writes per subchannel back to back to lines under
+       copy, every one a hit; the bench holds each hit's write-data line to
+       n+RL+5 and fails a line taken into a full queue; 0.244 writes per
+       cycle against 0.333 without hits)
    * - D2
      - Training accepted any measured RL. A latency above 11 was trained and
        used, and from RL 15 the redirect queue could overflow and leave an
@@ -287,8 +289,9 @@ RTL as built
      - Closed in 048ad57. No lane is valid while the subchannel is
        untrained, so reads across a lane reset return their line or status
        3, and the front end no longer discards them.
-     - +test=reset (lane reset in each cycle of a read). A word delivered to
-       an untrained subchannel: bench: not yet covered
+     - +test=reset (lane reset in each cycle of a read; full bursts on both
+       subchannels after a lane reset and before the TRAIN, not returned,
+       logged or counted as strays)
    * - D4
      - A demand write that hit an entry was redirected with the RL at its
        hit, which is 0 after a lane reset. Its macro write could then meet a
@@ -299,8 +302,10 @@ RTL as built
        with. It stays open for a WR sampled at RL 0 with no TRAIN pending,
        which is redirected at once and can still meet a fill. The front end
        sends an untrained subchannel nothing but TRAIN.
-     - bench: not yet covered (lane reset with writes to tracked lines, the
-       front-end rule switched off, assertion expected)
+     - by hand only: +test=sparing +seed=4 +untrained_writes (lane reset
+       with writes to a line whose copy read is in flight, the front-end
+       rule switched off; the line buffer's fill_redirect_apart check fires
+       and the run fails, so it is not a listed run)
    * - D5
      - A COPY_RD that completes as no burst, for example across a lane reset,
        is copied to S with the poison pattern, so S holds a poisoned copy of
@@ -311,8 +316,11 @@ RTL as built
        keeps the line on F, logs the no-burst record and requests COPY_RD
        again. Only a line read with a burst and status 2 is written to S
        with the poison pattern.
-     - +test=sparing (copy with a lane reset in flight, reads of the line on
-       S compared with F, records checked): bench: not yet covered
+     - +test=sparing (copy of 6 lines per subchannel with a lane reset at
+       the edge of a copy read; each read without a burst is requested
+       again by its entry, no COPY_WR follows it, the spare lines equal F
+       without poison and read back on S, one type 3 record per repeated
+       read)
 
 Protocol models
 ===============

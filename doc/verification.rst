@@ -65,8 +65,13 @@ checks the block against them:
 - descriptors on credits, in one order, at most one per subchannel in two
   edges, with write data transferred beforehand on ``fe_wr`` (random gaps, the
   WR binds the oldest complete line);
+- the write-data queue of 4 lines: beat 0 of a line may only be taken while
+  fewer than 4 lines are held, where a line's space is freed at n+9 for its
+  WR, or at n+RL+5 when the WR hits a copy entry (a hit on a patrol entry is
+  counted at n+9, which only loosens the check);
 - TRAIN only with all 16 credits home, then nothing else on that subchannel
-  until the TRAIN's credit returns, and reads only on a trained subchannel;
+  until the TRAIN's credit returns, and every other descriptor, answers
+  included, only on a trained subchannel;
 - request credits granted after ``fe_ready`` and returned with each answer,
   answers after a random or set latency, in any order, per operation or per
   line held back by a test;
@@ -96,7 +101,10 @@ These are checked in every core cycle from edge 2 on:
   more than 16, and all 16 home whenever the block is idle;
 - requests: only with a request credit granted one edge earlier; patrol reads
   in walk order with the retired rows skipped and the interval kept; copy
-  reads in line order and each line once; each entry's life in order; no
+  reads in line order and each line once, except that an entry whose copy
+  read completed with no burst reads its line again (a lane reset met the
+  read, or the decode predicts status 3), and then sends no COPY_WR for the
+  lost read; each entry's life in order; no
   allocation on a line that a live entry covers; COPY_DONE not before the copy
   data has left, once; RETIRED after ACK + 3 and after the last copy write,
   with the spare line then holding the newest data of L;
@@ -162,8 +170,12 @@ adds ``+period_ns=1``.
        of a write handshake. All three
        together in mid-traffic with a write in flight. Lane reset alone in
        mid-traffic with the lane clocks stopped for 20 ns and TRAIN at r+5,
-       the first edge the front end may use. The first mgmt edge is not
-       judged, because from a random start the reset acts on it.
+       the first edge the front end may use. Three full bursts on both
+       subchannels after a lane reset and before the TRAIN, which must
+       return nothing and leave ``STATUS``, ``STRAY_COUNT`` and
+       ``RECORD_COUNT`` as they were. The first mgmt edge is not
+       judged, because from a random start the reset acts on it. Last, scan
+       mode (below).
    * - ``+test=codec +seed=2``
      - Training with one dead lane (``LANE_MISSING``, reads corrected), with
        two dead lanes (training failed, interrupt), with a burst late enough
@@ -202,6 +214,53 @@ adds ``+period_ns=1``.
        A demand write between the read and the fill of copy entries 16 and
        17, with the 16 entries below them waiting, and a copy of 12 lines
        whose source and spare rank are the same, with all 12 entries live.
+       Last, a copy of 6 lines per subchannel from a rank without faults
+       with a lane reset at the edge at which a copy read is sampled, so
+       that its burst never arrives. The front end answers the repeated
+       COPY_RD only after the training. The spare lines must equal F
+       without poison and read back on S, and each repeated read must leave
+       one record of type 3 (in the seed 4 run one read on subchannel 0 and
+       two on subchannel 1 are repeated). Then 40 writes and 20 reads per
+       subchannel back to back over 8 lines, with write data offered in
+       every edge, first to lines with no entry and then to 8 lines per
+       subchannel whose copy entries wait for their COPY_WR, so that every
+       write hits. Each window prints a ``DEMAND_RATE`` line per subchannel.
+
+Scan mode
+---------
+
+The reset run ends in scan mode, as the interface specification states it
+under Resets (Scan mode and synchronizer values). We hold all three reset
+inputs low for 40 core cycles, so that every domain is in reset, and then
+set ``scan_mode`` to 1 with the resets still low and toggle ``scan_clk`` at
+10 ns. The functional clocks keep running at their own rates the whole time,
+so a domain root that passes its functional clock, alone or beside
+``scan_clk``, runs about ten times too fast. The per-cycle checks are off
+while ``scan_mode`` is 1, and the bench drives the register port itself on
+``scan_clk``. It checks:
+
+- ``fe_ready`` high at the first or second ``scan_clk`` edge, although
+  ``core_rst_n`` is low, so the core's reset synchronizer holds the core out
+  of reset at once;
+- exactly 16 credit pulses on each subchannel, sampled once per ``scan_clk``
+  edge, so the core is clocked by ``scan_clk`` only;
+- a read of ``ID`` answered on ``scan_clk`` without ``mgmt_err``, with
+  ``mgmt_rst_n`` low;
+- ``LANE_ERROR`` at 0, read after the first start of the read pointers, so
+  all 20 lane roots run on ``scan_clk`` in step with the core.
+
+The bench then sets ``scan_mode`` back to 0, holds the resets for another
+32 ns, trains and runs traffic.
+
+Each of these changes, planted one at a time in a copy of the RTL, failed the
+reset run in the simulator: lane 1's select inverter fed 0 (a lap error on
+lane 1 only), the select of every root, of the core root or of the mgmt root
+held in functional mode, every select inverter fed 0, and the ``scan_mode``
+term removed from the output of every reset synchronizer (``fe_ready`` at the
+third edge). The same term removed from a single lane's synchronizer was not
+caught. That lane then stays in reset for the first two ``scan_clk`` edges
+only, and the first start of the read pointers, at edge r+8 on
+``scan_clk``, takes each lane's pointer as it is.
 
 Review findings and model cases
 ===============================
@@ -246,13 +305,30 @@ so a finding about an internal schedule is shown by the data that comes out.
      - Core reset with SCRUB_WR requests held by the front end and traffic in
        flight; no write leaves after it, registers at reset values, credits
        and traffic checked after it.
+   * - D1
+     - sparing
+     - Writes back to back to lines under copy, all 80 hitting copy entries.
+       The write-queue check holds each hit's line to n+RL+5 and fails a
+       fifth line taken before then. The rates are in Results.
+   * - D4
+     - none (by hand)
+     - ``+test=sparing +seed=4 +untrained_writes`` switches the front-end
+       rule off at the end of the run. It waits for a copy read, resets the
+       lanes and sends four writes to that line at READ_LATENCY 0, at 3 and
+       1 edges before and after the read's own RL. The run must fail. In
+       the simulator the line buffer's ``fill_redirect_apart`` check fires
+       three times, at 10,759.5 to 10,762.5 ns, and the bench then stops with
+       its own failure. In Verilator, built as the sign-off builds it, the
+       check fires at 10,760 ns and stops the run. It is not a listed run,
+       because a listed run must pass.
    * - R6, D3
      - reset
      - Lane reset in each edge from 2 before to 13 after a read descriptor
        while the PHY still delivers the bursts; each read returns at its own
        edge with its tag, either as decoded or with status 3 and zero data
        (status 3 wherever its burst came in the reset), and the reads after
-       the next training are correct.
+       the next training are correct. Full bursts that arrive on untrained
+       subchannels are not returned, logged or counted as strays.
    * - R7, R9
      - phase
      - At each of the eight phases one lane overflows and one underruns;
@@ -285,6 +361,12 @@ so a finding about an internal schedule is shown by the data that comes out.
        retired out of order; all read back on F (or S) with their newest
        data; the copy restarted without the retired line, and a copy read of
        a moved line fails the run.
+   * - D5
+     - sparing
+     - A lane reset at the edge of a copy read. Each read that completes
+       without a burst is followed by a further COPY_RD of its entry and
+       by no COPY_WR, and it leaves one record of type 3. Every spare line
+       equals F without poison at RETIRED and on a read back from S.
    * - D2
      - codec
      - A TRAIN whose burst arrives for RL 12 fails, with ``READ_LATENCY`` 0
@@ -298,9 +380,9 @@ so a finding about an internal schedule is shown by the data that comes out.
 Results
 =======
 
-All twelve runs pass on the RTL of commit efbf732, in Verilator 5.046 and in
-the simulator, and the phase runs give the same signature in both. The
-figures below come from the Verilator runs.
+All twelve runs pass on the RTL of commit 91c6df7, in Verilator 5.046 (the
+sign-off bench check) and in the simulator, and the phase runs give the same
+signature in both. The figures below come from the Verilator runs.
 
 .. list-table::
    :header-rows: 1
@@ -317,20 +399,49 @@ figures below come from the Verilator runs.
      - the same signature in all eight, read latency 8.09 to 8.78 ns
        (9 cycles against 14)
    * - ``+test=reset +seed=3 ...``
-     - 6,385
+     - 7,707
      -
    * - ``+test=codec +seed=2``
-     - 4,261
+     - 5,385
      -
    * - ``+test=sparing +seed=4``
-     - 8,397
-     -
+     - 10,668
+     - demand rates below
 
 The read latency runs from the time the latest lane's word of beat 0 is on
 its pin (0.2 ns after its lane edge) to the core edge that drives
 ``fe_rd_valid``.
 
-The twelve runs take about 31,600 core cycles, 9 s together in Verilator
+The demand rates of the sparing run are the same on both subchannels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 18 22
+
+   * - window
+     - cycles
+     - writes per cycle
+     - reads per cycle
+     - write beats taken / offered
+   * - no entry on the lines
+     - 120
+     - 0.333
+     - 0.167
+     - 73 / 119
+   * - every write hits a copy entry
+     - 164
+     - 0.244
+     - 0.122
+     - 72 / 164
+
+Without hits the 60 descriptors leave at the full rate of one per two edges.
+With every write hitting an entry, the later release of each line (n+RL+5
+at RL 8 or 9 against n+9) holds ``fe_wr_ready`` low for more than half of
+the offered beats, and writes and reads both slow to about 73% of the full
+rate. Reads wait only behind the writes in the front end's own order. Both
+windows reach the 4 lines of the queue.
+
+The twelve runs take about 36,300 core cycles, 12 s together in Verilator
 when it is built as the sign-off builds it (functions split, ``-O1``). With
 Verilator's default ``-Os`` the same runs take about five times as long,
 almost all of it in ``write_path``.
@@ -338,8 +449,10 @@ almost all of it in ``write_path``.
 Each of these faults, planted one at a time in a copy of the RTL, failed the
 run named: the poison byte 0xA4 instead of 0xA5 (codec, sparing), one credit
 short in the reload (workload), no re-arm of a copy entry hit after its write
-(sparing), the retired-row map ignored on subchannel 1 (sparing), and stray
-beats not counted (codec).
+(sparing), the retired-row map ignored on subchannel 1 (sparing), stray
+beats not counted (codec), the write-data slot of a hit released without
+waiting for its redirect (sparing, by the write-queue check), and the lane
+valids of an untrained subchannel let through (reset, ``STRAY_COUNT``).
 
 Equivalence
 ===========
@@ -479,9 +592,15 @@ Known misses
   (``queue_room`` in ``error_log``, ``response_only_when_pending`` in
   ``mgmt_bridge``, ``fill_redirect_apart`` in ``line_buffer``) that are not
   yet gated by reset.
-- Scan mode (clock selects passing ``scan_clk``, reset synchronizers held
-  out of reset), the pointer synchronizers' value after reset, D1, D3 and
-  D4 of the review, and D5 (a copy across a lane reset) are not run.
+- In scan mode the bench shows the core, mgmt and lane roots on
+  ``scan_clk`` and the core out of reset at once. It cannot show that a
+  lane's or the lane copy's synchronizer holds its domain out of reset from
+  the first ``scan_clk`` edge, because the first start of the read pointers
+  comes later and aligns every lane again. Shifting the chains is not run at
+  RTL, since they are inserted in layout.
+- The pointer synchronizers' value after reset is not run (see Surviving
+  mutants). D4 is shown only by hand with ``+untrained_writes``, which
+  must fail, so the sign-off does not repeat it.
 - ``DRIFT_WARN`` is polled, so the bench does not show that it rises before
   the lap error, only that it rises.
 - Counter and ``STRAY_COUNT`` saturation, ``PATROL_START`` taking effect at
@@ -536,18 +655,34 @@ cause is found.
 Surviving mutants
 =================
 
-The sign-off's mutants check drew 30 mutants, 20 of them in control logic.
-Three survive the bench (figures from a mutants run on the merged bench,
-93.3% of all and 95% of control mutants caught):
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic. On the bench before the scan-mode section three of them
+survived, numbered 9, 12 and 94 in the check's list. With the scan-mode
+section the check catches 29 of 30 (96.7%) and 19 of 20 control mutants
+(95%, one more proved equivalent and replaced), so 12 is now caught, by the
+reset run (``LANE_ERROR`` reads 00000002). The figures come from a mutants
+run of the sign-off on the present bench (627 s). Two survive, and we see no
+port at which the bench could catch them:
 
-- A bit of lane 10's write-pointer synchronizer reset to 1. The wrong value
-  lasts one core cycle after reset, long before the first start at r+8, and
-  only moves the distance estimate in that cycle. The specification defines
-  no value before the first start.
-- Lane 1's clock select stuck in functional mode while ``scan_mode`` is 1.
-  Scan mode is not exercised at RTL, and ``scan_out`` is tied low there. The
-  scan-shift simulation of the final netlist does not run the lane clocks.
-- Lane 14's lane-side reset of its read-pointer synchronizer removed. Words
-  written during a lane reset are overwritten within six lane cycles, the
-  read side first reads at r+8, and the core's copy of the lane reset acts
-  at once, so no port shows it.
+- 9: the first flop of lane 10's write-pointer synchronizer takes bit 0 of
+  the synchronizer's reset multiplexer inverted. In reset it therefore holds
+  0001, where the interface specification (Resets, Scan mode and
+  synchronizer values) gives 0000. In reset the core read side takes no
+  word, and the synchronizer shows the pointer's own value from the second
+  edge after the release, six edges before the first start, so the reset
+  value never reaches a port. The inverted bit also stays after reset and
+  puts lane 10's synchronized count one entry off. That moves lane 10's read
+  pointer by one entry at each start, which the training's lane offsets
+  absorb, and its distance estimate by one, which shows only in
+  ``DRIFT_WARN[10]``. The bench judges ``DRIFT_WARN`` only for the lanes
+  that it moves, because in a clean run the wander also moves a lane's
+  estimate by one when the lane's edge lies near a core edge.
+- 94: the ``scan_mode`` term of lane 14's lane-side reset synchronizer is
+  stuck at 0, so the lane's pin register, write pointer, read-pointer
+  synchronizer and overflow level are never reset. At a lane reset the core
+  read side restarts from the synchronized write count at r+8, whatever the
+  count is, and the words written during the reset are overwritten within
+  six lane cycles, before the read side reads. The overflow level is
+  ignored until the pointers have settled after a start, and a lane of an
+  untrained subchannel is never valid. From a random start the write
+  pointer returns to its range within one lap, long before r+8.
