@@ -339,9 +339,9 @@ Port timing
 -----------
 
 The port delays of the functional and shift constraints, listed above under
-Port budgets, were met in run 011 with the rest of the block: the worst
-functional slack was +34.6 ps for setup at SS and +8.2 ps for hold at FF, and
-in shift +4,623 ps and +8.2 ps. The timing models carry the same paths. They
+Port budgets, were met in run 013 with the rest of the block: the worst
+functional slack was +36.7 ps for setup at SS and +4.8 ps for hold at FF, and
+in shift +4,576 ps and +1.5 ps. The timing models carry the same paths. They
 were written from the functional constraints without ``set_driving_cell``,
 so the top's own driver is counted once, and each port is timed against the
 clock that the constraints give it.
@@ -358,9 +358,9 @@ held at 0 in functional mode.
 Power
 -----
 
-Run 011 read 105.0 mW in total at the sign-off's power corner. The ten SRAMs
+Run 013 read 102.7 mW in total at the sign-off's power corner. The ten SRAMs
 are counted at 3 mW each, since their models have no power data. The IR drop
-was 0.99% of VDD and 0.96% on VSS, with the supplies taken as ideal at the M7
+was 0.99% of VDD and 0.96% on VSS (run 013), with the supplies taken as ideal at the M7
 pins, so the top's own drop to those pins comes on top.
 
 Scan

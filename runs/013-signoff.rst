@@ -88,7 +88,7 @@ After the run
 
 The bench gained sections for the copy across a lane reset, scan mode, the
 write queue under redirects and bursts on an untrained subchannel (commit
-{{BENCH}}). On this run's layout the gate-level check was run again alone with
+38baa17). On this run's layout the gate-level check was run again alone with
 them and passed 24 of 24; the bench passed 37 of 37, and the mutants check
 caught 29 of 30 and 19 of 20 (mutant 12 is now caught). The whole sign-off
 was not run again with that bench.
