@@ -1267,7 +1267,7 @@ Estimates and pending figures
      - derived in this plan; synthesis has 24,557 registers (run 013)
    * - core outline
      - 330.05 x 110.16 um
-     - derived from the first estimate. Built: 403.38 x 132.84 um, 51.5%
+     - derived from the first estimate. Built: 403.38 x 132.84 um, 51.6%
        placed and 53.8% final (run 013)
    * - SRAM read delay and setup
      - 240 ps, 50 ps

@@ -7,17 +7,26 @@ chipkill code, returns corrected lines to the channel's front end at 64 GB/s, en
 PHY, and runs a patrol scrub and a copy of a failing rank to a spare rank under live traffic. It is one
 flat block, `scrb`, on the ASAP7 kit, with ten SRAM macros.
 
-![Routed layout of scrb](doc/layout.png)
+![Placement of scrb by unit, with the SRAM macros named and the pin field on the south edge](doc/placement.png)
+
+The clock trees (core_clk and two lane trees), the global-route density and the routed layout are in
+`doc/clocks.png`, `doc/congestion.png` and `doc/layout.png`, all from run 013.
 
 ## State
 
-The RTL is frozen at commit 4d295cd: `rtl/` has not changed since, and a later RTL change needs a reason
-from a report, a review or a failing test. The layout of run 011 (commit 8f80fc4) has been routed to
-GDS and the whole sign-off has run on it: the verdict is **SIGNOFF PASS** (28 checks passed; frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge). Of the project's own checks, all pass
-but one: the final utilization (55.0% against the 52% floorplan target) stands open in `signoff/pending`.
+The RTL is frozen at commit 91c6df7: `rtl/` has not changed since. That freeze takes the fix for a copy
+read that ends without a burst (design review, D5) and holds the RTL assertions off until their domain's
+reset has been seen. The layout of run 013 was built from it to GDS, and the whole sign-off ran on commit
+f9a81c0 with `--record`: the verdict is **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and record had nothing to judge). The project's own checks, run after it on the
+final layout and the sign-off's parasitics, all pass, utilization included, so nothing stands in `signoff/pending`.
 
-Figures below come from that run (its record is in `runs/`): sign-off figures from the sign-off command,
+Since run 013 the testbench has gained sections (commit 38baa17) for the copy across a lane reset,
+scan mode, the write queue under redirects and bursts on an untrained subchannel. The bench, coverage,
+mutant and gate-level checks were run again alone on the same layout for them (see the run record); the
+whole sign-off was not run again, and the release run (`signoff run signoff/scrb.toml --release`) has
+not been run.
+
+Figures below come from run 013 (its record is in `runs/`): sign-off figures from the sign-off command,
 layout figures from the project's scripts in `scripts/` on its final DEF and the sign-off's extracted
 parasitics, and cell counts from the flow's reports of the same run.
 
@@ -25,35 +34,45 @@ parasitics, and cell counts from the flow's reports of the same run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, func, SS / TT / FF | 0 ps or better | +34.6 / +171.8 / +240.1 ps | sign-off slack, run 011 |
-| hold, func, SS / TT / FF | 0 ps or better | +35.1 / +24.2 / +8.2 ps | sign-off slack, run 011 |
-| setup / hold, shift, SS | 0 ps or better | +4,623 / +10.9 ps (FF hold +8.2 ps) | sign-off slack, run 011 |
-| core_clk insertion / skew at SS | 350 / 80 ps | 329.8 / 39.7 ps (FF: 198.0 / 33.0 ps) | scripts/clock_tree_report.tcl, run 011 |
-| lane_clk insertion / skew at SS, each of 20 | 350 / 80 ps | 278.2 to 305.3 / at most 10.4 ps (FF: at most 160.4 / 6.9 ps) | scripts/clock_tree_report.tcl, run 011 |
-| port-register skew to the clock's mean | 50 ps | within the limit at every corner | sign-off clocks, run 011 |
-| Gray buses: delay / spread, SS and FF | 600 / 150 ps | at most 160.5 / 36.8 ps at SS, 126.6 / 16.7 ps at FF (all 40 buses) | scripts/gray_bus_table.tcl, run 011 (the Gray buses table in `doc/`) |
-| buffer data to the core read mux, SS | 800 ps (SDC 500 ps) | at most 436.9 ps | scripts/buffer_read_delay.tcl, run 011 |
-| demand read latency, lane pin to fe_rd | 14 core cycles | 9 cycles (8.66 ns) | bench, all twelve runs, run 011 |
-| throughput, corrected data bits per core cycle | 512 | 512 | bench `+test=workload`, run 011 |
-| coverage, lines / branches | 90% / 90% | 97.9% / 96.9% | sign-off coverage, run 011 |
-| mutants caught, all / control | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%) | sign-off mutants, run 011 |
-| equivalence, final netlist to synthesis and to RTL | proved | to synthesis: proved; to RTL: 76,565 of 76,736 points proved in functional mode (scan held off), 171 undecided and resting on random cycles (Verification, section Equivalence) | sign-off equiv and rtl, run 011 |
-| gate-level simulation | every bench run | 24 of 24, synthesized and final netlists | sign-off gatesim, run 011 |
-| scan shift through every chain | all 24 chains | pass, 1004 to 1005 flip-flops a chain | scripts/scan_shift_sim.sh, run 011 |
-| control outputs known after reset (four-state) | none unknown | pass | scripts/four_state_sim.sh, run 011 |
-| static IR drop per rail | 3% | 0.99% VDD, 0.96% VSS (supplies ideal at the M7 pins) | sign-off ir, run 011 |
-| DRC, LVS | no class beyond a stock block's | 0 violations; 0 shorts and 0 opens (metal traced to the cells' pins, no LVS deck for the kit) | sign-off drc and lvs, run 011 |
-| crossings, structure | every crossing listed | pass | sign-off crossings and structure, run 011 |
-| utilization | 52% | 51.5% placed; **55.0% final (open)** | scripts/check_floorplan.tcl and scripts/util_vt.tcl, run 011 |
-| SLVT share of cells | at most 28% | 2.3% of 113,905 standard cells | scripts/util_vt.tcl, run 011 |
-| power in the workload | (allowance 100 mW logic) | 105.0 mW with the SRAMs | sign-off power, run 011 |
-| instances | about 53,000 | 82,435 synthesized (24,533 registers); 113,905 standard cells routed, 18,817 of them hold buffers | synthesis and flow, run 011 |
+| setup, func, SS / TT / FF | 0 ps or better | +36.7 / +194.2 / +275.4 ps | sign-off slack, run 013 |
+| hold, func, SS / TT / FF | 0 ps or better | +25.3 / +17.5 / +4.8 ps | sign-off slack, run 013 |
+| setup / hold, shift, SS / TT / FF | 0 ps or better | +4,576 / +4,669 / +4,721 ps; +25.3 / +11.8 / +1.5 ps | sign-off slack, run 013 |
+| core_clk insertion / skew at SS | 350 / 80 ps | 328.6 / 47.4 ps, at most 57.3 ps over every sink with the SRAMs (FF: 190.2 / 28.2 ps) | scripts/clock_tree_report.tcl, run 013 |
+| lane_clk insertion / skew at SS, each of 20 | 350 / 80 ps | 284.9 to 309.1 / at most 9.2 ps (FF: at most 162.5 / 6.8 ps) | scripts/clock_tree_report.tcl, run 013 |
+| port-register skew to the clock's mean | 50 ps | within the limit at every corner | sign-off clocks, run 013 |
+| Gray buses: delay / spread, SS and FF | 600 / 150 ps | at most 156.0 / 26.0 ps at SS, 71.7 / 11.5 ps at FF (all 40 buses) | scripts/gray_bus_table.tcl, run 013 (`doc/gray_buses.rst`) |
+| buffer data to the core read mux, SS | 800 ps (SDC 500 ps) | at most 443.8 ps | scripts/buffer_read_delay.tcl, run 013 |
+| demand read latency, lane pin to fe_rd | 14 core cycles | 9 cycles (8.66 ns) | bench, all twelve runs, run 013 |
+| throughput, corrected data bits per core cycle | 512 | 512 | bench `+test=workload`, run 013 |
+| lane phases: eight offsets under slow drift | identical data, no overflow | all eight: one corrected-data signature, no overflow | bench `+test=phase`, run 013 (`doc/lane_phase.rst`) |
+| coverage, lines / branches | 90% / 90% | 97.8% / 96.7% | sign-off coverage, run 013 |
+| mutants caught, all / control | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); 29 of 30 with the later bench | sign-off mutants, run 013 |
+| equivalence, final netlist to synthesis and to RTL | proved | to synthesis: proved; to RTL: proved in functional mode (scan held off) but for 165 of 76,808 points, which rest on random cycles | sign-off equiv and rtl, run 013 |
+| gate-level simulation | every bench run | 24 of 24, synthesized and final netlists (also with the later bench) | sign-off gatesim, run 013 |
+| scan shift through every chain | all 24 chains | pass | scripts/scan_shift_sim.sh, run 013 |
+| control outputs known after reset (four-state) | none unknown | pass | scripts/four_state_sim.sh, run 013 |
+| static IR drop per rail | 3% | 0.99% VDD, 0.96% VSS (supplies ideal at the M7 pins) | sign-off ir, run 013 |
+| DRC, LVS | no class beyond a stock block's | 0 violations (115 of 574 windows); 0 shorts and 0 opens (metal traced to the cells' pins, no LVS deck for the kit) | sign-off drc and lvs, run 013 |
+| crossings, structure | every crossing listed | pass | sign-off crossings and structure, run 013 |
+| planted faults | each caught | 4 of 4 (tracker compare, lap check, one-stage synchronizer, widened exception) | sign-off faults, run 013 |
+| hand-off views equal to the rebuilt ones | equal | 7 of 7 | sign-off rebuilt, run 013 |
+| utilization | 52% (2 points allowed) | 51.6% placed; 53.8% final | scripts/check_floorplan.tcl and scripts/util_vt.tcl, run 013 |
+| die area | at most 54,750 um2 | 54,748 um2 (405.54 x 135.0 um) | sign-off goals, run 013 |
+| SLVT share of cells | at most 28% | 3.2% of 105,860 standard cells | scripts/util_vt.tcl, run 013 |
+| power in the workload | (allowance 100 mW logic) | 102.7 mW with the SRAMs | sign-off power, run 013 |
+| instances | about 53,000 | 83,392 synthesized (24,557 registers); 105,860 standard cells routed, 10,613 of them hold cells | synthesis and flow, run 013 |
 
-The design is larger than the plan's 53,000 instances at every allowed EB_DEPTH (77,353 cells at depth 4,
-81,782 at 6 and 84,249 at 8, in an earlier synthesis of the same RTL units), mostly in storage that the
-specification fixes (elastic buffers, the write-data queues, the decode pipeline and the error counters).
-We kept EB_DEPTH at 6 and neither padded nor cut the design. About 18,800 of the routed cells are hold
-buffers, and the repair in shift mode added about half of them (runs 006 and 007).
+The design is larger than the specification's estimate of 53,000 instances at every allowed EB_DEPTH
+(77,353 cells at depth 4, 81,782 at 6 and 84,249 at 8, in an earlier synthesis of the same RTL units),
+mostly in storage that the specification fixes (elastic buffers, the write-data queues, the decode
+pipeline and the error counters). Depth 4, the nearest to the estimate, fails one of the twelve bench
+runs (the reset run: a subchannel does not train again after a lane reset in each cycle of a read; the
+excerpt is `runs/eb4-drift.log`), so EB_DEPTH stays at 6, and the design is neither padded nor cut. The
+measured size is the planned size (implementation plan, Sizing).
+
+Hold cells fell from 18,809 (run 011) to 10,613 (run 013): hold repair may now use the kit's hold delay
+cells, the SRAM clocks are taken up their tree within the skew limit, and the hold margin follows the
+measured gap to the sign-off (runs 012 and 013).
 
 Checks that do not apply: flat timing across a hierarchy (the block is one flat level); clock-path slew
 at every clock-tree pin from the SDC (the constraints set no clock-path slew limit; the sign-off's clocks
@@ -61,19 +80,27 @@ check holds clock pins to 60 ps at the typical corner); antenna rules (the kit h
 
 ## Open
 
-- Final utilization 55.0% against the 52% target (`signoff/pending`, key `util-vt`). The placed design
-  holds 51.5%; the clock trees and hold buffers add the rest.
-- The design is about 1.5 times the plan's 53,000 instances (see above).
+- The release run (`signoff run signoff/scrb.toml --release`) has not been run; it needs a whole run of its
+  own after the recorded one of run 013.
+- The bench sections added after run 013 were run in the bench, mutants and gate-level checks alone on
+  run 013's layout, not in a whole sign-off.
+- The design is about 1.6 times the specification's estimate of 53,000 instances, and depth 4 fails the
+  reset run of the bench (see above).
+- The scan_clk distribution is not yet one balanced tree: its branches to the clock multiplexers are
+  padded to the latest, and shift-mode paths still take most of the 10,613 hold cells (run 012).
+  Utilization passes at 53.8%, 0.2 points inside the check's tolerance.
+- Shift-mode hold at FF has 1.5 ps of slack, the thinnest margin of the run.
 - The core tree is the tree builder's, from the clock multiplexer, not the plan's hand-drawn trunk; it
   meets insertion and skew (implementation plan, Clock trees, As built).
-- The open deviations D1 and D4 of the design review (RTL as built). D4 is shown only by hand,
-  with a plusarg that breaks the front-end rule (verification notes, Review findings).
-- Two mutants survive the current bench, one of 30 over all modules and one of 20 in control
-  logic (the table above gives run 011); the reasons are in the verification notes (Surviving
+- The open deviations D1 and D4 of the design review (RTL as built). D4 is shown only by a run by hand
+  with the front-end rule switched off.
+- Two mutants of 30 survive the bench (9 and 94); the reasons are in the verification notes (Surviving
   mutants), with the bench's known misses.
-- RTL assertions fire from a random start state before the reset has acted (seen with some seeds in
-  both simulators); the listed reset run uses a seed that passes.
-- The SRAMs have typical timing views only, so paths through them are estimates, derated by 10%.
+- Equivalence to the RTL is not a full proof: 165 of 76,808 compare points (syndrome and check-symbol
+  registers, wide XOR trees) rest on 20,000 random cycles. A separate proof was attempted and not
+  completed (verification notes, Equivalence).
+- The SRAMs have typical timing views only, so paths through them are estimates, derated by 10%; the
+  hand-off timing models use one extraction for SS and FF, since the kit has one set of RC rules.
 
 ## Layout of the repository
 
@@ -86,10 +113,12 @@ check holds clock pins to 60 ps at the typical corner); antenna rules (the kit h
 | `constraints/` | the SDC of each mode: `func.sdc` and `shift.sdc` |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and ECO scripts and settings |
 | `tools/` | the synthesis script, the make include and the notes on the tools that run each step |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `scripts/` | the project's own checks, the layout picture and the landing script |
+| `signoff/` | the sign-off configuration, the locked limits and, while anything is open, the pending list |
+| `scripts/` | the project's own checks, the hand-off and picture scripts, and the landing script |
+| `handoff/` | the small hand-off views for the top level (LEF, Liberty at SS and FF, SDC, clock insertion) |
 | `tests/cases/` | bad inputs on which the project's own checks must fail |
-| `doc/` | the plan, the interface specification, integration notes, verification notes and the review table |
+| `tests/faults/` | the deliberate test bugs that the sign-off plants |
+| `doc/` | the plan, the interface specification, integration notes, verification notes, the review table, the Gray-bus and lane-phase reports and the pictures |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off's recorded figures |
 
 ## Building and testing
@@ -99,12 +128,16 @@ the testbench runs, coverage and mutants), the flow through global placement wit
 equivalence proof of that netlist against the RTL, the early sign-off on the placed DEF and the floorplan
 check.
 
-`make signoff` rebuilds the layout to GDS from a clean checkout (synthesis, floorplan, scan, placement,
-clock trees, routing, the ECO stage on the routed database, fill and the GDS merge), runs the whole
-sign-off command and then the project's own checks, whatever the command's verdict. `make own-checks-bad`
-shows each own check failing on a bad input. `make model` runs the Murphi models (not part of CI).
+`make signoff RUN=LABEL` rebuilds the layout to GDS from a clean checkout (synthesis, floorplan, scan,
+placement, clock trees, routing, the ECO stage on the routed database, fill and the GDS merge), builds
+the hand-off views, runs the whole sign-off command (`SIGNOFF_FLAGS=--record` writes its figures to
+`runs/signoff.csv`), then the project's own checks whatever the command's verdict, and writes the
+lane-phase report. `make handoff` builds the views for the top in `build/handoff` with a manifest, and
+`make handoff-commit` copies the small ones to `handoff/`. `make pictures` draws the four pictures.
+`make own-checks-bad` shows each own check failing on a bad input. `make model` runs the Murphi models
+(not part of CI).
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Yosys,
-KLayout, and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`. Rumur
-is needed only for `make model`.
+KLayout with its Python module, and the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`. Rumur is needed only for `make model`.
