@@ -587,11 +587,12 @@ Known misses
   the design description. At depth 4 the reset run fails (below).
 - The random start state comes from Verilator's runtime options in the reset
   run only. Of seeds 1 to 12 (``+test=reset +seed=N +verilator+rand+reset+2
-  +verilator+seed+N``), seeds 1, 2, 3, 5, 8, 10 and 11 pass. Seeds 4, 6, 7,
-  9 and 12 stop at 1 ns, before the reset has acted, on RTL assertions
-  (``queue_room`` in ``error_log``, ``response_only_when_pending`` in
-  ``mgmt_bridge``, ``fill_redirect_apart`` in ``line_buffer``) that are not
-  yet gated by reset.
+  +verilator+seed+N``), all twelve pass with the RTL frozen at 91c6df7 and
+  the bench of 38baa17 (the Verilator build of the landing checks). Before
+  the RTL held its assertions off until reset, seeds 4, 6, 7, 9 and 12
+  stopped at 1 ns on them, and seeds 2 and 11 stopped on the bench's own
+  check of ``mgmt_ack`` before the mgmt reset had acted. Only seed 3 is a
+  listed run.
 - In scan mode the bench shows the core, mgmt and lane roots on
   ``scan_clk`` and the core out of reset at once. It cannot show that a
   lane's or the lane copy's synchronizer holds its domain out of reset from
