@@ -45,8 +45,8 @@ parasitics, and cell counts from the flow's reports of the same run.
 | demand read latency, lane pin to fe_rd | 14 core cycles | 9 cycles (8.66 ns) | bench, all twelve runs, run 013 |
 | throughput, corrected data bits per core cycle | 512 | 512 | bench `+test=workload`, run 013 |
 | lane phases: eight offsets under slow drift | identical data, no overflow | all eight: one corrected-data signature, no overflow | bench `+test=phase`, run 013 (`doc/lane_phase.rst`) |
-| coverage, lines / branches | 90% / 90% | 97.8% / 96.7% | sign-off coverage, run 013 |
-| mutants caught, all / control | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); 29 of 30 with the later bench | sign-off mutants, run 013 |
+| coverage, lines / branches | 90% / 90% | 97.8% / 96.7% (98.0% / 97.0% with the later bench, landing checks at 99731a7) | sign-off coverage, run 013 |
+| mutants caught, all / control | 85% / 70% | 28 of 30 (93.3%) / 19 of 20 (95%); 29 of 30 with the later bench (landing checks at 99731a7) | sign-off mutants, run 013 |
 | equivalence, final netlist to synthesis and to RTL | proved | to synthesis: proved; to RTL: proved in functional mode (scan held off) but for 165 of 76,808 points, which rest on random cycles | sign-off equiv and rtl, run 013 |
 | gate-level simulation | every bench run | 24 of 24, synthesized and final netlists (also with the later bench) | sign-off gatesim, run 013 |
 | scan shift through every chain | all 24 chains | pass | scripts/scan_shift_sim.sh, run 013 |
