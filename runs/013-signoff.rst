@@ -75,8 +75,10 @@ hold cells                          18,817                  10,613
 
 The clock-tree check's core_clk insertion is the latest sink, an SRAM clock
 pin at 328.6 ps, and its skew is taken over the 19,365 registers (271.3 to
-318.7 ps). Counted over every sink, the SRAMs included, the spread is at
-most 57.3 ps at SS.
+318.7 ps). The SRAM clock pins, read in a separate session with the same
+scripts and parasitics, arrive at 292.2 to 328.6 ps at SS (171.7 to
+190.2 ps at FF), so over every sink, the SRAMs included, the spread is
+57.3 ps at SS and 30.6 ps at FF.
 
 Of the 10,613 hold cells, 7,955 are the kit's hold delay cells. Global
 routing left an overflow of 2 tracks on 2 edges, detailed routing ended with
