@@ -31,12 +31,41 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit
 # synthesis run writes the inner stages that guide the proof; it must give the flow's netlist byte for byte.
 EQUIV_DIR = $(BUILD)/equiv
 
-.PHONY: equiv
+.PHONY: equiv equiv-final equiv-final-bad
+# $(call equiv_stages,DIR): the second synthesis run, with its inner stages in DIR/synth/stages
+define equiv_stages
+	rm -rf $(1)/synth
+	mkdir -p $(1)/synth
+	sed -e 's#^synthesize .*#& -stages $$::env(SYNTH_OUT_DIR)/stages#' $(SYNTH_SCRIPT) > $(1)/synth_stages.tcl
+	$(call synthesize,$(1)/synth/net.v,$(1)/synth,$(1)/synth.log,$(1)/synth_stages.tcl)
+	cmp -s $(1)/synth/net.v $(FLOW_RESULTS)/1_2_yosys.v || (echo "equiv: the run with stages gave another netlist"; exit 1)
+endef
+
 equiv:
 	test -f $(FLOW_RESULTS)/3_3_place_gp.odb || (echo "equiv: no placed database; run make ci-flow first"; exit 1)
-	rm -rf $(EQUIV_DIR)/synth
-	mkdir -p $(EQUIV_DIR)/synth
-	sed -e 's#^synthesize .*#& -stages $$::env(SYNTH_OUT_DIR)/stages#' $(SYNTH_SCRIPT) > $(EQUIV_DIR)/synth_stages.tcl
-	$(call synthesize,$(EQUIV_DIR)/synth/net.v,$(EQUIV_DIR)/synth,$(EQUIV_DIR)/synth.log,$(EQUIV_DIR)/synth_stages.tcl)
-	cmp -s $(EQUIV_DIR)/synth/net.v $(FLOW_RESULTS)/1_2_yosys.v || (echo "equiv: the run with stages gave another netlist"; exit 1)
+	$(call equiv_stages,$(EQUIV_DIR))
 	$(TOOLS_DIR)/equiv.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(EQUIV_DIR)/synth/stages $(EQUIV_DIR)/check $(FLOW_THREADS) $(RTL_FILES)
+
+# The final netlist of the routed layout (clock trees, hold cells and the ECO included) against the RTL,
+# the same way. Not part of the landing checks: it needs the routed layout.
+EQUIV_FINAL_DIR = $(BUILD)/equiv-final
+equiv-final:
+	test -f $(FLOW_RESULTS)/6_final.odb || (echo "equiv-final: no final database; run make final first"; exit 1)
+	$(call equiv_stages,$(EQUIV_FINAL_DIR))
+	$(TOOLS_DIR)/equiv.sh $(FLOW_RESULTS)/6_final.odb $(EQUIV_FINAL_DIR)/synth/stages $(EQUIV_FINAL_DIR)/check $(FLOW_THREADS) $(RTL_FILES)
+
+# The same proof on a bad input: one XOR gate ahead of a decoder's S1 syndrome register made an XNOR
+# (tests/cases/equiv_xor_swap.tcl). The proof must end without EQUIVALENT; on this design it ends as
+# INCONCLUSIVE (exit 2) after its search budget, naming the points that differ. A run that stops before
+# the proof writes its report is not counted as seen to fail. Takes about 35 minutes.
+equiv-final-bad: equiv-final
+	mkdir -p $(EQUIV_FINAL_DIR)/bad
+	env BAD_IN=$(FLOW_RESULTS)/6_final.odb BAD_OUT=$(EQUIV_FINAL_DIR)/bad/xor_swap.odb \
+	  $(LAYOUT_RUN) $(CURDIR)/tests/cases/equiv_xor_swap.tcl > $(EQUIV_FINAL_DIR)/bad/xor_swap.log 2>&1
+	grep "^swap " $(EQUIV_FINAL_DIR)/bad/xor_swap.log
+	if $(TOOLS_DIR)/equiv.sh $(EQUIV_FINAL_DIR)/bad/xor_swap.odb $(EQUIV_FINAL_DIR)/synth/stages \
+	    $(EQUIV_FINAL_DIR)/bad/check $(FLOW_THREADS) $(RTL_FILES) > $(EQUIV_FINAL_DIR)/bad/equiv.log 2>&1; then \
+	  echo "equiv-final-bad: the swapped XOR was proved equivalent: not seen to fail"; exit 1; fi
+	python3 -c "import json, sys; v = json.load(open(sys.argv[1]))['verdict']; print('equiv-final-bad: verdict', v); sys.exit(v == 'EQUIVALENT')" \
+	  $(EQUIV_FINAL_DIR)/bad/check/equiv.json
+	grep -m1 "points that differ" $(EQUIV_FINAL_DIR)/bad/equiv.log | sed 's/.*diagnosis: //' || true
