@@ -461,7 +461,9 @@ The sign-off compares the final netlist with the RTL register by register in
 functional mode, with ``scan_en`` and ``scan_mode`` held at 0. In run 011 it
 proved 76,565 of the 76,736 compare points. The other 171 were left undecided
 by the proof and rest on 20,000 random cycles only, so the RTL check of that
-run is not a full proof. The check's point list of run 011 names them:
+run is not a full proof. In runs 013 and 014, on the RTL frozen at 91c6df7
+and one layout, it left 165 of 76,808 points so, of the same kinds. The
+check's point list of run 011 names its 171:
 
 .. list-table::
    :header-rows: 1
@@ -497,29 +499,40 @@ its conflict limit (3,000 conflicts a point in run 011).
 Separate proof
 --------------
 
-We set out to prove the 171 next-state functions outside the sign-off. Both
-designs are cut at their registers, the registers are paired by name, and
-each point is proved as a combinational miter. A linear function has a BDD of
-linear size in any variable order, so an engine built on BDDs or on XOR
-reasoning should close these points where SAT sweeping does not. The
-check-symbol points are sums over 64 data bits, so under the project's rule
-their proof must run on Z3 through smtbmc or on ABC's ``pdr``. Yices is not
-used for them.
+A first attempt, on run 011, read the final netlist in Yosys and was to pair
+the registers with the RTL's and prove each point as a combinational miter.
+The RTL did not elaborate there (Yosys's SystemVerilog front end stopped on
+an internal assertion with the kit's cells as black boxes), so no point was
+proved that way.
 
-So far only the first step has run. The final netlist of run 011 was read
-with the kit's Liberty models (SS corner, three thresholds, the memory macros
-as black boxes) and flattened in Yosys in 40 s, to 938,648 gate cells,
-48,974 flip-flops, 92 flip-flops with set or clear and 126 lockup latches, and
-cut at its flip-flops. The RTL side did not elaborate: with the kit's cells
-read as black boxes for the clock muxes, Yosys's SystemVerilog front end
-stopped on an internal assertion (a duplicate cell name) within 90 s. The
-registers were therefore never paired, no miter was built and no point of
-the 171 has a new proof. There is no
-make target and no bad case for this proof yet.
+The project's own equivalence proof, which the landing checks run on the
+placed netlist (``make equiv``), was then run on the routed layout's final
+netlist (``make equiv-final``; the tool and its settings are in
+``tools/README.rst``). It proves the whole netlist against the RTL in one
+sequential proof from reset, in functional mode (``scan_en`` and
+``scan_mode`` held at 0, ``scan_out`` left out of both sides), with the
+registers free rather than paired by name: the 1,300 outputs and the 1,826
+pins of the ten SRAM macros are compared, and the proof's certificate is
+checked. On the final database of run 014 (the release build; its DEF and
+netlist equal run 013's, layout sha1 4ee36322e99e) it ended EQUIVALENT in
+23 s. The 169,665 instances that it left out of the netlist are the fill,
+decap and tap cells (275,535 components less 105,860 standard cells and the
+ten macros). The 165 points that the sign-off's check leaves to random
+cycles are inside this proof, since any difference at those registers that
+reaches an output or a macro pin would be a difference of the whole.
 
-Until the separate proof exists, the 171 points count as undecided. The codec
-run of the bench and the sign-off's random cycles are the only evidence for
-them, and the equivalence row of the README must not be read as a full proof.
+The same proof was run on a bad input (``make equiv-final-bad``): a copy of
+that database with the XOR gate in front of
+``g_subchannel[0].u_read_path.g_codeword[0].u_decoder.syndrome1_q[4]`` made
+an XNOR (``tests/cases/equiv_xor_swap.tcl``). It did not pass: the tool ended
+INCONCLUSIVE (exit 2) at its wall budget of 3,000 s and named 15 points that
+differ. It gives no counterexample, so the bad case shows that the proof does
+not pass a broken XOR tree, not that it would find the fault by itself.
+
+The sign-off's own RTL check is unchanged and still notes the 165 points as
+resting on random cycles; that note stands in its report. This proof is the
+project's, run outside the sign-off and not part of the landing checks, since
+it needs the routed layout.
 
 Planted faults
 ==============
