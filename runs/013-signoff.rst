@@ -42,12 +42,16 @@ Slack from the sign-off, in ps:
 mode       corner   setup    hold
 =========  =======  =======  =======
 func       SS       +36.7    +25.3
-func       TT       +194.2   +17.5
-func       FF       +275.4   +4.8
+func       TT       +192.7   +17.5
+func       FF       +256.1   +4.8
 shift      SS       +4576    +25.3
 shift      TT       +4669    +11.8
 shift      FF       +4721    +1.5
 =========  =======  =======  =======
+
+Functional setup at TT and FF is given as the run's report holds it; the
+first version of this record gave +194.2 and +275.4 ps, which are not that
+report's figures (corrected with run 014).
 
 Shift hold at FF is the thinnest margin, at 1.5 ps. The flow's last report
 gave +4.7 ps there, so the hold margin of 5 ps over the constraints'

@@ -10,24 +10,27 @@ standard cells and macros, with its share of the core. Commit is the one
 that holds the run's settings; a dash marks a try that was not kept as it
 ran.
 
-=====  ==========================  =========  =====  ===============  ========  =====  ===============  =======
-run    stage reached               WNS (ps)   TNS    hold (ps)        overflow  DRC    area (um2)       commit
-=====  ==========================  =========  =====  ===============  ========  =====  ===============  =======
-001    placement, early sign-off   --         --     --               --        --     27,550 (51%)     0ed314f
-002    clock tree (3 tries)        +30.9      0      +14.4            --        --     28,291 (53%)     --
-003    global route (g1 to g11)    +39.7      0      +15.0            11        --     28,842 (54%)     53d14b5
-004    final, extracted            +37.2      0      +9.6             11        0      28,842 (54%)     --
-005    sign-off layout checks      --         --     -206 (shift)     --        0      --               --
-006    final, extracted            +40.5      0      +6.2             18        0      28,772 (54%)     3ee1f7c
-007    final, extracted            +46.2      0      +6.0, +6.0 sh.   15        0      29,673 (55%)     5493185
-008    sign-off (stopped)          --         --     --               --        --     --               38b7ad7
-009    sign-off, whole             +45.8      0      +10.1, +7.8 sh.  --        0      29,453 (55%)     be00091
-010    final, ECO; sign-off        +47.2      0      +12.3, +12.3 sh. 19        --     29,561 (55%)     3515845
+=====  ==========================  =========  =====  ================  ========  =====  ===============  =======
+run    stage reached               WNS (ps)   TNS    hold (ps)         overflow  DRC    area (um2)       commit
+=====  ==========================  =========  =====  ================  ========  =====  ===============  =======
+001    placement, early sign-off   --         --     --                --        --     27,550 (51%)     0ed314f
+002    clock tree (3 tries)        +30.9      0      +14.4             --        --     28,291 (53%)     --
+003    global route (g1 to g11)    +39.7      0      +15.0             11        --     28,842 (54%)     53d14b5
+004    final, extracted            +37.2      0      +9.6              11        0      28,842 (54%)     --
+005    sign-off layout checks      --         --     -206 (shift)      --        0      --               --
+006    final, extracted            +40.5      0      +6.2              18        0      28,772 (54%)     3ee1f7c
+007    final, extracted            +46.2      0      +6.0, +6.0 sh.    15        0      29,673 (55%)     5493185
+008    sign-off (stopped)          --         --     --                --        --     --               38b7ad7
+009    sign-off, whole             +45.8      0      +10.1, +7.8 sh.   --        0      29,453 (55%)     be00091
+010    final, ECO; sign-off        +47.2      0      +12.3, +12.3 sh.  19        --     29,561 (55%)     3515845
        (stopped)
-011    final; sign-off, whole      +34.6      0      +8.2, +8.2 sh.   37        0      29,484 (55%)     8f80fc4
-012    final, extracted            +11.3      0      +8.6, +8.6 sh.   --        --     28,799 (54%)     f48d612
-013    final; sign-off, whole      +36.7      0      +4.8, +1.5 sh.   2         0      28,843 (54%)     f9a81c0
-=====  ==========================  =========  =====  ===============  ========  =====  ===============  =======
+011    final; sign-off, whole      +34.6      0      +8.2, +8.2 sh.    37        0      29,484 (55%)     8f80fc4
+012    final, extracted            +11.3      0      +8.6, +8.6 sh.    --        --     28,799 (54%)     f48d612
+013    final; sign-off, whole      +36.7      0      +4.8, +1.5 sh.    2         0      28,843 (54%)     f9a81c0
+014    clean build; sign-off,      +36.7      0      +4.8, +1.5 sh.    2         0      28,843 (54%)     b31008e
+       whole (release 1.0)
+015    release sign-off            +36.7      0      +4.8, +1.5 sh.    --        0      28,843 (54%)     b31008e
+=====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
 
@@ -48,11 +51,16 @@ The records:
   SRAM clocks up their tree, the hold margin
 - ``013-signoff.rst``: sign-off of the RTL frozen at 91c6df7 with the hold
   fixes; the SRAM clock bound that keeps the skew over every sink
+- ``014-release.rst``: release 1.0 at b31008e, built from a clean checkout
+  (run 014, printout ``014-signoff.log``) and the release run (run 015,
+  ``015-release.log``); the hand-off manifest with checksums
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
-The RTL is frozen at commit 91c6df7; run 013 signs it off. Run 011 signed
+The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
+015 as the release run of release 1.0 (commit b31008e). Run 011 signed
 off the earlier freeze at 4d295cd.
 
 ``signoff.csv`` holds the sign-off's main figures of run 013. It is written
 by the sign-off command (``signoff run signoff/scrb.toml --record``), not by
-hand, and each later whole run must come within 2% of it.
+hand, and each later whole run must come within 2% of it; runs 014 and 015
+did.
