@@ -232,7 +232,10 @@ Hand-off
 The views for the top are built by ``make handoff HANDOFF_RUN=LABEL`` from
 the final layout and the flow's extraction of it, and the small ones are kept
 in ``handoff/`` (see its README). The figures in this section come from run
-013.
+013. Run 014, the build of release 1.0 from a clean checkout, rebuilt the same
+layout and the same views byte for byte, and its sign-off gave the same
+figures; its manifest is in the run record "014 and 015 Release 1.0"
+(section Hand-off views).
 The manifest in ``build/handoff`` gives each view's size and SHA-256, the
 commit and the run.
 
@@ -331,7 +334,7 @@ from the mean, so the top balances its tree to it.
      - 0.54
 
 The table of every clock is ``scrb_clock_insertion.tsv``. The clock tree
-check of the same run reports a larger core_clk insertion (329.8 ps at SS),
+check of the same run reports a larger core_clk insertion (328.6 ps at SS),
 because it takes the latest arrival at any sink, the SRAMs included, with the
 port's driver. ``scan_clk`` was not measured.
 
@@ -339,7 +342,7 @@ Port timing
 -----------
 
 The port delays of the functional and shift constraints, listed above under
-Port budgets, were met in run 013 with the rest of the block: the worst
+Port budgets, were met in runs 013 and 014 with the rest of the block: the worst
 functional slack was +36.7 ps for setup at SS and +4.8 ps for hold at FF, and
 in shift +4,576 ps and +1.5 ps. The timing models carry the same paths. They
 were written from the functional constraints without ``set_driving_cell``,
@@ -358,10 +361,10 @@ held at 0 in functional mode.
 Power
 -----
 
-Run 013 read 102.7 mW in total at the sign-off's power corner. The ten SRAMs
+Runs 013 and 014 read 102.7 mW in total at the sign-off's power corner. The ten SRAMs
 are counted at 3 mW each, since their models have no power data. The IR drop
-was 0.99% of VDD and 0.96% on VSS (run 013), with the supplies taken as ideal at the M7
-pins, so the top's own drop to those pins comes on top.
+was 0.99% of VDD and 0.96% on VSS (runs 013 and 014), with the supplies taken
+as ideal at the M7 pins, so the top's own drop to those pins comes on top.
 
 Scan
 ----
