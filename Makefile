@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/tables.mk
 
 .PHONY: help ci ci-function ci-early model signoff signoff-command clean
 
@@ -20,6 +21,7 @@ help:
 	@echo "make synth | floorplan | place | equiv"
 	@echo "make handoff HANDOFF_RUN=LABEL   the views for the top in build/handoff; make handoff-commit copies the small ones to handoff/"
 	@echo "make lane-phase-report LANE_PHASE_RUN=LABEL   doc/lane_phase.rst from a sign-off run's phase tests"
+	@echo "make hold-cell-table   hold cells by end class and by the mode and corner they were built for, in build/tables"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and the project's own checks"
 
 # LANDING CHECKS

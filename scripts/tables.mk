@@ -1,0 +1,22 @@
+TABLES_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TABLES_PROJECT := $(abspath $(TABLES_DIR)/..)
+
+# LAYOUT AND SIGN-OFF UNDER STUDY
+# The project's own build by default. For another build, give its flow
+# results and the parasitics folder of its sign-off run (SS.spef and FF.spef),
+# whose report.json lies one folder up.
+TABLE_RESULTS ?= $(FLOW_RESULTS)
+TABLE_PARASITICS ?= $(TABLES_PROJECT)/build/signoff/scrb/parasitics
+TABLE_CONSTRAINTS ?= $(TABLES_PROJECT)/constraints
+TABLE_OUT ?= $(TABLES_PROJECT)/build/tables
+TABLE_JOBS ?= 4
+TABLE_TIMER ?= $(LAYOUT_TOOL) -threads 1 -exit
+
+.PHONY: hold-cell-table
+
+# Four sessions, one for each mode and corner, each on one thread.
+hold-cell-table:
+	@test -n "$(LAYOUT_TOOL)" || { echo "hold-cell-table: no layout tool on the path"; exit 1; }
+	python3 $(TABLES_DIR)/hold_cell_table.py --timer "$(TABLE_TIMER)" --jobs $(TABLE_JOBS) \
+	  --layout $(TABLE_RESULTS)/6_final.odb --parasitics $(TABLE_PARASITICS) \
+	  --constraints $(TABLE_CONSTRAINTS) --report $(TABLE_PARASITICS)/../report.json --out $(TABLE_OUT)
