@@ -22,6 +22,7 @@ help:
 	@echo "make handoff HANDOFF_RUN=LABEL   the views for the top in build/handoff; make handoff-commit copies the small ones to handoff/"
 	@echo "make lane-phase-report LANE_PHASE_RUN=LABEL   doc/lane_phase.rst from a sign-off run's phase tests"
 	@echo "make hold-cell-table   hold cells by end class and by the mode and corner they were built for, in build/tables"
+	@echo "make power-groups      workload power of the last sign-off run by group (clock network, registers, logic, hold cells, SRAMs)"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and the project's own checks"
 
 # LANDING CHECKS

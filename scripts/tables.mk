@@ -3,16 +3,20 @@ TABLES_PROJECT := $(abspath $(TABLES_DIR)/..)
 
 # LAYOUT AND SIGN-OFF UNDER STUDY
 # The project's own build by default. For another build, give its flow
-# results and the parasitics folder of its sign-off run (SS.spef and FF.spef),
-# whose report.json lies one folder up.
+# results, the parasitics folder of its sign-off run (SS.spef and FF.spef) and
+# that run's power folder. Each folder's report.json lies one folder up.
 TABLE_RESULTS ?= $(FLOW_RESULTS)
 TABLE_PARASITICS ?= $(TABLES_PROJECT)/build/signoff/scrb/parasitics
+TABLE_POWER ?= $(TABLES_PROJECT)/build/signoff/scrb/power
 TABLE_CONSTRAINTS ?= $(TABLES_PROJECT)/constraints
+TABLE_SIGNOFF_CONFIG ?= $(TABLES_PROJECT)/$(CONFIG)
 TABLE_OUT ?= $(TABLES_PROJECT)/build/tables
 TABLE_JOBS ?= 4
 TABLE_TIMER ?= $(LAYOUT_TOOL) -threads 1 -exit
 
-.PHONY: hold-cell-table
+.PHONY: tables hold-cell-table power-groups
+
+tables: hold-cell-table power-groups
 
 # Four sessions, one for each mode and corner, each on one thread.
 hold-cell-table:
@@ -20,3 +24,7 @@ hold-cell-table:
 	python3 $(TABLES_DIR)/hold_cell_table.py --timer "$(TABLE_TIMER)" --jobs $(TABLE_JOBS) \
 	  --layout $(TABLE_RESULTS)/6_final.odb --parasitics $(TABLE_PARASITICS) \
 	  --constraints $(TABLE_CONSTRAINTS) --report $(TABLE_PARASITICS)/../report.json --out $(TABLE_OUT)
+
+power-groups:
+	python3 $(TABLES_DIR)/power_groups.py --power $(TABLE_POWER) --report $(TABLE_POWER)/../report.json \
+	  --config $(TABLE_SIGNOFF_CONFIG) --out $(TABLE_OUT)
