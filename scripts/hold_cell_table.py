@@ -20,6 +20,7 @@ CLASSES = [
     "SRAM input pins",
     "output ports",
 ]
+TIE_PS = 0.5
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "hold_cell_table.tcl")
 
 
@@ -163,10 +164,13 @@ def main():
                 fail(f"{scene_name(scene)}: no figures for the end {name}")
             timed[scene] = figures[scene]["end"][name]
         paths = [scene for scene in SCENES if timed[scene]["slack"] is not None]
-        least = min(paths, key=lambda scene: timed[scene]["slack"]) if paths else None
+        paths.sort(key=lambda scene: timed[scene]["slack"])
+        least = paths[0] if paths else None
         worst = timed[least] if least else timed[SCENES[0]]
+        tie = paths[1] if len(paths) > 1 and timed[paths[1]]["slack"] - worst["slack"] < TIE_PS else None
         ends[name] = dict(scene=scene_name(least) if least else "none", slack=worst["slack"], path=worst,
-                          cls=end_class(name, worst, domains), timed=timed, cells=[])
+                          cls=end_class(name, worst, domains), timed=timed, cells=[],
+                          tie=scene_name(tie) if tie else None)
 
     # HOLD CELLS
     # A cell shared by several ends counts once, for the end with the least
@@ -237,6 +241,13 @@ def main():
         lines.append(f"{cls:{width}}  " + "  ".join(f"{row[column]:8d}" for column in columns)
                      + f"  {sum(row.values()):8d}")
     lines.append(f"{'total':{width}}  " + "  ".join(f"{count:8d}" for count in totals) + f"  {sum(totals):8d}")
+    ties = collections.Counter()
+    for end in ends.values():
+        if end["tie"] and end["cells"]:
+            ties[(end["cls"], " and ".join(sorted([end["scene"], end["tie"]])))] += len(end["cells"])
+    if ties:
+        lines += ["", f"Cells whose end has a second scene within {TIE_PS} ps of the least, in effect a tie:"]
+        lines += [f"  {cls}: {count} ({scenes})" for (cls, scenes), count in sorted(ties.items(), key=lambda item: -item[1])]
     lines += ["", "By master: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items()))]
     resized = figures[SCENES[0]]["resized"]
     if resized:
