@@ -17,7 +17,9 @@ RULES = [
     (CLOCK, "clock gates", lambda name, master: master.startswith("ICG")),
     (CLOCK, "clock multiplexers", lambda name, master: name.endswith("clock_mux.u_select")),
     (CLOCK, "root delay chains", lambda name, master: name.startswith("clock_delay_")),
-    (CLOCK, "scan_clk chains", lambda name, master: name.startswith("scan_clock_delay_")),
+    # The scan_clk chains are padded at placement (scan_clock_delay_*) and again on the global routes
+    # (scan_clock_route_delay_*).
+    (CLOCK, "scan_clk chains", lambda name, master: re.match(r"scan_clock_(route_)?delay_", name)),
     (CLOCK, "SRAM clock buffers", lambda name, master: name.startswith("sram_clock_buffer_")),
     ("registers", "", lambda name, master: re.match(r"(DFF|SDF|DHL|DLL)", master)),
     ("combinational logic", "", lambda name, master: True),
