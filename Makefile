@@ -23,7 +23,7 @@ help:
 	@echo "make lane-phase-report LANE_PHASE_RUN=LABEL   doc/lane_phase.rst from a sign-off run's phase tests"
 	@echo "make hold-cell-table   hold cells by end class and by the mode and corner they were built for, in build/tables"
 	@echo "make power-groups      workload power of the last sign-off run by group (clock network, registers, logic, hold cells, SRAMs)"
-	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command and the project's own checks"
+	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the final-netlist equivalence proof"
 
 # LANDING CHECKS
 ci:
@@ -39,8 +39,9 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # SIGN-OFF
 # The whole layout from a clean checkout, then the sign-off command, then the project's own checks
-# (scan shift, four-state reset, clock trees, Gray buses, buffer read delay, utilization and SLVT).
-# The own checks run whatever the command's verdict, and the target fails if either failed.
+# (scan shift, four-state reset, clock trees, Gray buses, buffer read delay, utilization and SLVT) and
+# the equivalence proof of the final netlist against the RTL. Each step runs whatever the verdicts
+# before it, and the target fails if any failed, so an undecided proof fails it too.
 # The hand-off views are built first, since the sign-off holds the committed ones equal to them.
 # RUN names the run in the views' manifest and the lane-phase report; SIGNOFF_FLAGS may add --record
 # or --release.
@@ -53,6 +54,7 @@ signoff: final
 	$(MAKE) --no-print-directory -j 3 handoff HANDOFF_RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory lane-phase-report LANE_PHASE_RUN=$(RUN) || status=1; \
 	exit $$status
 
