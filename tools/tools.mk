@@ -31,7 +31,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit
 # synthesis run writes the inner stages that guide the proof; it must give the flow's netlist byte for byte.
 EQUIV_DIR = $(BUILD)/equiv
 
-.PHONY: equiv equiv-final equiv-final-bad
+.PHONY: equiv equiv-final equiv-final-bad equiv-final-bad-gate
 # $(call equiv_stages,DIR): the second synthesis run, with its inner stages in DIR/synth/stages
 define equiv_stages
 	rm -rf $(1)/synth
@@ -47,7 +47,7 @@ equiv:
 	$(TOOLS_DIR)/equiv.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(EQUIV_DIR)/synth/stages $(EQUIV_DIR)/check $(FLOW_THREADS) $(RTL_FILES)
 
 # The final netlist of the routed layout (clock trees, hold cells and the ECO included) against the RTL,
-# the same way. Not part of the landing checks: it needs the routed layout.
+# the same way. It needs the routed layout, so make signoff runs it and the landing checks do not.
 EQUIV_FINAL_DIR = $(BUILD)/equiv-final
 equiv-final:
 	test -f $(FLOW_RESULTS)/6_final.odb || (echo "equiv-final: no final database; run make final first"; exit 1)
@@ -69,3 +69,19 @@ equiv-final-bad: equiv-final
 	python3 -c "import json, sys; v = json.load(open(sys.argv[1]))['verdict']; print('equiv-final-bad: verdict', v); sys.exit(v == 'EQUIVALENT')" \
 	  $(EQUIV_FINAL_DIR)/bad/check/equiv.json
 	grep -m1 "points that differ" $(EQUIV_FINAL_DIR)/bad/equiv.log | sed 's/.*diagnosis: //' || true
+
+# The same proof with the last two-input AND, OR, NAND or NOR gate ahead of the tracker's
+# fe_req_valid[0] register made its dual (tests/cases/equiv_gate_swap.tcl). No parity tree lies in
+# that cone, so the proof must refute the copy: the target passes only if the report says
+# NOT-EQUIVALENT (exit 1) with a counterexample trace. Takes about 7 minutes.
+EQUIV_BAD_GATE_DIR = $(EQUIV_FINAL_DIR)/bad-gate
+equiv-final-bad-gate: equiv-final
+	rm -rf $(EQUIV_BAD_GATE_DIR)
+	mkdir -p $(EQUIV_BAD_GATE_DIR)
+	env BAD_IN=$(FLOW_RESULTS)/6_final.odb BAD_OUT=$(EQUIV_BAD_GATE_DIR)/gate_swap.odb \
+	  $(LAYOUT_RUN) $(CURDIR)/tests/cases/equiv_gate_swap.tcl > $(EQUIV_BAD_GATE_DIR)/gate_swap.log 2>&1
+	grep "^swap " $(EQUIV_BAD_GATE_DIR)/gate_swap.log
+	status=0; \
+	$(TOOLS_DIR)/equiv.sh $(EQUIV_BAD_GATE_DIR)/gate_swap.odb $(EQUIV_FINAL_DIR)/synth/stages \
+	  $(EQUIV_BAD_GATE_DIR)/check $(FLOW_THREADS) $(RTL_FILES) > $(EQUIV_BAD_GATE_DIR)/equiv.log 2>&1 || status=$$?; \
+	python3 $(TOOLS_DIR)/equiv_refuted.py $(EQUIV_BAD_GATE_DIR)/check/equiv.json $$status
