@@ -507,9 +507,9 @@ proved that way.
 
 The project's own equivalence proof, which the landing checks run on the
 placed netlist (``make equiv``), was then run on the routed layout's final
-netlist (``make equiv-final``; the tool and its settings are in
-``tools/README.rst``). It proves the whole netlist against the RTL in one
-sequential proof from reset, in functional mode (``scan_en`` and
+netlist (``make equiv-final``; the tool and its settings are listed in Tools,
+Steps). It proves the whole netlist against the RTL in one sequential proof
+from reset, in functional mode (``scan_en`` and
 ``scan_mode`` held at 0, ``scan_out`` left out of both sides), with the
 registers free rather than paired by name: the 1,300 outputs and the 1,826
 pins of the ten SRAM macros are compared, and the proof's certificate is
@@ -521,18 +521,44 @@ ten macros). The 165 points that the sign-off's check leaves to random
 cycles are inside this proof, since any difference at those registers that
 reaches an output or a macro pin would be a difference of the whole.
 
-The same proof was run on a bad input (``make equiv-final-bad``): a copy of
-that database with the XOR gate in front of
-``g_subchannel[0].u_read_path.g_codeword[0].u_decoder.syndrome1_q[4]`` made
-an XNOR (``tests/cases/equiv_xor_swap.tcl``). It did not pass: the tool ended
-INCONCLUSIVE (exit 2) at its wall budget of 3,000 s and named 15 points that
-differ. It gives no counterexample, so the bad case shows that the proof does
-not pass a broken XOR tree, not that it would find the fault by itself.
+The same proof was run on two bad inputs, each a copy of that database with
+one gate swapped:
 
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - swapped gate
+     - verdict
+     - proof time
+   * - the XOR gate in front of
+       ``g_subchannel[0].u_read_path.g_codeword[0].u_decoder.syndrome1_q[4]``
+       made an XNOR (``make equiv-final-bad``,
+       ``tests/cases/equiv_xor_swap.tcl``)
+     - INCONCLUSIVE (exit 2) at the wall budget, 15 points named as
+       differing, no counterexample
+     - 2,992 s, run 014's layout
+   * - the NOR2 in front of ``u_tracker.fe_req_valid[0]`` (cell
+       ``_138356_``) made a NAND2 (``make equiv-final-bad-gate``,
+       ``tests/cases/equiv_gate_swap.tcl``)
+     - NOT EQUIVALENT (exit 1), a counterexample of 14 frames from reset
+       that ends with ``fe_req_valid[0]`` differing
+     - 386 s, run 014's layout, three threads
+
+The XOR case stays a known weakness. The proof does not pass a broken parity
+tree, but the equivalence checker does not find that fault by itself and
+gives no counterexample. Outside the parity trees it does: the swapped gate
+in the tracker's request port is refuted with a trace. The target of that
+case passes only on NOT EQUIVALENT with a counterexample in the checker's
+report, so an undecided proof or a crash fails it.
+
+``make signoff`` runs this proof after the project's own checks, and a
+failed or undecided proof fails ``make signoff``. The release 1.0 sign-off
+came before that change and did not run it. Rerun on run 014's layout with
+three threads, the proof ended EQUIVALENT in 25 s (45 s for the whole
+target). The landing checks do not run it, since it needs the routed layout.
 The sign-off's own RTL check is unchanged and still notes the 165 points as
-resting on random cycles; that note stands in its report. This proof is the
-project's, run outside the sign-off and not part of the landing checks, since
-it needs the routed layout.
+resting on random cycles, and that note stands in its report.
 
 Planted faults
 ==============

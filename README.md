@@ -112,9 +112,10 @@ check holds clock pins to 60 ps at the typical corner); antenna rules (the kit h
   mutants), with the bench's known misses. No bench port was found at which either shows.
 - The sign-off's RTL check notes 165 of 76,808 compare points (syndrome and check-symbol registers, wide
   XOR trees) as resting on 20,000 random cycles. The project's own proof of the whole final netlist
-  (`make equiv-final`) closes them, but it came after the release commit, is not part of `make signoff`
-  or the landing checks, and its bad case ends as no answer (INCONCLUSIVE) rather than a counterexample
-  (verification notes, Equivalence).
+  (`make equiv-final`) closes them, but it came after the release commit, so the release's `make signoff`
+  did not run it (it does now), and the landing checks do not. Its bad case on a parity tree ends as no
+  answer (INCONCLUSIVE) rather than a counterexample; a swapped gate outside the parity trees is refuted
+  with one (verification notes, Equivalence).
 - The SRAMs have typical timing views only, so paths through them are estimates, derated by 10%; the
   hand-off timing models use one extraction for SS and FF, since the kit has one set of RC rules.
 - The hand-off SDC takes each port's clock reference from the sign-off's SDC helper; the top needs that
@@ -149,11 +150,12 @@ check.
 `make signoff RUN=LABEL` rebuilds the layout to GDS from a clean checkout (synthesis, floorplan, scan,
 placement, clock trees, routing, the ECO stage on the routed database, fill and the GDS merge), builds
 the hand-off views, runs the whole sign-off command (`SIGNOFF_FLAGS=--record` writes its figures to
-`runs/signoff.csv`), then the project's own checks whatever the command's verdict, and writes the
-lane-phase report. `make handoff` builds the views for the top in `build/handoff` with a manifest, and
-`make handoff-commit` copies the small ones to `handoff/`. `make pictures` draws the four pictures.
+`runs/signoff.csv`), then the project's own checks and the final-netlist equivalence proof whatever the
+command's verdict, and writes the lane-phase report. `make handoff` builds the views for the top in
+`build/handoff` with a manifest, and `make handoff-commit` copies the small ones to `handoff/`. `make pictures` draws the four pictures.
 `make own-checks-bad` shows each own check failing on a bad input. `make equiv-final` proves the final netlist equal to
-the RTL, and `make equiv-final-bad` shows that proof not passing on a swapped gate. The release run is
+the RTL, `make equiv-final-bad` shows that proof not passing on a swapped XOR gate, and `make equiv-final-bad-gate`
+shows it refuting a swapped gate in the tracker with a counterexample. The release run is
 `signoff run signoff/scrb.toml --release`, on a build that `make signoff` made. `make model` runs the Murphi models
 (not part of CI).
 
