@@ -189,61 +189,10 @@ for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
     [$macro getName] $levels [get_property $clock_pin arrival_max_rise] $latest_register [sram_input_setup $macro]]
 }
 
-# TREE BALANCE
-# In shift mode scan_clk drives every tree through its multiplexer. The lane
-# and management trees are short beside the core tree, so their registers
-# launched too early for hold on the functional crossings into the core and
-# at the register port's outputs. Each of them gets a chain of buffers at its
-# root until its registers are clocked, at the slow corner, as late on
-# average as the core registers that they cross to: those of the lane's read
-# side in its slice, and the request synchronizer for the management tree.
-proc register_clock_pins {block prefix} {
-  set pins {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string equal -length [string length $prefix] $prefix $name]
-        && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      lappend pins [get_pins "[$inst getName]/CLK"]
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# A lane tree is delayed no further than a mean arrival of 320 ps at the slow
-# corner on placement estimates: on run 009's routed layout the lane trees'
-# latest registers came up to 10 ps after their placed mean, and the limit is
-# 350 ps from the pin.
-set ::lane_tree_mean_cap 320.0
-estimate_parasitics -placement
-set roots {}
-for {set lane 0} {$lane < 20} {incr lane} {
-  lappend roots "g_lane_clock\\\[$lane\\\].u_clock_mux.u_select" \
-    [register_clock_pins $block "g_lane\[$lane\].u_lane_rx."] \
-    [expr {min($::lane_tree_mean_cap, [mean_arrival [register_clock_pins $block "g_lane\[$lane\].u_eb_read."]])}]
-}
-lappend roots u_mgmt_clock_mux.u_select [register_clock_pins $block u_mgmt_bridge.mgmt_] \
-  [mean_arrival [register_clock_pins $block u_mgmt_bridge.u_request_sync.]]
-set index 0
-foreach {name pins target} $roots {
-  set mux [$block findInst $name]
-  set loads [lmap iterm [[[$mux findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  set count 0
-  while {$target - [mean_arrival $pins] > 10.0} {
-    delay_chain_step $block $loads "clock_delay_${index}_$count" [$mux getLocation] placement
-    incr count
-  }
-  puts [format "clock tree: %s delayed by %d buffers, mean arrival %.1f against %.1f at the slow corner" \
-    $name $count [mean_arrival $pins] $target]
-  incr index
-}
+# SCAN CHAIN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+scan_order_chains $block
+read_sdc $::env(FLOW_SDC_FILE)
 
 # SCAN CONTROLS
 # scan_en and scan_mode are held by case analysis in both modes, and their
@@ -253,10 +202,12 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# SCAN CLOCK BALANCE
+# SCAN CLOCK
+build_scan_clock_tree $block
 balance_scan_clock $block scan_clock_delay placement
 global_connect
 read_sdc $::env(FLOW_SDC_FILE)
+
 
 # TIMING REPAIR
 source [file join [file dirname [info script]] modes.tcl]

@@ -61,7 +61,7 @@ FLOW_STAGE_SECTION_route = /^\# ROUTING/,/^\# FINISHING/
 FLOW_STAGE_SECTION_final = /^\# FINISHING/,$$
 FLOW_STAGE_SCRIPTS_place = floorplan.tcl pdn.tcl pins.tcl regions.tcl scan.tcl scan_swap.tcl place.tcl
 # The shift constraints first act in the clock tree stage's repair.
-FLOW_STAGE_SCRIPTS_cts = cts_pre.tcl cts_post.tcl clock_balance.tcl modes.tcl ../constraints/shift.sdc
+FLOW_STAGE_SCRIPTS_cts = cts_pre.tcl cts_post.tcl clock_balance.tcl scan_order.tcl modes.tcl ../constraints/shift.sdc
 FLOW_STAGE_SCRIPTS_route = $(notdir $(wildcard $(FLOW_DIR)/route_*.tcl))
 FLOW_STAGE_SCRIPTS_final = $(notdir $(wildcard $(FLOW_DIR)/final_*.tcl))
 FLOW_STAGE_RESULTS_place = 1_synth.* 2_* 3_* 4_* 5_* 6_*
