@@ -77,6 +77,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_pre_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_global.tcl
+# The stock repair on the global routes is skipped; the stage's own script
+# repairs design rules and setup there, and leaves hold to the clock tree
+# stage and the ECO stage. The global-route estimates put the latest core
+# register 31 ps later at the fast corner than extraction did (219.3 against
+# 188.0 ps), and hold repaired against them left most of its ends 30 to 60 ps
+# over the margin on the routed layout.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The ECO stage: the routed database is timed on extracted wires and its last
 # misses repaired, before fill.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl

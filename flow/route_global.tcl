@@ -2,21 +2,19 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 set block [ord::get_db_block]
 
-# SCAN CONTROLS, SCAN CLOCK AND SHIFT HOLD
+# DESIGN RULES AND SETUP
 # scan_en and scan_mode are held by case analysis, so their buffer trees are
-# repaired on the global routes with the case lifted. The scan clock is
-# balanced again, and hold repaired in both modes, on the global routes. The
-# guides are written again after.
+# repaired on the global routes with the case lifted. Setup is repaired in
+# functional mode. Hold is not: the global-route estimates clock the latest
+# registers up to 31 ps later than extraction, so hold repaired here pads
+# paths that the routed layout does not need. The scan clock keeps the
+# balance of the clock tree stage for the same reason.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-balance_scan_clock $block scan_clock_route_delay global_routing
-add_shift_mode
 estimate_parasitics -global_routing
-allow_hold_cells
-repair_timing_helper -hold
-bar_hold_cells
+repair_timing_helper -setup
 
 # SCAN INPUT RESERVE
 # The scan inputs' hold in shift mode, counted against the registers' mean
@@ -35,5 +33,7 @@ global_route -end_incremental
 write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 
+add_shift_mode
+estimate_parasitics -global_routing
 source [file join [file dirname [info script]] stage_report.tcl]
 report_stage grt
