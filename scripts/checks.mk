@@ -39,7 +39,7 @@ define own_check_fails
 	  echo "$(2): failed as it must"
 endef
 
-OWN_CHECKS = clock-tree gray-buses buffer-read util-vt scan-shift four-state
+OWN_CHECKS = clock-tree scan-clock gray-buses buffer-read util-vt scan-shift four-state
 
 .PHONY: own-checks own-checks-bad $(addprefix own-,$(OWN_CHECKS)) $(addprefix own-bad-,$(OWN_CHECKS))
 
@@ -72,6 +72,11 @@ own-checks-bad:
 own-clock-tree:
 	$(call own_check,clock_tree,clock_tree,$(CHECK_ENV) $(CHECK_TIMER) $(CHECKS_DIR)/clock_tree_report.tcl)
 
+# scan_clk in shift mode at each clock multiplexer and at the registers behind it.
+own-scan-clock:
+	$(call own_check,scan_clock,scan_clock,$(CHECK_ENV) CHECK_SDC=$(CHECKS_PROJECT)/constraints/shift.sdc \
+	  $(CHECK_TIMER) $(CHECKS_DIR)/scan_clock_report.tcl)
+
 own-gray-buses:
 	$(call own_check,gray_buses,gray_buses,$(CHECK_ENV) CHECK_TABLE=$(CHECKS_PROJECT)/doc/gray_buses.rst \
 	  $(CHECK_TIMER) $(CHECKS_DIR)/gray_bus_table.tcl)
@@ -99,6 +104,11 @@ CASES = $(CHECKS_PROJECT)/tests/cases
 own-bad-clock-tree:
 	$(call own_check_fails,clock_tree,bad/clock_tree,SS lane_clk_[0-9]+ insertion,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD) \
 	  CHECK_INSERTION_PS=50 CHECK_SKEW_PS=5 $(CHECK_TIMER) $(CHECKS_DIR)/clock_tree_report.tcl)
+
+# The functional constraints have no scan_clk, so no multiplexer has an arrival.
+own-bad-scan-clock:
+	$(call own_check_fails,scan_clock,bad/scan_clock,SS .*clock_mux.u_select: scan input -,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD) \
+	  CHECK_SDC=$(CHECKS_PROJECT)/constraints/func.sdc $(CHECK_TIMER) $(CHECKS_DIR)/scan_clock_report.tcl)
 
 own-bad-gray-buses:
 	$(call own_check_fails,gray_buses,bad/gray_buses,SS write pointer of lane 5:,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD) \

@@ -17,9 +17,9 @@ RULES = [
     (CLOCK, "clock gates", lambda name, master: master.startswith("ICG")),
     (CLOCK, "clock multiplexers", lambda name, master: name.endswith("clock_mux.u_select")),
     (CLOCK, "root delay chains", lambda name, master: name.startswith("clock_delay_")),
-    # The scan_clk chains are padded at placement (scan_clock_delay_*) and again on the global routes
-    # (scan_clock_route_delay_*).
-    (CLOCK, "scan_clk chains", lambda name, master: re.match(r"scan_clock_(route_)?delay_", name)),
+    # The scan_clk tree: its trunk (scan_clock_trunk_*) and the taps padded at placement
+    # (scan_clock_delay_*) and again on the global routes (scan_clock_route_delay_*).
+    (CLOCK, "scan_clk tree", lambda name, master: re.match(r"scan_clock_(trunk_|route_delay_|delay_)", name)),
     (CLOCK, "SRAM clock buffers", lambda name, master: name.startswith("sram_clock_buffer_")),
     ("registers", "", lambda name, master: re.match(r"(DFF|SDF|DHL|DLL)", master)),
     ("combinational logic", "", lambda name, master: True),
