@@ -138,17 +138,24 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def
 	  $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; \
 	  grep "^check_floorplan:" $(FLOW_LOGS)/check_floorplan_bad.log; grep -q "^check_floorplan: [0-9]* failed" $(FLOW_LOGS)/check_floorplan_bad.log
 
-# PICTURE
-# A picture of the routed layout for the documents.
+# PICTURES
+# PICTURE_RUN_NAME names the run in each caption.
+PICTURE_RUN_NAME ?= $(notdir $(FLOW_BUILD))
+
+# A window of the routed layout, one lane slice and the tracker beside it,
+# at a zoom where cells and wires of each layer can be told apart.
+LAYOUT_PICTURE_LANE ?= 9
+LAYOUT_PICTURE_SCRIPT = $(PROJECT_DIR)/scripts/layout_window.py
+
 .PHONY: layout-picture
-layout-picture: $(FLOW_RESULTS)/6_final.def
-	$(FLOW_CHECK_ENV) FLOW_DEF=$< FLOW_PICTURE=$(PROJECT_DIR)/doc/layout.png \
-	  $(PICTURE_RUN) $(PROJECT_DIR)/scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
+layout-picture: $(PROJECT_DIR)/doc/layout.png
+
+$(PROJECT_DIR)/doc/layout.png: $(FLOW_RESULTS)/6_final.def $(LAYOUT_PICTURE_SCRIPT)
+	FLOW_LEFS="$(SYNTH_LEFS)" $(PYTHON_EXE) $(LAYOUT_PICTURE_SCRIPT) $< $@ $(PICTURE_RUN_NAME) $(LAYOUT_PICTURE_LANE) \
+	  > $(FLOW_LOGS)/layout_picture.log 2>&1
 
 # Placement by unit, three clock trees and the global route's guide usage,
-# drawn from the final DEF and the route guides. PICTURE_RUN_NAME names the
-# run in each caption.
-PICTURE_RUN_NAME ?= $(notdir $(FLOW_BUILD))
+# drawn from the final DEF and the route guides.
 PICTURE_SCRIPT = $(PROJECT_DIR)/scripts/layout_pictures.py
 
 .PHONY: pictures
