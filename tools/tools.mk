@@ -22,10 +22,6 @@ LAYOUT_TOOL = $(shell command -v laypnr)
 LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_TOOL)
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit
 
-# PICTURES
-# OpenROAD's viewer draws the layout; laypnr has none.
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit
-
 # EQUIVALENCE
 # The last netlist of the landing flow (global placement, scan stitched) against the RTL. A second
 # synthesis run writes the inner stages that guide the proof; it must give the flow's netlist byte for byte.
