@@ -9,9 +9,10 @@ flat block, `scrb`, on the ASAP7 kit, with ten SRAM macros.
 
 ![Placement of scrb by unit, with the SRAM macros named and the pin field on the south edge](doc/placement.png)
 
-The clock trees (core_clk and two lane trees), the global-route density and the routed layout are in
-`doc/clocks.png`, `doc/congestion.png` and `doc/layout.png`, all from run 013, whose layout the release
-build (run 014) rebuilt byte for byte.
+The clock trees (core_clk and two lane trees) and the global-route density are in `doc/clocks.png` and
+`doc/congestion.png`, from run 013, whose layout the release build (run 014) rebuilt byte for byte.
+`doc/layout.png` shows the routed layout of the lane 9 slice and the tracker beside it (x 162.1 to 177.5 um,
+y 0 to 11.5 um), with each routing layer in its own colour, from run 014.
 
 ## State
 
