@@ -127,6 +127,59 @@ handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	mkdir -p $(PROJECT_DIR)/handoff
 	cp $^ $(PROJECT_DIR)/handoff/
 
+# HAND-OFF CONSTRAINTS CHECK
+# Each mode and corner is read in a fresh session from the hand-off netlist,
+# parasitics and constraints and the kit's libraries alone, two sessions at a
+# time.
+HANDOFF_CHECK_DIR = $(BUILD)/checks/handoff_sdc
+HANDOFF_CHECK_LIBS_SS = $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+HANDOFF_CHECK_LIBS_FF = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(SYNTH_MACRO_LIBS)
+HANDOFF_CHECK_VIEWS = $(addprefix $(HANDOFF_DIR)/,scrb.v $(foreach mode,$(HANDOFF_MODES),scrb_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),scrb_$(corner).spef))
+
+# $(call handoff_sdc_check,folder with scrb_MODE.sdc,output folder,modes)
+define handoff_sdc_check
+rm -rf $(2) && mkdir -p $(2); \
+for mode in $(3); do \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+  { HANDOFF_CHECK_LEFS="$(SYNTH_LEFS)" HANDOFF_CHECK_LIBS="$(HANDOFF_CHECK_LIBS_$(corner))" HANDOFF_CHECK_NETLIST=$(HANDOFF_DIR)/scrb.v \
+      HANDOFF_CHECK_SDC=$(1)/scrb_$$mode.sdc HANDOFF_CHECK_SPEF=$(HANDOFF_DIR)/scrb_$(corner).spef HANDOFF_CHECK_REPORT=$(2)/$${mode}_$(corner).setup \
+      $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_sdc_check.tcl > $(2)/$${mode}_$(corner).log 2>&1; \
+    echo $$? > $(2)/$${mode}_$(corner).status; } &) \
+  wait; \
+done; \
+tclsh $(HANDOFF_SCRIPTS)/handoff_sdc_judge.tcl $(2) $(foreach mode,$(3),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+endef
+
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+
+handoff-sdc-check: $(HANDOFF_CHECK_VIEWS)
+	@$(call handoff_sdc_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR),$(HANDOFF_MODES))
+
+# The bad case drops the front end's input delays from a copy of the functional
+# constraints: the check must fail and name those inputs.
+HANDOFF_CHECK_BAD_DIR = $(BUILD)/checks/bad/handoff_sdc
+
+handoff-sdc-check-bad: $(HANDOFF_CHECK_VIEWS)
+	@rm -rf $(HANDOFF_CHECK_BAD_DIR) && mkdir -p $(HANDOFF_CHECK_BAD_DIR)/sdc
+	@sed -f $(PROJECT_DIR)/tests/cases/handoff_drop_fe_inputs.sed $(HANDOFF_DIR)/scrb_func.sdc > $(HANDOFF_CHECK_BAD_DIR)/sdc/scrb_func.sdc
+	@! cmp -s $(HANDOFF_DIR)/scrb_func.sdc $(HANDOFF_CHECK_BAD_DIR)/sdc/scrb_func.sdc \
+	  || { echo "handoff-sdc-check-bad: the edit changed nothing"; exit 1; }
+	@$(call handoff_sdc_check,$(HANDOFF_CHECK_BAD_DIR)/sdc,$(HANDOFF_CHECK_BAD_DIR)/run,func) \
+	  > $(HANDOFF_CHECK_BAD_DIR)/judge.log; status=$$?; \
+	  cat $(HANDOFF_CHECK_BAD_DIR)/judge.log; \
+	  [ $$status -ne 0 ] || { echo "handoff-sdc-check-bad: the check passed a copy without the front end's input delays"; exit 1; }; \
+	  grep -q '^handoff-sdc-check: failed$$' $(HANDOFF_CHECK_BAD_DIR)/judge.log || { echo "handoff-sdc-check-bad: no verdict"; exit 1; }; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    unconstrained=$(HANDOFF_CHECK_BAD_DIR)/run/func_$$corner.unconstrained; \
+	    grep -q "^handoff-sdc-check: FAIL func $$corner: " $(HANDOFF_CHECK_BAD_DIR)/judge.log \
+	      && grep -q '^input	fe_' $$unconstrained && ! grep -v '^input	fe_' $$unconstrained \
+	      || { echo "handoff-sdc-check-bad: func $$corner did not fail on the front end's inputs alone"; exit 1; }; \
+	  done; \
+	  ! grep '^  ' $(HANDOFF_CHECK_BAD_DIR)/judge.log | grep -v '^  [0-9]* inputs without input delay or exception: fe_' \
+	    || { echo "handoff-sdc-check-bad: the check failed for more than the front end's inputs"; exit 1; }; \
+	  echo "handoff-sdc-check-bad: failed as it must"
+
 # LANE PHASE REPORT
 # The table of the bench's phase sweep, from the logs of a sign-off run.
 LANE_PHASE_BENCH ?= $(BUILD)/signoff/scrb/bench

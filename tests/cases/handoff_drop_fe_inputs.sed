@@ -1,0 +1,1 @@
+/^set_input_delay .* \$fe_inputs$/d
