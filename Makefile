@@ -41,7 +41,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # SIGN-OFF
 # The whole layout from a clean checkout, then the sign-off command, then the project's own checks
 # (scan shift, four-state reset, clock trees, Gray buses, buffer read delay, utilization and SLVT) and
-# the equivalence proof of the final netlist against the RTL. Each step runs whatever the verdicts
+# the equivalence proof of the final netlist against the RTL. The hand-off constraints are read alone
+# once the views are built. Each step runs whatever the verdicts
 # before it, and the target fails if any failed, so an undecided proof fails it too.
 # The hand-off views are built first, since the sign-off holds the committed ones equal to them.
 # RUN names the run in the views' manifest and the lane-phase report; SIGNOFF_FLAGS may add --record
@@ -53,6 +54,7 @@ SIGNOFF_RUN_JOBS ?= 4
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory -j 3 handoff HANDOFF_RUN=$(RUN) || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
