@@ -43,8 +43,15 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 
-# A new netlist starts the layout afresh.
-$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)
+# A new netlist starts the layout afresh. Synthesis runs again when the
+# content of its inputs changes, not their dates: a new checkout beside a
+# kept build folder leaves the netlist as it is. The stamp holds their
+# checksum and is written only when that changes.
+SYNTH_STAMP = $(FLOW_RESULTS)/settings.synth
+SYNTH_INPUTS_SUM := $(shell cat $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) /dev/null | sha1sum | cut -c1-40)
+$(shell mkdir -p $(FLOW_RESULTS) && { [ "$$(cat $(SYNTH_STAMP) 2>/dev/null)" = "$(SYNTH_INPUTS_SUM)" ] || echo $(SYNTH_INPUTS_SUM) > $(SYNTH_STAMP); })
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_STAMP)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(call synthesize,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_REPORTS)/synth,$(FLOW_LOGS)/1_2_synth.log)
