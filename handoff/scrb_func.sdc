@@ -28,50 +28,50 @@ set_propagated_clock [all_clocks]
 # Each port group's delays count from its clock's arrival at the register
 # clock pin nearest the mean arrival over the clock's registers, with the
 # latency of that pin and the mean as taken on the routed layout.
-# core_clk at g_subchannel[0].u_write_path.g_beat[4].beat_data[211]$_DFF_P_/CLK: 262.7/158.1 ps at SS/FF, register mean 262.7/158.1 ps
-set reference_pin(core_clk) {g_subchannel[0].u_write_path.g_beat[4].beat_data[211]$_DFF_P_/CLK}
-# lane_clk_0 at g_lane[0].u_lane_rx.entry_data[3][14]$_DFFE_PP_/CLK: 287.0/150.9 ps at SS/FF, register mean 287.0/151.0 ps
-set reference_pin(lane_clk_0) {g_lane[0].u_lane_rx.entry_data[3][14]$_DFFE_PP_/CLK}
-# lane_clk_1 at g_lane[1].u_lane_rx.entry_data[4][13]$_DFFE_PP_/CLK: 283.6/149.3 ps at SS/FF, register mean 283.6/149.3 ps
-set reference_pin(lane_clk_1) {g_lane[1].u_lane_rx.entry_data[4][13]$_DFFE_PP_/CLK}
-# lane_clk_2 at g_lane[2].u_lane_rx.entry_data[1][15]$_DFFE_PP_/CLK: 283.3/149.0 ps at SS/FF, register mean 283.3/149.0 ps
-set reference_pin(lane_clk_2) {g_lane[2].u_lane_rx.entry_data[1][15]$_DFFE_PP_/CLK}
-# lane_clk_3 at g_lane[3].u_lane_rx.entry_data[3][28]$_DFFE_PP_/CLK: 285.2/150.2 ps at SS/FF, register mean 285.3/150.2 ps
-set reference_pin(lane_clk_3) {g_lane[3].u_lane_rx.entry_data[3][28]$_DFFE_PP_/CLK}
-# lane_clk_4 at g_lane[4].u_lane_rx.entry_data[5][20]$_DFFE_PP_/CLK: 283.4/149.2 ps at SS/FF, register mean 283.4/149.3 ps
-set reference_pin(lane_clk_4) {g_lane[4].u_lane_rx.entry_data[5][20]$_DFFE_PP_/CLK}
-# lane_clk_5 at g_lane[5].u_lane_rx.entry_data[1][4]$_DFFE_PP_/CLK: 282.3/148.4 ps at SS/FF, register mean 282.4/148.4 ps
-set reference_pin(lane_clk_5) {g_lane[5].u_lane_rx.entry_data[1][4]$_DFFE_PP_/CLK}
-# lane_clk_6 at g_lane[6].u_lane_rx.entry_data[4][1]$_DFFE_PP_/CLK: 287.7/151.4 ps at SS/FF, register mean 287.7/151.4 ps
-set reference_pin(lane_clk_6) {g_lane[6].u_lane_rx.entry_data[4][1]$_DFFE_PP_/CLK}
-# lane_clk_7 at g_lane[7].u_lane_rx.entry_data[0][18]$_DFFE_PP_/CLK: 283.0/149.1 ps at SS/FF, register mean 283.0/149.1 ps
-set reference_pin(lane_clk_7) {g_lane[7].u_lane_rx.entry_data[0][18]$_DFFE_PP_/CLK}
-# lane_clk_8 at g_lane[8].u_lane_rx.entry_data[4][27]$_DFFE_PP_/CLK: 264.6/140.4 ps at SS/FF, register mean 264.6/140.4 ps
-set reference_pin(lane_clk_8) {g_lane[8].u_lane_rx.entry_data[4][27]$_DFFE_PP_/CLK}
-# lane_clk_9 at g_lane[9].u_lane_rx.entry_data[5][6]$_DFFE_PP_/CLK: 266.3/141.1 ps at SS/FF, register mean 266.3/141.1 ps
-set reference_pin(lane_clk_9) {g_lane[9].u_lane_rx.entry_data[5][6]$_DFFE_PP_/CLK}
-# lane_clk_10 at g_lane[10].u_lane_rx.entry_data[1][7]$_DFFE_PP_/CLK: 264.4/140.0 ps at SS/FF, register mean 264.4/140.0 ps
-set reference_pin(lane_clk_10) {g_lane[10].u_lane_rx.entry_data[1][7]$_DFFE_PP_/CLK}
-# lane_clk_11 at g_lane[11].u_lane_rx.entry_data[3][4]$_DFFE_PP_/CLK: 284.4/149.9 ps at SS/FF, register mean 284.4/149.9 ps
-set reference_pin(lane_clk_11) {g_lane[11].u_lane_rx.entry_data[3][4]$_DFFE_PP_/CLK}
-# lane_clk_12 at g_lane[12].u_lane_rx.entry_data[4][11]$_DFFE_PP_/CLK: 287.2/151.0 ps at SS/FF, register mean 287.3/150.9 ps
+# core_clk at g_subchannel[0].u_write_path.g_beat[5].beat_data[148]$_DFF_P_/CLK: 263.9/158.9 ps at SS/FF, register mean 264.0/158.9 ps
+set reference_pin(core_clk) {g_subchannel[0].u_write_path.g_beat[5].beat_data[148]$_DFF_P_/CLK}
+# lane_clk_0 at g_lane[0].u_lane_rx.entry_data[0][7]$_DFFE_PP_/CLK: 92.9/54.7 ps at SS/FF, register mean 92.9/54.7 ps
+set reference_pin(lane_clk_0) {g_lane[0].u_lane_rx.entry_data[0][7]$_DFFE_PP_/CLK}
+# lane_clk_1 at g_lane[1].u_lane_rx.pin_data_q[18]$_DFF_P_/CLK: 90.7/53.3 ps at SS/FF, register mean 90.7/53.3 ps
+set reference_pin(lane_clk_1) {g_lane[1].u_lane_rx.pin_data_q[18]$_DFF_P_/CLK}
+# lane_clk_2 at g_lane[2].u_lane_rx.entry_data[5][31]$_DFFE_PP_/CLK: 93.6/54.9 ps at SS/FF, register mean 93.6/54.9 ps
+set reference_pin(lane_clk_2) {g_lane[2].u_lane_rx.entry_data[5][31]$_DFFE_PP_/CLK}
+# lane_clk_3 at g_lane[3].u_lane_rx.entry_data[1][13]$_DFFE_PP_/CLK: 93.7/55.1 ps at SS/FF, register mean 93.7/55.1 ps
+set reference_pin(lane_clk_3) {g_lane[3].u_lane_rx.entry_data[1][13]$_DFFE_PP_/CLK}
+# lane_clk_4 at g_lane[4].u_lane_rx.entry_data[4][5]$_DFFE_PP_/CLK: 93.1/54.7 ps at SS/FF, register mean 93.1/54.7 ps
+set reference_pin(lane_clk_4) {g_lane[4].u_lane_rx.entry_data[4][5]$_DFFE_PP_/CLK}
+# lane_clk_5 at g_lane[5].u_lane_rx.entry_data[1][31]$_DFFE_PP_/CLK: 91.5/53.5 ps at SS/FF, register mean 91.6/53.5 ps
+set reference_pin(lane_clk_5) {g_lane[5].u_lane_rx.entry_data[1][31]$_DFFE_PP_/CLK}
+# lane_clk_6 at g_lane[6].u_lane_rx.entry_data[3][16]$_DFFE_PP_/CLK: 94.2/55.2 ps at SS/FF, register mean 94.2/55.2 ps
+set reference_pin(lane_clk_6) {g_lane[6].u_lane_rx.entry_data[3][16]$_DFFE_PP_/CLK}
+# lane_clk_7 at g_lane[7].u_lane_rx.entry_data[2][28]$_DFFE_PP_/CLK: 91.8/53.9 ps at SS/FF, register mean 91.8/53.9 ps
+set reference_pin(lane_clk_7) {g_lane[7].u_lane_rx.entry_data[2][28]$_DFFE_PP_/CLK}
+# lane_clk_8 at g_lane[8].u_lane_rx.entry_data[2][11]$_DFFE_PP_/CLK: 96.8/57.4 ps at SS/FF, register mean 96.9/57.4 ps
+set reference_pin(lane_clk_8) {g_lane[8].u_lane_rx.entry_data[2][11]$_DFFE_PP_/CLK}
+# lane_clk_9 at g_lane[9].u_lane_rx.entry_data[2][7]$_DFFE_PP_/CLK: 99.9/58.4 ps at SS/FF, register mean 100.0/58.4 ps
+set reference_pin(lane_clk_9) {g_lane[9].u_lane_rx.entry_data[2][7]$_DFFE_PP_/CLK}
+# lane_clk_10 at g_lane[10].u_lane_rx.entry_data[2][18]$_DFFE_PP_/CLK: 95.1/55.7 ps at SS/FF, register mean 95.1/55.7 ps
+set reference_pin(lane_clk_10) {g_lane[10].u_lane_rx.entry_data[2][18]$_DFFE_PP_/CLK}
+# lane_clk_11 at g_lane[11].u_lane_rx.entry_data[1][22]$_DFFE_PP_/CLK: 92.8/54.6 ps at SS/FF, register mean 92.8/54.6 ps
+set reference_pin(lane_clk_11) {g_lane[11].u_lane_rx.entry_data[1][22]$_DFFE_PP_/CLK}
+# lane_clk_12 at g_lane[12].u_lane_rx.entry_data[4][11]$_DFFE_PP_/CLK: 92.4/54.4 ps at SS/FF, register mean 92.4/54.4 ps
 set reference_pin(lane_clk_12) {g_lane[12].u_lane_rx.entry_data[4][11]$_DFFE_PP_/CLK}
-# lane_clk_13 at g_lane[13].u_lane_rx.entry_data[3][7]$_DFFE_PP_/CLK: 282.7/149.4 ps at SS/FF, register mean 282.6/149.5 ps
-set reference_pin(lane_clk_13) {g_lane[13].u_lane_rx.entry_data[3][7]$_DFFE_PP_/CLK}
-# lane_clk_14 at g_lane[14].u_lane_rx.entry_data[1][8]$_DFFE_PP_/CLK: 282.2/148.7 ps at SS/FF, register mean 282.3/148.5 ps
-set reference_pin(lane_clk_14) {g_lane[14].u_lane_rx.entry_data[1][8]$_DFFE_PP_/CLK}
-# lane_clk_15 at g_lane[15].u_lane_rx.entry_data[2][4]$_DFFE_PP_/CLK: 282.5/148.9 ps at SS/FF, register mean 282.5/148.9 ps
-set reference_pin(lane_clk_15) {g_lane[15].u_lane_rx.entry_data[2][4]$_DFFE_PP_/CLK}
-# lane_clk_16 at g_lane[16].u_lane_rx.entry_data[3][1]$_DFFE_PP_/CLK: 285.2/150.7 ps at SS/FF, register mean 285.2/150.6 ps
-set reference_pin(lane_clk_16) {g_lane[16].u_lane_rx.entry_data[3][1]$_DFFE_PP_/CLK}
-# lane_clk_17 at g_lane[17].u_lane_rx.entry_data[0][1]$_DFFE_PP_/CLK: 286.3/150.5 ps at SS/FF, register mean 286.3/150.5 ps
-set reference_pin(lane_clk_17) {g_lane[17].u_lane_rx.entry_data[0][1]$_DFFE_PP_/CLK}
-# lane_clk_18 at g_lane[18].u_lane_rx.entry_data[3][2]$_DFFE_PP_/CLK: 285.6/150.3 ps at SS/FF, register mean 285.5/150.3 ps
-set reference_pin(lane_clk_18) {g_lane[18].u_lane_rx.entry_data[3][2]$_DFFE_PP_/CLK}
-# lane_clk_19 at g_lane[19].u_lane_rx.pin_data_q[30]$_DFF_P_/CLK: 284.5/150.0 ps at SS/FF, register mean 284.5/150.0 ps
-set reference_pin(lane_clk_19) {g_lane[19].u_lane_rx.pin_data_q[30]$_DFF_P_/CLK}
-# mgmt_clk at u_mgmt_bridge.u_irq_sync.meta$_DFF_P_/CLK: 271.6/142.6 ps at SS/FF, register mean 271.8/142.5 ps
-set reference_pin(mgmt_clk) {u_mgmt_bridge.u_irq_sync.meta$_DFF_P_/CLK}
+# lane_clk_13 at g_lane[13].u_lane_rx.entry_data[1][26]$_DFFE_PP_/CLK: 92.2/54.8 ps at SS/FF, register mean 92.2/54.7 ps
+set reference_pin(lane_clk_13) {g_lane[13].u_lane_rx.entry_data[1][26]$_DFFE_PP_/CLK}
+# lane_clk_14 at g_lane[14].u_lane_rx.entry_data[3][8]$_DFFE_PP_/CLK: 91.6/53.7 ps at SS/FF, register mean 91.6/53.7 ps
+set reference_pin(lane_clk_14) {g_lane[14].u_lane_rx.entry_data[3][8]$_DFFE_PP_/CLK}
+# lane_clk_15 at g_lane[15].u_lane_rx.pin_data_q[10]$_DFF_P_/CLK: 91.9/54.0 ps at SS/FF, register mean 91.9/54.1 ps
+set reference_pin(lane_clk_15) {g_lane[15].u_lane_rx.pin_data_q[10]$_DFF_P_/CLK}
+# lane_clk_16 at g_lane[16].u_lane_rx.entry_data[4][6]$_DFFE_PP_/CLK: 94.2/55.8 ps at SS/FF, register mean 94.2/55.8 ps
+set reference_pin(lane_clk_16) {g_lane[16].u_lane_rx.entry_data[4][6]$_DFFE_PP_/CLK}
+# lane_clk_17 at g_lane[17].u_lane_rx.entry_data[1][24]$_DFFE_PP_/CLK: 92.8/54.4 ps at SS/FF, register mean 92.8/54.4 ps
+set reference_pin(lane_clk_17) {g_lane[17].u_lane_rx.entry_data[1][24]$_DFFE_PP_/CLK}
+# lane_clk_18 at g_lane[18].u_lane_rx.entry_data[1][13]$_DFFE_PP_/CLK: 92.7/54.5 ps at SS/FF, register mean 92.7/54.5 ps
+set reference_pin(lane_clk_18) {g_lane[18].u_lane_rx.entry_data[1][13]$_DFFE_PP_/CLK}
+# lane_clk_19 at g_lane[19].u_lane_rx.entry_data[3][16]$_DFFE_PP_/CLK: 95.9/56.2 ps at SS/FF, register mean 95.9/56.1 ps
+set reference_pin(lane_clk_19) {g_lane[19].u_lane_rx.entry_data[3][16]$_DFFE_PP_/CLK}
+# mgmt_clk at u_mgmt_bridge.mgmt_rdata[19]$_DFFE_PP_/CLK: 105.2/60.0 ps at SS/FF, register mean 105.2/60.0 ps
+set reference_pin(mgmt_clk) {u_mgmt_bridge.mgmt_rdata[19]$_DFFE_PP_/CLK}
 
 # MODE
 # Functional mode: every clock multiplexer passes its functional clock, and the

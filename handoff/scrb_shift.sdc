@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 # Each port group's delays count from its clock's arrival at the register
 # clock pin nearest the mean arrival over the clock's registers, with the
 # latency of that pin and the mean as taken on the routed layout.
-# scan_clk at g_subchannel[0].u_read_path.hold_data[123]$_DFF_P_/CLK: 772.9/403.6 ps at SS/FF, register mean 777.3/399.2 ps
-set reference_pin(scan_clk) {g_subchannel[0].u_read_path.hold_data[123]$_DFF_P_/CLK}
+# scan_clk at g_subchannel[0].u_write_path.out_data[169]$_DFF_P_/CLK: 286.0/172.3 ps at SS/FF, register mean 286.1/172.3 ps
+set reference_pin(scan_clk) {g_subchannel[0].u_write_path.out_data[169]$_DFF_P_/CLK}
 
 # MODE
 # Scan shift: every clock multiplexer passes scan_clk, which so clocks all
