@@ -926,11 +926,33 @@ keeps out; with them and a hold margin of 5 ps over the constraints'
 uncertainty, the hold cells fell from 18,809 (run 011) to 10,613 (run 013).
 
 In shift mode scan_clk drives every tree, and the lane and management trees
-are short beside the core tree. Each of them therefore gets a chain of
-buffers at its root until its registers are clocked, at SS, about as late as
-the core registers they cross to, so that hold on the crossings needs few
-buffers. A lane tree's mean arrival is held at 320 ps or less on placement
-estimates, to keep its latest register inside the 350 ps limit.
+are short beside the core tree. scan_clk reaches the 22 multiplexers over one
+tree of its own:
+
+- The pin's input buffer (BUFx12f) is the root, on the south edge at the pin.
+  The core and management multiplexers tap it directly.
+- A trunk of BUFx12f runs east and west along the south edge, one buffer
+  every 60 um, so no lane multiplexer is more than 30 um from a trunk buffer.
+- Each lane multiplexer taps the nearest trunk buffer. The tap is padded at
+  the multiplexer with BUFx2 until the lane's registers are clocked, at SS on
+  placement estimates, within 10 ps of the core registers of its read side.
+  The management tap is padded to the request synchronizer in the same way.
+
+The functional roots carry no padding, so each lane tree is as short as its
+own tree allows (about 100 ps at SS, against 285 to 309 ps in release 1.0,
+when the shift balance sat at the functional roots). The trunk is common to
+every register only up to the root, so registers behind different
+multiplexers still differ in the latency after it. The port registers do not
+gain even that much, because an input's delay counts from the clock at its
+reference pin with no credit for a common path. Their hold cells depend on
+the total scan_clk insertion, which is now about 300 ps at SS against about
+830 ps before.
+
+The global-route estimates clock the latest core register about 30 ps later
+at FF than extraction of the routed layout does (219.3 against 188.0 ps,
+run 016). Hold is therefore repaired in the clock tree stage on placement
+estimates, which were within 5 ps of extraction, and in the ECO stage on the
+extracted routes, and not on the global routes.
 
 Lane trees
 ----------
@@ -1225,6 +1247,12 @@ less about 410 synchronizer flops), so about 1,000 per chain, balanced within
 
 - The flops are swapped for scan flops after the floorplan, and the chains are
   stitched by location after a first global placement.
+- Once the clock trees are built, each chain segment between lockup latches
+  is stitched again with the same flops, one clock leaf net after another,
+  from the leaf with the latest mean arrival to the earliest. A flop's scan
+  predecessor then sits on its own leaf or on one clocked no earlier, and
+  the link needs no hold cell. Stitched by location, 3,916 hold cells served
+  scan inputs (release 1.0); stitched by leaf, 126 (run 016).
 - A chain changes clock domain only through a lockup latch, and the flops of
   one lane slice stay together in one run.
 - No chain ends on a synchronizer's first stage. Reset and data
