@@ -30,6 +30,8 @@ run    stage reached               WNS (ps)   TNS    hold (ps)         overflow 
 014    clean build; sign-off,      +36.7      0      +4.8, +1.5 sh.    2         0      28,843 (54%)     b31008e
        whole (release 1.0)
 015    release sign-off            +36.7      0      +4.8, +1.5 sh.    --        0      28,843 (54%)     b31008e
+016    final; sign-off timing,     +50.0      0      +6.5, +6.5 sh.    49        --     28,280 (53%)     ecb581d
+       routing and power
 =====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
@@ -54,13 +56,19 @@ The records:
 - ``014-release.rst``: release 1.0 at b31008e, built from a clean checkout
   (run 014, printout ``014-signoff.log``) and the release run (run 015,
   ``015-release.log``); the hand-off manifest with checksums
+- ``016-scan-clock.rst``: hold cells by class and by mode and corner, and
+  power by group, before and after; one scan_clk tree with the shift
+  balance in its taps, chains stitched by clock leaf, no hold repair on the
+  global routes
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
 The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
 015 as the release run of release 1.0 (commit b31008e). Run 011 signed
 off the earlier freeze at 4d295cd.
 
-``signoff.csv`` holds the sign-off's main figures of run 013. It is written
-by the sign-off command (``signoff run signoff/scrb.toml --record``), not by
-hand, and each later whole run must come within 2% of it; runs 014 and 015
-did.
+``signoff.csv`` holds the sign-off's main figures. It is written by the
+sign-off command (``signoff run signoff/scrb.toml --record``), not by hand,
+and each later whole run must come within 2% of it. Run 013 wrote the
+figures that runs 014 and 015 met; run 016 wrote those of its layout for
+placement, routing, slack and power (cell area, wire length, slack, power),
+and the bench, synthesis and exception figures stay those of run 013.
