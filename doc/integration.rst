@@ -232,10 +232,8 @@ Hand-off
 The views for the top are built by ``make handoff HANDOFF_RUN=LABEL`` from
 the final layout and the flow's extraction of it, and the small ones are kept
 in ``handoff/`` (see its README). The figures in this section come from run
-013. Run 014, the build of release 1.0 from a clean checkout, rebuilt the same
-layout and the same views byte for byte, and its sign-off gave the same
-figures; its manifest is in the run record "014 and 015 Release 1.0"
-(section Hand-off views).
+017, the build of release 1.1 from a clean checkout, and its sign-off; its
+manifest is in the run record "017 and 018 Release 1.1".
 The manifest in ``build/handoff`` gives each view's size and SHA-256, the
 commit and the run.
 
@@ -255,8 +253,10 @@ commit and the run.
      - abstract, 405.54 x 135 um
    * - ``scrb_SS.lib``, ``scrb_FF.lib``
      - timing models, library names ``scrb_SS`` and ``scrb_FF``
-   * - ``scrb_func.sdc``, ``scrb_shift.sdc``, ``scrb_budgets.sdc``
-     - the block's constraints and its port delays
+   * - ``scrb_func.sdc``, ``scrb_shift.sdc``
+     - the block's constraints in each mode, reading no other file
+   * - ``scrb_budgets.sdc``
+     - the functional port delays alone, against each clock's mean insertion
    * - ``scrb_clock_insertion.tsv``
      - insertion of each clock at SS and FF
    * - ``scrb_SS.spef``, ``scrb_FF.spef``
@@ -314,37 +314,47 @@ from the mean, so the top balances its tree to it.
      - FF mean / SS mean
    * - ``core_clk``
      - 19,365
-     - 226.8 / 241.4 / 271.2
-     - 137.8 / 149.6 / 164.0
+     - 227.9 / 241.7 / 270.1
+     - 138.9 / 150.2 / 167.5
      - 0.62
    * - ``lane_clk[0]``
      - 257
-     - 278.5 / 279.5 / 304.4
-     - 146.9 / 147.8 / 148.8
-     - 0.53
+     - 84.3 / 85.4 / 86.1
+     - 48.5 / 51.5 / 52.4
+     - 0.60
    * - ``lane_clk[1]`` to ``lane_clk[19]``
      - 257 to 259
-     - 254.5 to 280.3 (mean)
-     - 135.9 to 148.3 (mean)
-     - 0.53
+     - 84.3 to 89.9 (mean)
+     - 50.6 to 54.5 (mean)
+     - 0.60
    * - ``mgmt_clk``
      - 97
-     - 246.2 / 247.4 / 269.1
-     - 132.3 / 133.0 / 134.4
-     - 0.54
+     - 79.3 / 80.4 / 81.1
+     - 48.2 / 50.3 / 51.0
+     - 0.63
 
 The table of every clock is ``scrb_clock_insertion.tsv``. The clock tree
-check of the same run reports a larger core_clk insertion (328.6 ps at SS),
-because it takes the latest arrival at any sink, the SRAMs included, with the
-port's driver. ``scan_clk`` was not measured.
+check of the same run reports a larger insertion, because it takes the
+latest arrival at any sink, the SRAMs included, with the port's driver. In
+release 1.0 each lane tree carried about 190 ps of buffers at its root to
+balance the lanes with the core in shift mode; that balance now sits in
+scan_clk's own tree, and the lane insertion fell from about 277 ps to
+about 87 ps at SS.
+
+``scan_clk`` reaches every register through one tree inside the block: its
+input buffer at the pin, a trunk along the south edge and a padded tap to each
+clock multiplexer. In shift mode the registers behind each multiplexer are
+clocked, on average, 294.7 to 316.0 ps after the pin at SS and 168.3 to
+189.7 ps at FF (the project's scan-clock check on run 016's layout, which run
+017 rebuilt).
 
 Port timing
 -----------
 
 The port delays of the functional and shift constraints, listed above under
-Port budgets, were met in runs 013 and 014 with the rest of the block: the worst
-functional slack was +36.7 ps for setup at SS and +4.8 ps for hold at FF, and
-in shift +4,576 ps and +1.5 ps. The timing models carry the same paths. They
+Port budgets, were met in run 017 with the rest of the block: the worst
+functional slack was +50.0 ps for setup at SS and +6.5 ps for hold at FF, and
+in shift +4,661 ps and +6.5 ps. The timing models carry the same paths. They
 were written from the functional constraints without ``set_driving_cell``,
 so the top's own driver is counted once, and each port is timed against the
 clock that the constraints give it.
@@ -361,9 +371,9 @@ held at 0 in functional mode.
 Power
 -----
 
-Runs 013 and 014 read 102.7 mW in total at the sign-off's power corner. The ten SRAMs
+Run 017 read 101.4 mW in total at the sign-off's power corner. The ten SRAMs
 are counted at 3 mW each, since their models have no power data. The IR drop
-was 0.99% of VDD and 0.96% on VSS (runs 013 and 014), with the supplies taken
+was IRVDD of VDD and IRVSS on VSS (run 017), with the supplies taken
 as ideal at the M7 pins, so the top's own drop to those pins comes on top.
 
 Scan
@@ -388,10 +398,12 @@ Open items
   extraction for SS and FF alike (run 011's sign-off files for SS, TT and FF
   were equal too). The FF timing model therefore has the same wire
   parasitics as the SS model, and only its cells are fast.
-- ``scrb_func.sdc``, ``scrb_shift.sdc`` and the timing models' own
-  constraints take each port's clock reference from the sign-off helper that
-  places it at the mean arrival of the registers. The top needs the same
-  helper, or ``scrb_budgets.sdc`` with the insertion table.
+- ``scrb_func.sdc`` and ``scrb_shift.sdc`` name, for each port group, the
+  register clock pin whose arrival its delays count from, chosen on the
+  routed layout as the pin nearest the clock's mean arrival at SS and FF
+  together. The sign-off chooses that pin in each corner's session on its
+  own. On this layout every written pin lies within 0.1 ps of its clock's
+  mean at both corners (the comments in the files give both figures).
 - The netlists are not committed (the final one is 2 MB compressed); they are
   in ``build/handoff``.
 - The bounded paths from ``scan_in`` and the resets are not checked in the
