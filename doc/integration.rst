@@ -232,8 +232,9 @@ Hand-off
 The views for the top are built by ``make handoff HANDOFF_RUN=LABEL`` from
 the final layout and the flow's extraction of it, and the small ones are kept
 in ``handoff/`` (see its README). The figures in this section come from run
-017, the build of release 1.1 from a clean checkout, and its sign-off; its
-manifest is in the run record "017 and 018 Release 1.1".
+017, the build of release 1.1 from a clean checkout, and from the release
+run on that build (run 018); the manifest is in the run record "017 and 018
+Release 1.1".
 The manifest in ``build/handoff`` gives each view's size and SHA-256, the
 commit and the run.
 
@@ -352,7 +353,7 @@ Port timing
 -----------
 
 The port delays of the functional and shift constraints, listed above under
-Port budgets, were met in run 017 with the rest of the block: the worst
+Port budgets, were met in the release run (run 018) with the rest of the block: the worst
 functional slack was +50.0 ps for setup at SS and +6.5 ps for hold at FF, and
 in shift +4,661 ps and +6.5 ps. The timing models carry the same paths. They
 were written from the functional constraints without ``set_driving_cell``,
@@ -371,9 +372,9 @@ held at 0 in functional mode.
 Power
 -----
 
-Run 017 read 101.4 mW in total at the sign-off's power corner. The ten SRAMs
+The release run (run 018) read 101.4 mW in total at the sign-off's power corner. The ten SRAMs
 are counted at 3 mW each, since their models have no power data. The IR drop
-was IRVDD of VDD and IRVSS on VSS (run 017), with the supplies taken
+was 0.99% of VDD and 0.96% on VSS (run 018), with the supplies taken
 as ideal at the M7 pins, so the top's own drop to those pins comes on top.
 
 Scan
