@@ -32,6 +32,9 @@ run    stage reached               WNS (ps)   TNS    hold (ps)         overflow 
 015    release sign-off            +36.7      0      +4.8, +1.5 sh.    --        0      28,843 (54%)     b31008e
 016    final; sign-off timing,     +50.0      0      +6.5, +6.5 sh.    49        --     28,280 (53%)     ecb581d
        routing and power
+017    clean build; sign-off,      +50.0      0      +6.5, +6.5 sh.    49        0      28,280 (53%)     fcab5db
+       whole (release 1.1)
+018    release sign-off            +50.0      0      +6.5, +6.5 sh.    --        0      28,280 (53%)     fcab5db
 =====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
@@ -60,10 +63,14 @@ The records:
   power by group, before and after; one scan_clk tree with the shift
   balance in its taps, chains stitched by clock leaf, no hold repair on the
   global routes
+- ``017-release.rst``: release 1.1 at fcab5db, built from a clean checkout
+  (run 017, printout ``017-signoff.log``) and the release run (run 018,
+  ``018-release.log``); the hand-off manifest with checksums
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
 The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
-015 as the release run of release 1.0 (commit b31008e). Run 011 signed
+015 as the release run of release 1.0 (commit b31008e), and runs 017 and
+018 sign off release 1.1 (commit fcab5db), run 018 as its release run. Run 011 signed
 off the earlier freeze at 4d295cd.
 
 ``signoff.csv`` holds the sign-off's main figures. It is written by the
