@@ -161,12 +161,14 @@ $(PROJECT_DIR)/doc/layout.png: $(FLOW_RESULTS)/6_final.def $(LAYOUT_PICTURE_SCRI
 	FLOW_LEFS="$(SYNTH_LEFS)" $(PYTHON_EXE) $(LAYOUT_PICTURE_SCRIPT) $< $@ $(PICTURE_RUN_NAME) $(LAYOUT_PICTURE_LANE) \
 	  > $(FLOW_LOGS)/layout_picture.log 2>&1
 
-# Placement by unit, three clock trees and the global route's guide usage,
-# drawn from the final DEF and the route guides.
+# Placement by unit, three clock trees, the scan_clk tree and the global
+# route's guide usage, drawn from the final DEF and the route guides.
 PICTURE_SCRIPT = $(PROJECT_DIR)/scripts/layout_pictures.py
 
-.PHONY: pictures
-pictures: layout-picture $(PROJECT_DIR)/doc/placement.png $(PROJECT_DIR)/doc/clocks.png $(PROJECT_DIR)/doc/congestion.png
+.PHONY: pictures scan-clock-picture
+pictures: layout-picture scan-clock-picture $(PROJECT_DIR)/doc/placement.png $(PROJECT_DIR)/doc/clocks.png $(PROJECT_DIR)/doc/congestion.png
+
+scan-clock-picture: $(PROJECT_DIR)/doc/scan_clock.png
 
 $(PROJECT_DIR)/doc/%.png: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/route.guide $(PICTURE_SCRIPT)
 	FLOW_LEFS="$(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))" FLOW_GUIDES=$(FLOW_RESULTS)/route.guide \
