@@ -14,8 +14,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan shift: every clock multiplexer passes scan_clk, which so clocks all
 # registers, and the reset synchronizers hold their domains out of reset.
 set_case_analysis 1 [get_ports scan_mode]
-# Every scan flip-flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flip-flop takes its scan input. scan_en is held at the flip-flops'
+# SE pins rather than at its port, which also reaches the clock gates' SE. A
+# constant SE makes a gate's conditional CLK to GCLK arc true, and OpenSTA then
+# drops the unconditional arc, the only one that passes a rising edge, which
+# left every register behind a gate without a clock. The gates' SE stays data,
+# so their clock gating checks on it are timed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
