@@ -135,3 +135,33 @@ $(CHECK_BAD)/scan_cut_chain.v: $(CHECK_NETLIST) $(CASES)/scan_cut_chain.awk
 own-bad-four-state:
 	$(call own_check_fails,four_state,bad/four_state,[a-z_]+ unknown at,CHECK_OUT=$(CHECK_BAD) CHECK_THREADS=$(CHECK_THREADS) \
 	  SIMULATE=$(SIMULATE) $(CHECKS_DIR)/four_state_sim.sh +reset_at_ns=200)
+
+# SHIFT CONSTRAINTS AT A CLOCK GATE
+# One clock gate of the kit with two registers behind it, read with the shift
+# constraints at SS in each timer that reads them: the registers must see the
+# rising edge of scan_clk, with setup and hold checks, and the gate's SE must
+# be timed. The bad case holds scan_en at its port instead. OpenSTA then
+# leaves the registers without a clock; the layout tool still clocks them,
+# so there only the gate's SE goes untimed.
+ICG_CASE = $(CASES)/icg_shift.tcl
+ICG_CASE_BAD_SDC = $(CHECK_BAD)/icg_shift/shift.sdc
+ICG_CASE_STA = sta -no_splash -exit
+ICG_CASE_LAYOUT = $(LAYOUT_TOOL) -threads 1 -exit
+
+.PHONY: icg-shift-case icg-shift-case-bad
+
+icg-shift-case:
+	$(call own_check,icg_shift,cases/icg_shift_sta,CASE_SDC=$(CHECKS_PROJECT)/constraints/shift.sdc $(ICG_CASE_STA) $(ICG_CASE))
+	$(call own_check,icg_shift,cases/icg_shift_openroad,CASE_SDC=$(CHECKS_PROJECT)/constraints/shift.sdc $(CHECK_TIMER) $(ICG_CASE))
+	$(call own_check,icg_shift,cases/icg_shift_layout,CASE_SDC=$(CHECKS_PROJECT)/constraints/shift.sdc $(ICG_CASE_LAYOUT) $(ICG_CASE))
+
+$(ICG_CASE_BAD_SDC): $(CHECKS_PROJECT)/constraints/shift.sdc $(CASES)/shift_scan_en_port.sed
+	@mkdir -p $(dir $@)
+	sed -f $(CASES)/shift_scan_en_port.sed $< > $@
+	@! cmp -s $< $@ || { echo "icg-shift-case-bad: the edit changed nothing"; rm $@; exit 1; }
+
+icg-shift-case-bad: $(ICG_CASE_BAD_SDC)
+	$(call own_check_fails,icg_shift,bad/icg_shift_sta,u_(first|second)/CLK rising scan_clk arrival none,CASE_SDC=$< $(ICG_CASE_STA) $(ICG_CASE))
+	$(call own_check_fails,icg_shift,bad/icg_shift_openroad,u_(first|second)/CLK rising scan_clk arrival none,CASE_SDC=$< $(CHECK_TIMER) $(ICG_CASE))
+	@grep -E '^icg_shift: note: u_gate CLK GCLK ' $(CHECK_BAD)/icg_shift_openroad.log
+	$(call own_check_fails,icg_shift,bad/icg_shift_layout,u_gate/SE m(ax|in): no path,CASE_SDC=$< $(ICG_CASE_LAYOUT) $(ICG_CASE))
