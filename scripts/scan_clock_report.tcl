@@ -30,11 +30,6 @@ proc tree_registers {mux} {
 # the earliest, mean and latest arrival at the registers behind it.
 if {[check_is_corner_session]} {
   check_load_design
-
-  # A clock gate whose scan enable is held at 1 passes no rising edge in the
-  # timer, which would leave the registers behind the core's gates without an
-  # arrival. scan_en is freed here; it does not touch the clock's path.
-  unset_case_analysis [get_ports scan_en]
   set block [ord::get_db_block]
   foreach inst [lsort -dictionary [lmap inst [$block getInsts] { expr {[string match *clock_mux.u_select [$inst getName]] ? $inst : [continue]} }]] {
     set name [string map {\\ {}} [$inst getName]]
