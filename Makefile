@@ -20,7 +20,7 @@ help:
 	@echo "make model       the Murphi models of the copy protocol (outside CI)"
 	@echo "make synth | floorplan | place | equiv"
 	@echo "make handoff HANDOFF_RUN=LABEL   the views for the top in build/handoff; make handoff-commit copies the small ones to handoff/"
-	@echo "make handoff-sdc-check           the hand-off constraints read alone at SS and FF, no port unconstrained; handoff-sdc-check-bad must fail"
+	@echo "make handoff-sdc-check           the hand-off constraints read alone at SS and FF, no port or endpoint unconstrained; handoff-sdc-check-bad and -bad-shift must fail"
 	@echo "make icg-shift-case              one clock gate and two registers read with the shift constraints in each timer; icg-shift-case-bad must fail"
 	@echo "make lane-phase-report LANE_PHASE_RUN=LABEL   doc/lane_phase.rst from a sign-off run's phase tests"
 	@echo "make hold-cell-table   hold cells by end class and by the mode and corner they were built for, in build/tables"

@@ -157,7 +157,8 @@ handoff-sdc-check: $(HANDOFF_CHECK_VIEWS)
 	@$(call handoff_sdc_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR),$(HANDOFF_MODES))
 
 # The bad case drops the front end's input delays from a copy of the functional
-# constraints: the check must fail and name those inputs.
+# constraints: the check must fail and name those inputs. The register inputs
+# that they feed then have no arrival, so these endpoints may fail as well.
 HANDOFF_CHECK_BAD_DIR = $(BUILD)/checks/bad/handoff_sdc
 
 handoff-sdc-check-bad: $(HANDOFF_CHECK_VIEWS)
@@ -173,12 +174,40 @@ handoff-sdc-check-bad: $(HANDOFF_CHECK_VIEWS)
 	  for corner in $(HANDOFF_CORNERS); do \
 	    unconstrained=$(HANDOFF_CHECK_BAD_DIR)/run/func_$$corner.unconstrained; \
 	    grep -q "^handoff-sdc-check: FAIL func $$corner: " $(HANDOFF_CHECK_BAD_DIR)/judge.log \
-	      && grep -q '^input	fe_' $$unconstrained && ! grep -v '^input	fe_' $$unconstrained \
+	      && grep -q '^input	fe_' $$unconstrained && ! grep -v -e '^input	fe_' -e '^endpoint	' $$unconstrained \
 	      || { echo "handoff-sdc-check-bad: func $$corner did not fail on the front end's inputs alone"; exit 1; }; \
 	  done; \
-	  ! grep '^  ' $(HANDOFF_CHECK_BAD_DIR)/judge.log | grep -v '^  [0-9]* inputs without input delay or exception: fe_' \
+	  ! grep '^  ' $(HANDOFF_CHECK_BAD_DIR)/judge.log \
+	    | grep -v -e '^  [0-9]* inputs without input delay or exception: fe_' -e '^  [0-9]* endpoints without a check or bound: ' \
 	    || { echo "handoff-sdc-check-bad: the check failed for more than the front end's inputs"; exit 1; }; \
 	  echo "handoff-sdc-check-bad: failed as it must"
+
+# The shift bad case holds scan_en at its port in a copy of the shift
+# constraints, as release 1.1 did. The registers behind the clock gates then
+# have no clock, so the check must fail on their endpoints and nothing else.
+HANDOFF_CHECK_BAD_SHIFT_DIR = $(BUILD)/checks/bad/handoff_sdc_shift
+
+.PHONY: handoff-sdc-check-bad-shift
+
+handoff-sdc-check-bad-shift: $(HANDOFF_CHECK_VIEWS)
+	@rm -rf $(HANDOFF_CHECK_BAD_SHIFT_DIR) && mkdir -p $(HANDOFF_CHECK_BAD_SHIFT_DIR)/sdc
+	@sed -f $(PROJECT_DIR)/tests/cases/shift_scan_en_port.sed $(HANDOFF_DIR)/scrb_shift.sdc > $(HANDOFF_CHECK_BAD_SHIFT_DIR)/sdc/scrb_shift.sdc
+	@! cmp -s $(HANDOFF_DIR)/scrb_shift.sdc $(HANDOFF_CHECK_BAD_SHIFT_DIR)/sdc/scrb_shift.sdc \
+	  || { echo "handoff-sdc-check-bad-shift: the edit changed nothing"; exit 1; }
+	@$(call handoff_sdc_check,$(HANDOFF_CHECK_BAD_SHIFT_DIR)/sdc,$(HANDOFF_CHECK_BAD_SHIFT_DIR)/run,shift) \
+	  > $(HANDOFF_CHECK_BAD_SHIFT_DIR)/judge.log; status=$$?; \
+	  cat $(HANDOFF_CHECK_BAD_SHIFT_DIR)/judge.log; \
+	  [ $$status -ne 0 ] || { echo "handoff-sdc-check-bad-shift: the check passed a copy that holds scan_en at its port"; exit 1; }; \
+	  grep -q '^handoff-sdc-check: failed$$' $(HANDOFF_CHECK_BAD_SHIFT_DIR)/judge.log || { echo "handoff-sdc-check-bad-shift: no verdict"; exit 1; }; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    unconstrained=$(HANDOFF_CHECK_BAD_SHIFT_DIR)/run/shift_$$corner.unconstrained; \
+	    grep -q "^handoff-sdc-check: FAIL shift $$corner: " $(HANDOFF_CHECK_BAD_SHIFT_DIR)/judge.log \
+	      && grep -q '^endpoint	.*/SI$$' $$unconstrained && ! grep -v '^endpoint	' $$unconstrained \
+	      || { echo "handoff-sdc-check-bad-shift: shift $$corner did not fail on endpoints alone"; exit 1; }; \
+	  done; \
+	  ! grep '^  ' $(HANDOFF_CHECK_BAD_SHIFT_DIR)/judge.log | grep -v '^  [0-9]* endpoints without a check or bound: ' \
+	    || { echo "handoff-sdc-check-bad-shift: the check failed for more than endpoints"; exit 1; }; \
+	  echo "handoff-sdc-check-bad-shift: failed as it must"
 
 # LANE PHASE REPORT
 # The table of the bench's phase sweep, from the logs of a sign-off run.

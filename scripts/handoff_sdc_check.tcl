@@ -86,4 +86,30 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
+
+# UNCONSTRAINED ENDPOINTS
+# check_setup also lists an endpoint that only a set_max_delay bounds, such as
+# the first scan input of a chain in functional mode, so each one is looked up
+# as well. Any other has neither a check nor a bound.
+step endpoints
+set file [open $report]
+set listed 0
+foreach line [split [read $file] \n] {
+  if {[regexp {^Warning: } $line]} {
+    set listed [regexp {unconstrained endpoints?\.$} $line]
+  } elseif {$listed && [regexp {^  (\S+)$} $line -> name]} {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports $name]
+    }
+    set verdict unconstrained
+    foreach end [find_timing_paths -to $object -path_delay max -unconstrained -endpoint_path_count 1] {
+      if {[$end is_path_delay]} {
+        set verdict bounded
+      }
+    }
+    puts "handoff-sdc-check: endpoint $name $verdict"
+  }
+}
+close $file
 puts "handoff-sdc-check: end"

@@ -70,6 +70,7 @@ proc judge {directory session} {
   close $file
   set step ""
   set inputs {}
+  set ends {}
   set ports {}
   set ended 0
   foreach line $lines {
@@ -81,6 +82,10 @@ proc judge {directory session} {
     }
     if {[regexp {^handoff-sdc-check: input (\S+) (bounded|unreached|unconstrained) \d+ bounded \d+ blocked \d+ unconstrained$} $line -> name verdict]} {
       dict set inputs $name $verdict
+      continue
+    }
+    if {[regexp {^handoff-sdc-check: endpoint (\S+) (bounded|unconstrained)$} $line -> name verdict]} {
+      dict set ends $name $verdict
       continue
     }
     if {$line eq "handoff-sdc-check: end"} {
@@ -123,9 +128,26 @@ proc judge {directory session} {
     lappend problems "paths looked up for [dict size $inputs] inputs, the report lists [llength $listed]"
   }
   set outputs [expr {[dict exists $blocks output] ? [dict get $blocks output] : {}}]
+
+  # An endpoint that check_setup lists passes only when a set_max_delay
+  # bounds it.
   set endpoints [expr {[dict exists $blocks endpoint] ? [dict get $blocks endpoint] : {}}]
-  set port_ends [lsearch -all -inline -not $endpoints */*]
-  foreach {label names} [list "inputs without input delay or exception" $failing "outputs without output delay" $outputs] {
+  set bounded_ends 0
+  set open_ends {}
+  foreach name $endpoints {
+    if {![dict exists $ends $name]} {
+      lappend problems "$name: endpoint not looked up"
+    } elseif {[dict get $ends $name] eq "bounded"} {
+      incr bounded_ends
+    } else {
+      lappend open_ends $name
+    }
+  }
+  if {[dict size $ends] != [llength $endpoints]} {
+    lappend problems "[dict size $ends] endpoints looked up, the report lists [llength $endpoints]"
+  }
+  foreach {label names} [list "inputs without input delay or exception" $failing "outputs without output delay" $outputs \
+    "endpoints without a check or bound" $open_ends] {
     if {[llength $names]} {
       set shown [lrange $names 0 4]
       if {[llength $names] > 5} {
@@ -142,14 +164,17 @@ proc judge {directory session} {
   foreach name $outputs {
     puts $file "output\t$name"
   }
+  foreach name $open_ends {
+    puts $file "endpoint\t$name"
+  }
   close $file
 
   if {[llength $ports]} {
     set counts [format "%d inputs, %d outputs: %d inputs and %d outputs unconstrained;\
       %d inputs without input delay bounded by set_max_delay, %d reaching no check;\
-      not judged: %d unconstrained endpoints (%d output ports)" \
+      %d endpoints without a check: %d bounded by set_max_delay, %d unconstrained" \
       {*}$ports [llength $failing] [llength $outputs] [dict get $figures bounded] [dict get $figures unreached] \
-      [llength $endpoints] [llength $port_ends]]
+      [llength $endpoints] $bounded_ends [llength $open_ends]]
   } else {
     set counts "no figures"
   }
