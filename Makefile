@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/tables.mk
@@ -52,7 +53,7 @@ RUN ?= local
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_JOBS ?= 4
 
-signoff: final
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory -j 3 handoff HANDOFF_RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
