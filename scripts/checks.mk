@@ -7,15 +7,15 @@ CHECKS_PROJECT := $(abspath $(CHECKS_DIR)/..)
 # extract the layout themselves with the kit's rules; a layout without wires
 # gets placement estimates, which fail their parasitics item.
 CHECK_OUT ?= $(CHECKS_PROJECT)/build/checks
-CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CHECK_DEF ?= $(FINAL_RESULTS)/6_final.def
 CHECK_SPEF ?= $(wildcard $(CHECKS_PROJECT)/build/signoff/scrb/parasitics)
-CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECK_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 CHECK_SCAN_REPORT ?= $(FLOW_LOGS)/3_3_place_gp.log
 CHECK_THREADS ?= 1
 CHECK_TIMER ?= openroad -no_splash -exit
 SIMULATE ?= $(CHECKS_PROJECT)/tools/simulate.sh
 CHECK_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CHECK_OUT) CHECK_THREADS=$(CHECK_THREADS) \
-  CHECK_RUN="$(FLOW_VARIANT)/$(notdir $(basename $(CHECK_DEF))), layout sha1 $$(sha1sum < $(CHECK_DEF) | cut -c1-12)"
+  CHECK_RUN="$(notdir $(FINAL_RESULTS))/$(notdir $(basename $(CHECK_DEF))), layout sha1 $$(sha1sum < $(CHECK_DEF) | cut -c1-12)"
 
 # $(call own_check,NAME,LOG,COMMAND): runs a check, prints its verdict lines
 # and fails with it.

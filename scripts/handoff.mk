@@ -4,8 +4,8 @@ HANDOFF_DIR = $(BUILD)/handoff
 # committed copies. The kit has one set of extraction rules, so both corners
 # read the same parasitics.
 HANDOFF_SPEF ?= $(HANDOFF_DIR)/parasitics
-HANDOFF_FLOW_SPEF = $(FLOW_RESULTS)/6_final.spef
-HANDOFF_DEF ?= $(FLOW_RESULTS)/6_final.def
+HANDOFF_FLOW_SPEF = $(FINAL_RESULTS)/6_final.spef
+HANDOFF_DEF ?= $(FINAL_RESULTS)/6_final.def
 HANDOFF_TIMER ?= openroad -no_splash -threads 1 -exit
 HANDOFF_CORNERS = SS FF
 HANDOFF_SCRIPTS = $(PROJECT_DIR)/scripts
@@ -23,27 +23,27 @@ handoff: $(HANDOFF_DIR)/MANIFEST.tsv
 # The views are taken from the final layout as it stands, so the flow's
 # results are checked here rather than named as prerequisites, which would
 # start the layout again.
-HANDOFF_INPUTS = $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/1_2_yosys.v $(HANDOFF_DEF) \
+HANDOFF_INPUTS = $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/1_2_yosys.v $(HANDOFF_DEF) \
   $(HANDOFF_FLOW_SPEF)
 HANDOFF_MISSING = $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifneq ($(HANDOFF_MISSING),)
-$(error handoff: missing $(HANDOFF_MISSING); run make final first)
+$(error handoff: missing $(HANDOFF_MISSING); run make eco first)
 endif
 endif
 
 # LAYOUT AND NETLISTS
 $(HANDOFF_DIR)/scrb.gds:
 	@mkdir -p $(dir $@)
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	cp $(FINAL_RESULTS)/6_final.gds $@
 
 $(HANDOFF_DIR)/scrb.v:
 	@mkdir -p $(dir $@)
-	cp $(FLOW_RESULTS)/6_final.v $@
+	cp $(FINAL_RESULTS)/6_final.v $@
 
 $(HANDOFF_DIR)/scrb_synth.v:
 	@mkdir -p $(dir $@)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $@
+	cp $(FINAL_RESULTS)/1_2_yosys.v $@
 
 $(HANDOFF_SPEF)/%.spef:
 	@mkdir -p $(dir $@)

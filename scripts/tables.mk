@@ -5,7 +5,7 @@ TABLES_PROJECT := $(abspath $(TABLES_DIR)/..)
 # The project's own build by default. For another build, give its flow
 # results, the parasitics folder of its sign-off run (SS.spef and FF.spef) and
 # that run's power folder. Each folder's report.json lies one folder up.
-TABLE_RESULTS ?= $(FLOW_RESULTS)
+TABLE_RESULTS ?= $(FINAL_RESULTS)
 TABLE_PARASITICS ?= $(TABLES_PROJECT)/build/signoff/scrb/parasitics
 TABLE_POWER ?= $(TABLES_PROJECT)/build/signoff/scrb/power
 TABLE_CONSTRAINTS ?= $(TABLES_PROJECT)/constraints
