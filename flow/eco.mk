@@ -66,3 +66,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_MAKE) do-6_report do-gds
 
 FORCE:
+
+# The base cells that the ECO stage removed, as the sign-off's [frozen] except
+# list in signoff/scrb.toml takes them.
+.PHONY: eco-removed
+eco-removed:
+	@grep "^eco: removed " $(ECO_LOGS)/5_4_eco.log | awk '{print $$3}' | sort -V | awk '{printf "  \"%s\",\n", $$1}'

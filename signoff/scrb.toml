@@ -2,10 +2,208 @@ include = "signoff/scrb.limits.toml"
 design = "design.json"
 patience = 3
 
+# The functional ECO's layout and the RTL's own synthesis, from which its
+# cones were taken; the base layout is release 1.1's.
 [files]
-synth = "build/flow/results/asap7/scrb/eb6/1_2_yosys.v"
-def = "build/flow/results/asap7/scrb/eb6/6_final.def"
-gds = "build/flow/results/asap7/scrb/eb6/6_final.gds"
+synth = "build/flow/results/asap7/scrb/eco/1_2_yosys.v"
+def = "build/flow/results/asap7/scrb/eco/6_final.def"
+gds = "build/flow/results/asap7/scrb/eco/6_final.gds"
+
+# The ECO starts from the base layout, release 1.1's final DEF. Its only
+# removed cells are the old fan-in cones of the four patched registers, which
+# drive nothing once the new cones drive those registers; the list is the ECO
+# stage's own, as make eco-removed prints it.
+[frozen]
+start = "build/flow/results/asap7/scrb/eb6/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the old fan-in cones of redirect_second and redirect_valid in both write paths, swept by the functional ECO once the new cones drive those registers (design review, D4)"
+except = [
+  "remap18486",
+  "remap18487",
+  "remap18488",
+  "_087264_",
+  "_100206_",
+  "_100215_",
+  "_101579_",
+  "_101580_",
+  "_101581_",
+  "_101582_",
+  "_101583_",
+  "_101584_",
+  "_101585_",
+  "_101586_",
+  "_101587_",
+  "_101588_",
+  "_101589_",
+  "_101590_",
+  "_101591_",
+  "_101592_",
+  "_101593_",
+  "_101594_",
+  "_101595_",
+  "_101596_",
+  "_101597_",
+  "_101598_",
+  "_101599_",
+  "_101600_",
+  "_101601_",
+  "_101602_",
+  "_101603_",
+  "_101604_",
+  "_101605_",
+  "_101606_",
+  "_101607_",
+  "_101608_",
+  "_101609_",
+  "_101610_",
+  "_101611_",
+  "_101612_",
+  "_101613_",
+  "_101614_",
+  "_101615_",
+  "_101616_",
+  "_101617_",
+  "_101618_",
+  "_101619_",
+  "_101620_",
+  "_101621_",
+  "_101622_",
+  "_101623_",
+  "_101624_",
+  "_101839_",
+  "_103830_",
+  "_104905_",
+  "_106196_",
+  "_114048_",
+  "_114049_",
+  "_114050_",
+  "_114051_",
+  "_114052_",
+  "_114053_",
+  "_114054_",
+  "_114055_",
+  "_114056_",
+  "_114057_",
+  "_114058_",
+  "_114059_",
+  "_114060_",
+  "_114061_",
+  "_114062_",
+  "_114063_",
+  "_114064_",
+  "_114065_",
+  "_114066_",
+  "_114067_",
+  "_114524_",
+  "_114525_",
+  "_116830_",
+  "_116831_",
+  "_116832_",
+  "_116833_",
+  "_116834_",
+  "_116835_",
+  "_116836_",
+  "_116837_",
+  "_116838_",
+  "_116839_",
+  "_116840_",
+  "_117326_",
+  "_125209_",
+  "_125210_",
+  "_125211_",
+  "_125212_",
+  "_125213_",
+  "_125214_",
+  "_125215_",
+  "_125216_",
+  "_125217_",
+  "_125218_",
+  "_125219_",
+  "_125220_",
+  "_125221_",
+  "_125222_",
+  "_125223_",
+  "_125224_",
+  "_125225_",
+  "_125226_",
+  "_125227_",
+  "_125228_",
+  "_125229_",
+  "_125230_",
+  "_125231_",
+  "_125232_",
+  "_125418_",
+  "_125419_",
+  "_125420_",
+  "_125421_",
+  "_125422_",
+  "_125423_",
+  "_125424_",
+  "_125425_",
+  "_125426_",
+  "_125427_",
+  "_125428_",
+  "_125429_",
+  "_125430_",
+  "_125431_",
+  "_125466_",
+  "_128374_",
+  "_128595_",
+  "_133182_",
+  "_133233_",
+  "_133234_",
+  "_133499_",
+  "_133500_",
+  "_133501_",
+  "_135191_",
+  "_135192_",
+  "_135193_",
+  "_135194_",
+  "_135195_",
+  "_135196_",
+  "_135197_",
+  "_135198_",
+  "_135199_",
+  "_135200_",
+  "_135201_",
+  "_135202_",
+  "_135203_",
+  "_135204_",
+  "_135205_",
+  "_135206_",
+  "_138183_",
+  "_138199_",
+  "_138200_",
+  "_138201_",
+  "_138202_",
+  "_138203_",
+  "_138204_",
+  "_138205_",
+  "_138206_",
+  "_138207_",
+  "_138208_",
+  "_138209_",
+  "_138210_",
+  "_138211_",
+  "_138311_",
+  "_138312_",
+  "_139176_",
+  "_141902_",
+  "_141903_",
+  "_141904_",
+  "_141905_",
+  "_141906_",
+  "_141907_",
+  "_141908_",
+  "_141910_",
+  "_141911_",
+  "_141912_",
+  "_141913_",
+  "_142973_",
+  "_143855_",
+  "_143856_",
+  "_143875_"
+]
 
 # MODES
 [[mode]]
