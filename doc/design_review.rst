@@ -298,14 +298,17 @@ RTL as built
        fill of a read still in flight with the old RL, where the fill wins
        and the redirect is lost.
      - medium
-     - Partly closed in a314226. A redirect keeps the RL its WR was sampled
-       with. It stays open for a WR sampled at RL 0 with no TRAIN pending,
-       which is redirected at once and can still meet a fill. The front end
-       sends an untrained subchannel nothing but TRAIN.
-     - by hand only: +test=sparing +seed=4 +untrained_writes (lane reset
-       with writes to a line whose copy read is in flight, the front-end
-       rule switched off; the line buffer's fill_redirect_apart check fires
-       and the run fails, so it is not a listed run)
+     - Partly closed in a314226 (a redirect keeps the RL its WR was sampled
+       with) and closed in e1d7069. A WR sampled at RL 0 with no TRAIN
+       pending is now held in the redirect queue until the command queue
+       has no read left to walk and the read path has no read between
+       capture and its fill, so every fill of a read sent before it lands
+       first. The front-end rule is a traffic rule only (interface
+       specification, Redirects).
+     - +test=sparing +seed=4 +untrained_writes (listed run: lane reset with
+       four writes at RL 0 to a line whose copy read is in flight, at 3 and
+       1 edges before and after the read's own RL; fails on the RTL of
+       release 1.1)
    * - D5
      - A COPY_RD that completes as no burst, for example across a lane reset,
        is copied to S with the poison pattern, so S holds a poisoned copy of
@@ -321,6 +324,17 @@ RTL as built
        again by its entry, no COPY_WR follows it, the spare lines equal F
        without poison and read back on S, one type 3 record per repeated
        read)
+
+D1 stays open. Closing it means freeing a hit's write-data slot at n+9 as for
+any write, which needs a store of the redirected beats until the redirect
+reads them: RL - 4 beats of 263 bits per subchannel, 1,841 bits at RL 11 and
+3,682 flip-flops for both subchannels, with a write select and a read
+multiplexer for each bit. That is about 7,500 cells and 2,000 um2 of cell
+area, 15% more registers than the block has, in a core of 53,600 um2 that
+release 1.1 fills to 53%. No ECO can add it: release 1.1 carries no
+spare cells, and the store needs new registers on the core clock tree, in the
+scan chains and in placed rows near the write paths, so it needs a new
+layout from synthesis.
 
 Protocol models
 ===============

@@ -138,9 +138,11 @@ specification, in the section named.
   burst, so that RL falls in the specified range (Parameters and constants).
 - TRAIN only with all 16 descriptor credits held, then nothing else on that
   subchannel until the TRAIN's credit returns (Training).
-- Nothing but TRAIN to an untrained subchannel (Redirects), and after a lane
-  or core reset no TRAIN before edge r+5, r being the first core edge after
-  the reset input rises (Training).
+- TRAIN first to an untrained subchannel, as a traffic rule: reads sent
+  before it complete with status 3, and writes are completed in order with
+  any copy of their line (Redirects). After a lane or core reset no TRAIN
+  before edge r+5, r being the first core edge after the reset input rises
+  (Training).
 - From COPY_DONE(L) to RETIRED(L), L routed to S and new demand accesses of L
   held (Requests).
 - Write data with valid and ready, and ``fe_wr_ready`` allowed to stay low
@@ -216,6 +218,9 @@ Behaviour to plan for
 - A training that measures RL above 11 fails, like one with two lanes
   missing. One that measures less than 4 succeeds, and software catches it
   in ``READ_LATENCY``.
+- A write to a line under copy sampled while its subchannel is untrained is
+  redirected into the copy once the reads sent before it have filled, so its
+  write-data slot is held until then (Redirects).
 - Every read of an untrained subchannel completes at once with status 3, and
   each one logs a no-burst record and raises the uncorrectable interrupt.
   Words that the lanes deliver while the subchannel is untrained are ignored

@@ -844,9 +844,14 @@ RL here is the ``READ_LATENCY`` that the WR was sampled with, as for a read,
 so a later change by a lane reset, a TRAIN or a register write does not move
 the redirect. A WR sampled while ``READ_LATENCY`` is 0 takes the RL of a
 pending TRAIN of its subchannel once that is published. With no TRAIN pending
-its redirect goes at once, and it can meet a fill of a read still in flight
-on one macro, where the fill wins and the redirect is lost. The front end
-therefore sends an untrained subchannel nothing but TRAIN.
+its redirect waits until the subchannel's command queue holds no read before
+its first beat's edge and no read is between capture and its fill, and then
+goes. Every read sampled before the WR, at whatever RL, so fills its slot
+first, and the redirect meets no fill. A WR is therefore completed in order
+with the copy of its line at any RL, 0 included, with or without a TRAIN
+pending. While it waits, the WR's write-data slot stays allocated, so reads
+sent to an untrained subchannel (each completes with status 3) can delay the
+release of that slot.
 
 Where requests meet
 ===================
@@ -960,8 +965,8 @@ beat b that it belongs to. Descriptors of a subchannel are at least two edges
 apart and in bus order, so each bus beat belongs to at most one descriptor,
 and every fill and redirect keeps the RL of its own descriptor. Two writes
 therefore never meet on one macro while the descriptors in flight share one
-RL, which the rules on ``READ_LATENCY`` writes and on untrained subchannels
-keep (see `Redirects`_). A drain read uses only edges with no write
+RL, which the rule on ``READ_LATENCY`` writes keeps. A redirect sampled at
+RL 0 waits for the fills of the reads before it (see `Redirects`_). A drain read uses only edges with no write
 scheduled. The register port has no access to the buffer macros.
 
 Register port against hardware
@@ -1326,7 +1331,8 @@ port accepts a transfer while the logic behind it is in reset.
        lost and no later read shifts. A read with a beat captured after the
        core read side is reset completes with status 3 (see `Read
        returns`_). The tracker and the register port go on. The front end
-       sends each subchannel nothing but TRAIN until it is trained again.
+       sends each subchannel TRAIN before other traffic, a traffic rule (see
+       `Front-end and software obligations`_).
    * - ``mgmt_rst_n``
      - Only the mgmt half of the register bridge (``mgmt_ack``, ``mgmt_err``
        and ``mgmt_irq`` at 0).
@@ -1424,7 +1430,10 @@ violation is not specified, except for the protocol errors that it flags.
 - TRAIN only with all 16 descriptor credits of the subchannel held, and no
   other descriptor on that subchannel until the TRAIN's credit has come back.
 - An untrained subchannel, after a core reset, a lane reset or a failed
-  training, gets no descriptor other than TRAIN.
+  training, gets TRAIN before other traffic. This is a traffic rule: a read
+  sent while the subchannel is untrained completes with status 3, and a write
+  is completed in order with any copy of its line (`Redirects`_), so breaking
+  the rule costs read data, never written data.
 - Software writes ``READ_LATENCY`` and ``LANE_OFFSET`` only while no
   descriptor is in flight on a subchannel that the write changes.
 - Software writes the retired-row map after each core reset before it

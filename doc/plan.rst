@@ -645,8 +645,10 @@ Every redirect keeps the RL that its WR was sampled with, as a read does, so
 it lands on the schedule of the fills sampled around it even when a lane
 reset, a TRAIN or a register write changes ``READ_LATENCY`` in between (commit
 a314226). The descriptor port register holds that RL for each descriptor. A
-WR sampled at RL 0 waits for the RL of a pending TRAIN, and with no TRAIN
-pending its redirect goes at once.
+WR sampled at RL 0 waits for the RL of a pending TRAIN. With no TRAIN pending
+it waits until the command queue has no read left to walk and the read path
+no read between capture and its fill (commit e1d7069), since a read sent
+before a lane reset still fills with the old RL.
 
 The range of 4 to 11 is a choice of the interface. The front end sends every
 read-type descriptor at a fixed lead before its burst, so RL does not follow
@@ -658,11 +660,14 @@ beats, which would have needed RL - 4 beats of 263 bits per subchannel.
 
 Training fails above 11 and a ``READ_LATENCY`` write outside 4 to 11 is
 ignored, so RL never exceeds 11 (commit 16ff6c6). Nothing checks the lower
-bound, which is left to the front end's lead. One case still lets a redirect
-meet a fill. A WR sampled at RL 0 with no TRAIN pending is redirected at
-once, and it can meet the fill of a read sampled before a lane reset with
-the old RL, where the fill wins. The interface therefore allows an untrained
-subchannel nothing but TRAIN.
+bound, which is left to the front end's lead. Up to release 1.1 a WR sampled
+at RL 0 with no TRAIN pending was redirected at once, and it could meet, or
+land before, the fill of a read sampled before a lane reset with the old RL,
+so the write was lost (design review, D4). Its redirect now waits for those
+fills, which adds no register: the command queue's walk pointer against its
+tail, its second-beat flag, and the read path's three stage valids give the
+condition. Sending an untrained subchannel TRAIN first is a traffic rule
+only.
 
 Register bits
 =============
