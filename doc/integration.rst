@@ -397,6 +397,32 @@ The front end keeps the checklist above, taken from the interface
 specification (section "Front-end and software obligations"), and the flush
 after ``fe_ready`` falls.
 
+ECOs and spare cells
+--------------------
+
+Release 1.2 changed the logic by an all-layer functional ECO on release 1.1's
+routed database (the write path's redirect hold, design review D4): new
+cells went into free sites with every base cell kept in place, and the
+touched nets were routed again (figures in the README and the run record).
+Release 1.1 carries no spare cells, so a metal-only ECO, which changes only
+the wiring and leaves the base layers as they are, is not possible on it or
+on release 1.2.
+
+For a derivative that must take metal-only ECOs, we would add spare-cell
+clusters before placement, each of 20 cells: two each of NAND2x1, NOR2x1,
+AOI22x1, OAI22x1, AO21x1, OA21x2, INVx2 and BUFx2, one XOR2x1, two SDFHx1
+and one TIELOx1 that ties every spare input low. A cluster takes 2.5 um2. One
+cluster every 50 um over the standard-cell rows gives 21, and nine more go
+beside the units whose logic is most likely to change: each write path, each
+command queue, each read path's fill port, the tracker (two) and the patrol
+unit. The 30 clusters come to 600 cells and 76 um2, 0.14% of the core, and
+their 60 flip-flops add 60 sinks to the core clock tree. The D4 fix done as
+a metal-only ECO would have needed about ten gates per write path: five
+two-input comparisons of the walk pointer against the tail, an OR tree and
+the new terms of the hold. With one XOR2 in a cluster the comparisons would
+be built from NAND2 and OAI22 cells, so the cluster beside each write path
+and its two nearest grid clusters would have covered it.
+
 Open items
 ----------
 
