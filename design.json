@@ -183,7 +183,7 @@
       "+test=phase +phase=7 +seed=1",
       "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=codec +seed=2",
-      "+test=sparing +seed=4"
+      "+test=sparing +seed=4 +untrained_writes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -313,7 +313,7 @@ built = "build/handoff/scrb_clock_insertion.tsv"
 # FAULTS
 [[fault]]
 patch = "tests/faults/tracker_skip_entry.patch"
-fails = "bench:run/test=sparing,seed=4"
+fails = "bench:run/test=sparing,seed=4,untrained_writes"
 
 [[fault]]
 patch = "tests/faults/eb_no_lap_check.patch"
