@@ -194,7 +194,7 @@ adds ``+period_ns=1``.
        edge in which its record is written. The lane offsets of subchannel 1
        after a full training. All 22 error counters of rank 1 on both
        subchannels read back at the end.
-   * - ``+test=sparing +seed=4``
+   * - ``+test=sparing +seed=4 +untrained_writes``
      - Register file: ID, field widths, an RO write, ``READ_LATENCY``
        writes outside 4 to 11 (ignored), ``RETIRED_MAP``, and 15 unmapped
        words. Patrol over two rows each retired on one subchannel,
@@ -225,6 +225,16 @@ adds ``+period_ns=1``.
        every edge, first to lines with no entry and then to 8 lines per
        subchannel whose copy entries wait for their COPY_WR, so that every
        write hits. Each window prints a ``DEMAND_RATE`` line per subchannel.
+       Finally ``+untrained_writes`` switches the front-end rule off for
+       design review finding D4 (below), on each subchannel in turn. A copy
+       of 4 lines meets a lane reset at the edge of a copy read, and four
+       demand writes to that read's line follow at READ_LATENCY 0. Once the
+       fills are done, with the subchannel still untrained, the queued write
+       lines, ten writes without data and one with data go to the same
+       line. Every write must be sent and hit the copy entry within the
+       window. Both subchannels then train, the copy must complete, each
+       spare line must equal F without poison, and each line is read back
+       from S and from F.
 
 Scan mode
 ---------
@@ -311,16 +321,18 @@ so a finding about an internal schedule is shown by the data that comes out.
        The write-queue check holds each hit's line to n+RL+5 and fails a
        fifth line taken before then. The rates are in Results.
    * - D4
-     - none (by hand)
-     - ``+test=sparing +seed=4 +untrained_writes`` switches the front-end
-       rule off at the end of the run. It waits for a copy read, resets the
-       lanes and sends four writes to that line at READ_LATENCY 0, at 3 and
-       1 edges before and after the read's own RL. The run must fail. In
-       the simulator the line buffer's ``fill_redirect_apart`` check fires
-       three times, at 10,759.5 to 10,762.5 ns, and the bench then stops with
-       its own failure. In Verilator, built as the sign-off builds it, the
-       check fires at 10,760 ns and stops the run. It is not a listed run,
-       because a listed run must pass.
+     - sparing
+     - The last part of the sparing run (``+untrained_writes``) switches
+       the front-end rule off, once per subchannel. It waits for a copy
+       read, resets the lanes at that edge and sends four writes to the
+       read's line at READ_LATENCY 0, at 3 and 1 edges before and after the
+       read's own RL. After the fills, still untrained, the queued write
+       lines, ten writes without data and one with data follow back to
+       back, which a redirect queue held until the next TRAIN cannot take.
+       The bench then trains, lets the copy of the four lines complete and
+       checks the COPY_WR data and the spare line at RETIRED against the
+       newest write, S against F, and reads of each line from S and from
+       F. Times and results are given under Results.
    * - R6, D3
      - reset
      - Lane reset in each edge from 2 before to 13 after a read descriptor
@@ -382,7 +394,9 @@ Results
 
 All twelve runs pass on the RTL of commit 91c6df7, in Verilator 5.046 (the
 sign-off bench check) and in the simulator, and the phase runs give the same
-signature in both. The figures below come from the Verilator runs.
+signature in both. The figures below come from the Verilator runs. The
+sparing run's cycle count is that of the run with ``+untrained_writes`` on
+the RTL of e1d7069 (see D4 in the sparing run).
 
 .. list-table::
    :header-rows: 1
@@ -404,9 +418,9 @@ signature in both. The figures below come from the Verilator runs.
    * - ``+test=codec +seed=2``
      - 5,385
      -
-   * - ``+test=sparing +seed=4``
-     - 10,668
-     - demand rates below
+   * - ``+test=sparing +seed=4 +untrained_writes``
+     - 11,813
+     - demand rates below; D4 below
 
 The read latency runs from the time the latest lane's word of beat 0 is on
 its pin (0.2 ns after its lane edge) to the core edge that drives
@@ -441,10 +455,69 @@ the offered beats, and writes and reads both slow to about 73% of the full
 rate. Reads wait only behind the writes in the front end's own order. Both
 windows reach the 4 lines of the queue.
 
-The twelve runs take about 36,300 core cycles, 12 s together in Verilator
-when it is built as the sign-off builds it (functions split, ``-O1``). With
-Verilator's default ``-Os`` the same runs take about five times as long,
-almost all of it in ``write_path``.
+The twelve runs take about 37,500 core cycles, 15 s together in Verilator
+when it is built as the sign-off builds it (functions split, ``-O1``), in
+the sign-off's bench check on the RTL of e1d7069 with the bench of
+d60aa0f. With Verilator's default ``-Os`` the same runs take about five
+times as long, almost all of it in ``write_path``.
+
+D4 in the sparing run
+---------------------
+
+The sparing run ends with the D4 case, once per subchannel. On the RTL of
+e1d7069 with the bench of d60aa0f it passes in the sign-off's bench check
+and in the simulator, and the two D4 parts add 1,145 cycles to the run. In
+the seed 4 run the copy read of the line is sampled at edge 10,748 on
+subchannel 0, the lane reset starts in that cycle, and the four writes are
+sampled at edges 10,754, 10,756, 10,758 and 10,760, all at READ_LATENCY 0.
+The table gives the line buffer's ports of subchannel 0 in the same run on
+both RTL versions, printed by a probe in a scratch copy of the bench in the
+simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - event
+     - e1d7069
+     - fcab5db (release 1.1)
+   * - fills of the four copy reads in flight
+     - 10,751.5 to 10,762.5 ns
+     - 10,751.5 to 10,762.5 ns
+   * - redirects of the eight write beats
+     - 10,764.5 to 10,771.5 ns, after the last fill
+     - 10,759.5 to 10,766.5 ns
+   * - ``fill_redirect_apart``
+     - never fires
+     - fires at 10,759.5, 10,761.5 and 10,762.5 ns (simulator); stops the
+       Verilator run at 10,760 ns
+   * - run
+     - ``BENCH PASS`` after 11,813 cycles
+     - fails
+
+The Verilator run on fcab5db ends with::
+
+   [10760000] %Error: line_buffer.sv:198: Assertion failed in scrb_tb.dut.u_tracker.g_buffer[0].u_line_buffer.fill_redirect_apart: 'assert' failed.
+
+On fcab5db only the line buffer's check catches the case. Every redirect
+that meets a fill there meets the fill of a copy read whose burst the lane
+reset removed (status 3), and those entries read their lines again after
+the training, when F already holds the writes. The simulator does not stop
+on a failed assertion, and there the check fires again on subchannel 1
+(11,331.5, 11,333.5 and 11,334.5 ns), but the run on fcab5db reaches
+``BENCH PASS``, so its copies, spare lines and read backs are correct. The
+sign-off's bench check fails the run for the assertion alone.
+
+The writes after the fills test the other side of the fix. With no read
+left in flight and no TRAIN pending, a redirect sampled at READ_LATENCY 0
+must go at once, or its write line stays held and the front end cannot
+send the next data write. On the bench of 8c6138a, which ran the D4 case on
+subchannel 0 only and had no such writes, the sign-off's mutants check
+kept mutant 19 (``fill_busy`` of subchannel 1 stuck at 1 in the write
+path's ``reads_pending``), which holds every such redirect until the next
+training. The run now catches it. With that hold planted by hand on
+subchannel 1 the simulator run stops at 11,480.6 ns with ``subchannel 1: 0
+of 12 writes after the fills sent, 0 hit the copy entry``.
 
 Each of these faults, planted one at a time in a copy of the RTL, failed the
 run named: the poison byte 0xA4 instead of 0xA5 (codec, sparing), one credit
@@ -593,6 +666,17 @@ thread, passed all three in 1136 s. Each fault failed the item listed above,
 and the clean copy passed bench and crossings. The fourth entry is an own
 command and was added after that run, so it has only been run by hand.
 
+Since the sparing run carries the D4 part, the tracker fault's item is now
+``bench:run/test=sparing,seed=4,untrained_writes``. The faults check on
+the RTL of e1d7069 with the bench of d60aa0f, six threads, passed all four
+entries in 637 s. The tracker fault failed the sparing run at 2,015.7 ns
+(a write beat of subchannel 1 differs), before its D4 part, and the
+lap-check fault failed the phase runs. The clean copy passed bench (37
+items), crossings (9 items) and the buffer read (42 items). Crossings and
+the buffer read used the synthesised netlist and the final DEF and netlist
+that the build held for that run (DEF sha1 ed15af2ba25f), not a layout of
+e1d7069.
+
 The synchronizer fault is resynthesised (which takes under half a minute)
 and linked without a layout, because crossings read the final netlist. The
 same build without the patch passes all 11 items of crossings (198 s), so
@@ -639,8 +723,19 @@ Known misses
   comes later and aligns every lane again. Shifting the chains is not run at
   RTL, since they are inserted in layout.
 - The pointer synchronizers' value after reset is not run (see Surviving
-  mutants). D4 is shown only by hand with ``+untrained_writes``, which
-  must fail, so the sign-off does not repeat it.
+  mutants).
+- D4 is caught on release 1.1's RTL by the line buffer's
+  ``fill_redirect_apart`` check, not by data (see D4 in the sparing run).
+  The mutants check simulates the RTL without assertions, so a mutant that
+  removes the new hold, as release 1.1 had it, would survive there. A
+  hold that never releases is caught (mutant 19). In a scratch
+  variant of the run in the simulator we also wrote to the line of the
+  first copy read, whose burst arrived before the lane reset. On fcab5db
+  its redirects met fills too, but the line already stood in the copy
+  staging register, where demand beats overwrite it directly, so the copy
+  still carried the newest data. A loss at the ports would need a line
+  filled with its burst, not yet staged, whose redirect meets another
+  read's fill. The run does not build that case.
 - ``DRIFT_WARN`` is polled, so the bench does not show that it rises before
   the lap error, only that it rises.
 - Counter and ``STRAY_COUNT`` saturation, ``PATROL_START`` taking effect at
@@ -701,8 +796,12 @@ survived, numbered 9, 12 and 94 in the check's list. With the scan-mode
 section the check catches 29 of 30 (96.7%) and 19 of 20 control mutants
 (95%, one more proved equivalent and replaced), so 12 is now caught, by the
 reset run (``LANE_ERROR`` reads 00000002). The figures come from a mutants
-run of the sign-off on the present bench (627 s). Two survive, and we see no
-port at which the bench could catch them:
+run of the sign-off on the bench before D4 became a listed run (627 s). On
+the RTL of e1d7069 the draw also takes mutant 19, in the write path's new
+hold. With the bench of d60aa0f the check catches 29 of 30 (96.7%) and 19
+of 20 control mutants (95%, one more proved equivalent and replaced), in
+534 s, and 19 is caught by the sparing run (see D4 in the sparing run). Two
+survive, and we see no port at which the bench could catch them:
 
 - 9: the first flop of lane 10's write-pointer synchronizer takes bit 0 of
   the synchronizer's reset multiplexer inverted. In reset it therefore holds
