@@ -50,7 +50,7 @@ equiv:
 EQUIV_FINAL_DIR = $(BUILD)/equiv-final
 equiv-final:
 	test -f $(FINAL_RESULTS)/6_final.odb || (echo "equiv-final: no final database; run make eco first"; exit 1)
-	$(call equiv_stages,$(EQUIV_FINAL_DIR),$(RTL_FILES),$(FINAL_RESULTS)/1_2_yosys.v)
+	$(call equiv_stages,$(EQUIV_FINAL_DIR),$(RTL_FILES),$(ECO_RTL_NETLIST))
 	$(TOOLS_DIR)/equiv.sh $(FINAL_RESULTS)/6_final.odb $(EQUIV_FINAL_DIR)/synth/stages $(EQUIV_FINAL_DIR)/check $(FLOW_THREADS) $(RTL_FILES)
 
 # The same proof on a bad input: one XOR gate ahead of a decoder's S1 syndrome register made an XNOR
