@@ -144,14 +144,14 @@ foreach endpoint $::eco_endpoints {
   dict lappend endpoint_nets $new_net $iterm
 }
 
-# New cells and their nets, named after the new netlist's own.
+# New cells and their nets, named after the new netlist's own with an eco prefix.
 set new_cells {}
 set count 0
 foreach cell $::eco_cells {
   lassign $cell name master connections
   set library_cell [$db findMaster $master]
   if {$library_cell eq "NULL"} { error "eco: no cell $master" }
-  set inst [odb::dbInst_create $block $library_cell "eco_[string trim $name _]"]
+  set inst [odb::dbInst_create $block $library_cell $name]
   lappend new_cells $inst
   foreach {pin new_net} $connections {
     if {[dict exists $net_of $new_net]} {

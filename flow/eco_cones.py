@@ -15,6 +15,7 @@ for the layout's ECO stage; DIR/patch.rpt counts them by unit and by cell.
 
 import argparse
 import gzip
+import os
 import random
 import re
 import sys
@@ -106,22 +107,28 @@ def read_netlist(path):
     for match in re.finditer(r'^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;', body, re.M):
         assigns.append((normal(match.group(1)), normal(match.group(2))))
     instances = {}
+    spans = {}
+    offset = module.start(3)
     for match in re.finditer(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', body, re.M | re.S):
         master, name, connections = match.groups()
         if master in ('input', 'output', 'wire', 'inout', 'assign', 'module'):
             continue
         pins = {}
+        raw = {}
         for pin in re.finditer(r'\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)', connections, re.S):
             if not pin.group(2):
                 continue
             if pin.group(2).startswith('{'):
-                bits = [normal(b) for b in pin.group(2).strip('{}').split(',')]
+                bits = [b.strip() for b in pin.group(2).strip('{}').split(',')]
                 for index, net in enumerate(reversed(bits)):
-                    pins['%s[%d]' % (pin.group(1), index)] = net
+                    pins['%s[%d]' % (pin.group(1), index)] = normal(net)
+                    raw['%s[%d]' % (pin.group(1), index)] = net
             else:
                 pins[pin.group(1)] = normal(pin.group(2))
+                raw[pin.group(1)] = pin.group(2).strip()
         instances[name.lstrip('\\')] = (master, pins)
-    return ports, assigns, instances
+        spans[name.lstrip('\\')] = (offset + match.start(), offset + match.end(), raw)
+    return ports, assigns, instances, spans
 
 
 def normal(net):
@@ -138,7 +145,8 @@ def pin_direction(cell, pin):
 
 class Design:
     def __init__(self, path, library):
-        self.ports, assigns, self.instances = read_netlist(path)
+        self.text = open(path).read()
+        self.ports, assigns, self.instances, self.spans = read_netlist(path)
         self.library = library
         self.alias = {}
         for left, right in assigns:
@@ -195,7 +203,7 @@ class Design:
         return points
 
 
-def simulate(design, patterns, seed_values, width):
+def simulate(design, seed_values, width):
     mask = (1 << width) - 1
     values = {}
     functions = {}
@@ -263,6 +271,93 @@ def cone(design, net):
     return cells, leaves
 
 
+def layout_name(prefix, name):
+    stem = name.strip('_')
+    if not re.match(r'^\w+$', stem):
+        sys.exit('eco_cones: name %s cannot be carried into the layout' % name)
+    return prefix + stem
+
+
+def leaf_text(base, new, net):
+    key = new.leaf_key(net)
+    if key[0] == 'CELL':
+        if key[1] not in base.spans or key[2] not in base.spans[key[1]][2]:
+            sys.exit('eco_cones: leaf %s/%s is not in the base netlist' % key[1:])
+        return base.spans[key[1]][2][key[2]]
+    if key[0] == 'PORT':
+        return key[1]
+    if key[0] == 'CONST':
+        return "1'b%s" % key[1]
+    sys.exit('eco_cones: leaf %s is undriven' % net)
+
+
+def write_patched(base, new, points, changed, cells, leaves, path):
+    """The base netlist with the new cones driving the changed endpoints and the old cones swept."""
+    def text_of(net):
+        net = new.resolve(net)
+        return leaf_text(base, new, net) if net in leaves else layout_name('eco_net_', net)
+
+    base_points = base.endpoints()
+    rewired = {}
+    pending = []
+    for point in changed:
+        if point[0] != 'CELL':
+            sys.exit('eco_cones: endpoint %s is not a cell pin' % ' '.join(point))
+        rewired[(point[1], point[2])] = text_of(points[point])
+        pending.append(base.resolve(base_points[point]))
+    read_by_assign = {base.resolve(right) for right in base.alias.values()}
+    removed = set()
+
+    def loaded(net):
+        if net in read_by_assign or base.ports.get(net) == 'output':
+            return True
+        return any(load not in rewired and load[0] not in removed for load in base.loads.get(net, []))
+
+    while pending:
+        net = pending.pop()
+        if loaded(net) or net not in base.driver:
+            continue
+        name = base.driver[net][0]
+        master, pins = base.instances[name]
+        cell = base.library[master]
+        if cell['sequential'] or name in removed:
+            continue
+        outputs = [base.resolve(n) for p, n in pins.items() if pin_direction(cell, p) == 'output']
+        if any(loaded(n) for n in outputs):
+            continue
+        removed.add(name)
+        pending.extend(base.resolve(n) for p, n in pins.items() if pin_direction(cell, p) == 'input')
+
+    edits = []
+    for name in removed:
+        start, end, _ = base.spans[name]
+        edits.append((start, end, '\n'))
+    for (name, pin), net in rewired.items():
+        start, end, raw = base.spans[name]
+        old = base.text[start:end]
+        new_text, count = re.subn(r'\.%s\s*\(\s*%s\s*\)' % (pin, re.escape(raw[pin])), '.%s(%s)' % (pin, net), old)
+        if count != 1:
+            sys.exit('eco_cones: pin %s/%s not found in the base netlist' % (name, pin))
+        edits.append((start, end, new_text))
+    text = base.text
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+
+    wires = sorted({layout_name('eco_net_', new.resolve(n)) for c in cells for n in new.instances[c][1].values()
+                    if new.resolve(n) not in leaves})
+    lines = ['  // FUNCTIONAL ECO']
+    lines += ['  wire %s;' % wire for wire in wires]
+    for name in sorted(cells):
+        master, pins = new.instances[name]
+        connections = ',\n'.join('    .%s(%s)' % (pin, text_of(net)) for pin, net in sorted(pins.items()))
+        lines.append('  %s %s (\n%s\n  );' % (master, layout_name('eco_', name), connections))
+    end = text.rindex('endmodule')
+    text = text[:end] + '\n'.join(lines) + '\n' + text[end:]
+    with open(path, 'w') as out:
+        out.write(text)
+    return removed
+
+
 def unit_of(name):
     parts = name.split('.')
     return '.'.join(parts[:-1]) if len(parts) > 1 else '(top)'
@@ -273,6 +368,7 @@ def main():
     parser.add_argument('--base', required=True)
     parser.add_argument('--new', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--patched', required=True, help='the base netlist with the patch applied')
     parser.add_argument('--patterns', type=int, default=4096)
     parser.add_argument('liberty', nargs='+')
     arguments = parser.parse_args()
@@ -298,8 +394,8 @@ def main():
             leaf_values[key] = generator.getrandbits(width)
         return leaf_values[key]
 
-    base_value = simulate(base, width, seed_values, width)
-    new_value = simulate(new, width, seed_values, width)
+    base_value = simulate(base, seed_values, width)
+    new_value = simulate(new, seed_values, width)
     changed = []
     for point in sorted(set(base_points) & set(new_points)):
         if point[0] == 'CELL' and point[2] in ('CLK', 'clk'):
@@ -318,11 +414,10 @@ def main():
         patch_leaves |= leaves
         by_unit[unit_of(point[1])] |= cells
 
-    import os
     os.makedirs(arguments.out, exist_ok=True)
     nets = set()
     with open(os.path.join(arguments.out, 'patch.tcl'), 'w') as out:
-        out.write('# Generated by flow/eco_cones.py from %s and %s; do not edit.\n' % (arguments.base, arguments.new))
+        out.write('# Generated by flow/eco_cones.py from the base and new netlists; do not edit.\n')
         out.write('set ::eco_endpoints {\n')
         for point in changed:
             net = new.resolve(new_points[point])
@@ -334,7 +429,7 @@ def main():
             connections = ' '.join('%s {%s}' % (pin, new.resolve(net)) for pin, net in sorted(pins.items()))
             for net in pins.values():
                 nets.add(new.resolve(net))
-            out.write('  {{%s} %s {%s}}\n' % (name, master, connections))
+            out.write('  {{%s} %s {%s}}\n' % (layout_name('eco_', name), master, connections))
         out.write('}\n')
         out.write('set ::eco_leaves {\n')
         for net in sorted(patch_leaves):
@@ -343,6 +438,8 @@ def main():
                 sys.exit('eco_cones: cone leaf %s is undriven' % net)
             out.write('  {{%s} %s}\n' % (net, ' '.join('{%s}' % k for k in key)))
         out.write('}\n')
+
+    swept = write_patched(base, new, new_points, changed, patch_cells, patch_leaves, arguments.patched)
 
     with open(os.path.join(arguments.out, 'patch.rpt'), 'w') as report:
         report.write('eco_cones: %d patterns over %d leaves\n' % (width, len(leaf_values)))
@@ -358,6 +455,7 @@ def main():
             report.write('removed: %s\n' % ' '.join(point))
         report.write('patch cells: %d (%.2f%% of the new netlist), cone leaves %d\n' % (
             len(patch_cells), 100.0 * len(patch_cells) / len(new.instances), len(patch_leaves)))
+        report.write('patched netlist: %d cells added, %d base cells swept\n' % (len(patch_cells), len(swept)))
         for unit in sorted(by_unit):
             report.write('unit %s: %d cells\n' % (unit, len(by_unit[unit])))
         masters = Counter(new.instances[name][0] for name in patch_cells)
