@@ -67,17 +67,18 @@ eco-patch-check-bad: $(ECO_RESULTS)/patch.tcl
 # registers' setup is repaired to 60 ps, about what their old cones had at the
 # slow corner on the base layout (62.9 ps in the flow's timer).
 FUNCTIONAL_ECO_SETUP_MARGIN ?= 60
-ECO_STAGE_INPUTS = $(ECO_RESULTS)/patch.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco.mk $(FLOW_DIR)/modes.tcl \
+ECO_STAGE_INPUTS = $(ECO_RESULTS)/patch.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/modes.tcl \
   $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/config.mk $(FLOW_SDCS) \
   $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/settings.eco: final $(ECO_RESULTS)/patch.tcl eco-patch-check FORCE
-	@sum=$$(cat $(ECO_STAGE_INPUTS) | sha1sum | cut -c1-40); \
+	@sum=$$({ cat $(ECO_STAGE_INPUTS); echo $(FUNCTIONAL_ECO_SETUP_MARGIN); } | sha1sum | cut -c1-40); \
 	  [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || { echo "eco: inputs changed, the ECO stage runs"; echo $$sum > $@; }
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/settings.eco
 	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_*.spef
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@echo "eco: base layout $(FLOW_RESULTS)/6_final.def, sha1 $$(sha1sum < $(FLOW_RESULTS)/6_final.def | cut -c1-12)"
 	env ECO_BASE_DIR=$(FLOW_RESULTS) ECO_PATCH=$(ECO_RESULTS)/patch.tcl FUNCTIONAL_ECO_SETUP_MARGIN=$(FUNCTIONAL_ECO_SETUP_MARGIN) \
 	  $(ECO_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	grep "^eco:" $(ECO_LOGS)/5_4_eco.log | grep -v "^eco: removed " || true
