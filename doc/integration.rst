@@ -390,6 +390,13 @@ There are 24 chains, each from ``scan_in[c]`` to ``scan_out[c]``, clocked by
 tree through lockup latches. In shift mode every port has 2 ns of the 10 ns
 scan clock outside the block. In functional mode ``scan_out`` stays low.
 
+``scrb_shift.sdc`` holds scan enable at 1 on the scan flip-flops' SE pins,
+not on the ``scan_en`` port. A top that sets case analysis on ``scan_en``
+itself holds the clock gates' SE at 1 as well, and OpenSTA then passes no
+rising edge through those gates, so 8,693 registers of the block go
+unclocked in shift mode (hand-off notes). Set it on the flip-flops' pins in
+the same way, or leave ``scan_en`` free.
+
 Front end
 ---------
 
