@@ -94,10 +94,60 @@ read_spef -name base $::env(ECO_BASE_DIR)/6_final.spef
 add_shift_mode base
 endpoint_slacks before
 
+# EDITS
+global_route -start_incremental
+
+# PORT BUFFERS
+# The flow's port buffering passes over inputs under case analysis, and the
+# base's shift constraints held scan_en at its port, so scan_en reached a scan
+# flip-flop's SE pin with no buffer between. Every input port but a clock's
+# gets a buffer in front of the loads that it reaches without one; the kit's
+# hold delay cells, which the hold repair made of many port buffers, count as
+# buffers.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match "BUF*" $master] || [string match "HB*" $master]}]
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if {![is_buffer [$iterm getInst]]} {
+      lappend direct $iterm
+    }
+  }
+  if {[llength $direct] == 0} continue
+  set name "eco_input_[regsub -all {\W} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $direct {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $buffer
+  puts "eco: port buffer $name in front of [llength $direct] loads of [$bterm getName]"
+}
+
 # NETS OF THE CONE LEAVES
 # A register, clock gate or macro output is found by its cell and pin, an
 # input by its port. An input port that the flow buffered is taken after its
-# buffer, where the base logic reads it.
+# buffer (the first by name where there are several), where the base logic
+# reads it.
 set net_of [dict create]
 foreach leaf $::eco_leaves {
   lassign $leaf new_net kind name pin
@@ -113,12 +163,9 @@ foreach leaf $::eco_leaves {
       set bterm [$block findBTerm $name]
       if {$bterm eq "NULL"} { error "eco: leaf port $name is not in the base" }
       set net [$bterm getNet]
-      set loads [$net getITerms]
-      if {[llength $loads] == 1} {
-        set buffer [[lindex $loads 0] getInst]
-        if {[string match "BUF*" [[$buffer getMaster] getName]]} {
-          set net [[$buffer findITerm Y] getNet]
-        }
+      set buffers [lsort [lmap iterm [$net getITerms] {[$iterm getInst] getName}]]
+      if {[llength $buffers] > 0} {
+        set net [[[$block findInst [lindex $buffers 0]] findITerm Y] getNet]
       }
       dict set net_of $new_net $net
     }
@@ -128,9 +175,7 @@ foreach leaf $::eco_leaves {
   }
 }
 
-# EDITS
-global_route -start_incremental
-
+# PATCH
 # The old drivers of the patched pins lose their load first.
 set swept_nets {}
 set endpoint_nets [dict create]
