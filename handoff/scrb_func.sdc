@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 # Each port group's delays count from its clock's arrival at the register
 # clock pin nearest the mean arrival over the clock's registers, with the
 # latency of that pin and the mean as taken on the routed layout.
-# core_clk at g_subchannel[0].u_write_path.g_beat[5].beat_data[148]$_DFF_P_/CLK: 263.9/158.9 ps at SS/FF, register mean 264.0/158.9 ps
+# core_clk at g_subchannel[0].u_write_path.g_beat[5].beat_data[148]$_DFF_P_/CLK: 264.0/158.9 ps at SS/FF, register mean 264.0/158.9 ps
 set reference_pin(core_clk) {g_subchannel[0].u_write_path.g_beat[5].beat_data[148]$_DFF_P_/CLK}
 # lane_clk_0 at g_lane[0].u_lane_rx.entry_data[0][7]$_DFFE_PP_/CLK: 92.9/54.7 ps at SS/FF, register mean 92.9/54.7 ps
 set reference_pin(lane_clk_0) {g_lane[0].u_lane_rx.entry_data[0][7]$_DFFE_PP_/CLK}

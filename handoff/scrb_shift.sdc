@@ -16,15 +16,20 @@ set_propagated_clock [all_clocks]
 # Each port group's delays count from its clock's arrival at the register
 # clock pin nearest the mean arrival over the clock's registers, with the
 # latency of that pin and the mean as taken on the routed layout.
-# scan_clk at g_subchannel[0].u_write_path.out_data[169]$_DFF_P_/CLK: 286.0/172.3 ps at SS/FF, register mean 286.1/172.3 ps
-set reference_pin(scan_clk) {g_subchannel[0].u_write_path.out_data[169]$_DFF_P_/CLK}
+# scan_clk at g_subchannel[1].u_read_path.rd_data[35]$_DFF_P_/CLK: 286.5/173.7 ps at SS/FF, register mean 286.5/173.7 ps
+set reference_pin(scan_clk) {g_subchannel[1].u_read_path.rd_data[35]$_DFF_P_/CLK}
 
 # MODE
 # Scan shift: every clock multiplexer passes scan_clk, which so clocks all
 # registers, and the reset synchronizers hold their domains out of reset.
 set_case_analysis 1 [get_ports scan_mode]
-# Every scan flip-flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flip-flop takes its scan input. scan_en is held at the flip-flops'
+# SE pins rather than at its port, which also reaches the clock gates' SE. A
+# constant SE makes a gate's conditional CLK to GCLK arc true, and OpenSTA then
+# drops the unconditional arc, the only one that passes a rising edge, which
+# left every register behind a gate without a clock. The gates' SE stays data,
+# so their clock gating checks on it are timed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
