@@ -81,21 +81,28 @@ sha1 ed15af2ba25f, release 1.1's. On its final database the stage then:
 
 - disconnected the four D pins and swept the 185 cells that drove nothing
   after that;
+- put a BUFx2 between the ``scan_en`` port and the two loads that it reached
+  without a buffer (``eco_input_scan_en``, at x 203.5 um beside the pin). The
+  flow's port buffering passes over inputs under case analysis, and the base's
+  shift constraints held ``scan_en`` at its port; with SE now held at the
+  flip-flops, the sign-off's port-buffer check fails the bare port (it did on
+  the first development ECO);
 - created the 267 cells and their nets, each cell started at the mean place
   of its drivers and loads and legalized with every base cell locked:
-  subchannel 0's 126 cells lie within x 122.7 to 194.1 um and y 32.4 to
-  65.9 um (median 36.6 um from ``redirect_valid``), subchannel 1's 141 within
-  x 230.6 to 275.9 um and y 43.5 to 57.2 um (median 18.1 um);
-- routed the 515 touched nets again, globally and in detail (no violation
+  subchannel 0's 126 cells lie within x 122.7 to 199.0 um and y 32.4 to
+  65.9 um (median 36.8 um from ``redirect_valid``), subchannel 1's 141 within
+  x 230.6 to 275.9 um and y 43.5 to 57.2 um (median 18.1 um). The patch's
+  ``scan_mode`` leaf is taken after the port's first buffer;
+- routed the 517 touched nets again, globally and in detail (no violation
   after the second iteration);
 - extracted the layout and timed it in both modes at both corners. The
   copied cones missed setup at the slow corner by up to 94.8 ps, since they
   come from synthesis without placement or repair. Repair with every base
-  cell locked and every untouched net kept sized 33 of the new cells (31 to
-  another threshold, 2 up), added no buffer and no hold cell, and the four
-  registers ended at 48.5 ps or more;
+  cell locked and every untouched net kept sized 34 of the new cells (30 to
+  another threshold, 3 up, 1 down), added no buffer and no hold cell, and the
+  four registers ended at 49.0 ps or more;
 - filled the rows and wrote the database, from which the flow's final report
-  and GDS steps ran. The whole stage took 5 minutes on 8 threads.
+  and GDS steps ran. The whole stage took about 4 minutes on 8 threads.
 
 Slack at the four patched registers, flow's timer on the stage's own
 extraction (ps, worst of the four):
@@ -103,22 +110,23 @@ extraction (ps, worst of the four):
 =============  =======  ==========  =========  =======
 scene          check    base        as copied  ECO
 =============  =======  ==========  =========  =======
-func SS        setup    +62.9       -94.8      +48.5
-func SS        hold     +118.6      +180.6     +165.5
-func FF        setup    +507.2      +418.1     +474.5
-func FF        hold     +40.3       +74.2      +68.5
-shift SS       setup    +8,992.9    +8,835.2   +8,978.5
-shift SS       hold     +118.6      +181.2     +166.3
-shift FF       setup    +9,437.2    +9,348.1   +9,404.5
-shift FF       hold     +40.3       +74.2      +68.8
+func SS        setup    +62.9       -95.2      +49.0
+func SS        hold     +118.6      +180.9     +170.0
+func FF        setup    +507.2      +417.8     +475.1
+func FF        hold     +40.3       +73.0      +70.3
+shift SS       setup    +8,992.9    +8,834.8   +8,979.0
+shift SS       hold     +118.6      +180.9     +170.9
+shift FF       setup    +9,437.2    +9,347.8   +9,405.1
+shift FF       hold     +40.3       +73.0      +70.6
 =============  =======  ==========  =========  =======
 
 The worst functional setup path at SS now runs from the redirect queue's
 head pointer through the queue select and the 8-bit ripple sum of the due
 edge, RL and the cycle to ``redirect_valid``; it was the same path on the
 base. The block's worst ends lie elsewhere and do not move: the flow's final
-report gives +43.8 ps of setup at SS and +34.6 and +9.9 ps of hold at SS and
-FF in functional mode, on the base and on the ECO's layout alike.
+report gives +43.8 ps of setup at SS on the base and +43.9 ps on the ECO's
+layout, and +34.6 and +9.9 ps of hold at SS and FF in functional mode on
+both. The ECO's final DEF has sha1 ef31c283a248.
 
 Failed on the way
 -----------------
