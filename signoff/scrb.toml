@@ -319,12 +319,13 @@ fails = "bench:run/test=sparing,seed=4,untrained_writes"
 patch = "tests/faults/eb_no_lap_check.patch"
 fails = "bench:run/test=phase,phase=0,seed=1"
 
-# Crossings read the final netlist, so the build puts the resynthesised
-# netlist, linked without a layout, in place of the final DEF. The links to
-# an earlier run's results are removed first, so that synthesis writes new files.
+# Crossings read the final netlist, so the build puts the RTL's own
+# synthesis, linked without a layout, in place of the ECO's final DEF. The
+# links to an earlier run's results are removed first, so that synthesis
+# writes new files.
 [[fault]]
 patch = "tests/faults/sync_one_stage.patch"
-build = "rm -f build/flow/results/asap7/scrb/eb6/1_2_yosys.* && make synth FLOW_THREADS=1 && openroad -no_splash -exit tests/faults/netlist_def.tcl"
+build = "rm -f build/flow/results/asap7/scrb/eco/1_2_rtl.v build/flow/results/asap7/scrb/eco/6_final.def && make eco-synth FLOW_THREADS=1 && openroad -no_splash -exit tests/faults/netlist_def.tcl"
 fails = "crossings:synchroniser/g_lane[*].u_eb_read.read_gray"
 
 # The buffer read is the project's own check on the layout; it reads the

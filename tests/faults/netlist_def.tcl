@@ -1,7 +1,8 @@
-# The synthesised netlist, linked and written as the final DEF without a
-# layout, so that the structural checks read the changed RTL.
+# The RTL's own synthesised netlist, linked and written as the final DEF of
+# the ECO's results without a layout, so that the structural checks read the
+# changed RTL.
 set platform $::env(FLOW_HOME)/platforms/asap7
-set results build/flow/results/asap7/scrb/eb6
+set results build/flow/results/asap7/scrb/eco
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -11,6 +12,6 @@ foreach sram {fakeram7_64x256 fakeram_256x64 fakeram7_256x32} {
   read_lef $platform/lef/$sram.lef
 }
 
-read_verilog $results/1_2_yosys.v
+read_verilog $results/1_2_rtl.v
 link_design scrb
 write_def $results/6_final.def
