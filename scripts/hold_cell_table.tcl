@@ -33,9 +33,13 @@ set ::clock_tree_built 1
 read_sdc $sdc
 read_spef $spef
 check_annotation $spef
-foreach port {scan_en scan_mode} {
-  check_figure case $port [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
-}
+# The shift constraints hold scan enable on the scan flip-flops' SE pins and
+# the functional ones on the scan_en port, so the value that every SE pin
+# takes stands for scan_en.
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+set values [lsort -unique [lmap pin $scan_enables {sta::pin_sim_logic_value $pin}]]
+check_figure case scan_en [expr {[llength $values] == 1 ? $values : "mixed"}]
+check_figure case scan_mode [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_mode]]]
 sta::with_output_to_variable worst {report_worst_slack -min -digits 3}
 if {![regexp {(-?[0-9.]+)\s*$} $worst -> worst]} {
   error "unparsed worst slack: $worst"
