@@ -47,9 +47,11 @@ use on the machine at most, sampled every 30 s).
 
 The sign-off command was then run again on the same checkout (9f7cd25) and
 build, ``signoff run signoff/scrb.toml -j 8 --record --out
-build/signoff/scrb2`` ({RUN020B_TIME}, printout ``020-signoff-again.log``)::
+build/signoff/scrb2`` (64 minutes, alone on the machine, printout ``020-signoff-again.log``)::
 
-    {RUN020B_VERDICT}
+    PASS  frozen       7 of 7 items passed, 294 s
+    PASS  faults       4 of 4 items passed, 614 s
+    SIGNOFF PASS scrb: 31 passed; not applicable: antenna, levels, record
 
 With ``--record`` the record check wrote its 19 figures to
 ``runs/signoff.csv`` (the layout's cell area, wire length, power, slack,
