@@ -2,7 +2,7 @@
 020 and 021 Release 1.2: build from a clean checkout, release run
 =================================================================
 
-Release 1.2 is commit {RELEASE_COMMIT}. Its RTL is the freeze at 91c6df7
+Release 1.2 is the commit tagged v1.2. Its RTL is the freeze at 91c6df7
 with the D4 change of e1d7069; its layout is release 1.1's with the
 functional ECO of run 019.
 
@@ -60,7 +60,21 @@ synthesized cells and timed ends changed with the ECO).
 Run 021: ``signoff run signoff/scrb.toml --release``
 ====================================================
 
-{RUN021}
+On the same checkout (9f7cd25, with ``runs/signoff.csv`` as run 020 had
+written it) and build, ``signoff run signoff/scrb.toml --release -j 8 --out
+build/signoff/release`` ran alone but for a landing-check run of the next
+commit, started at low priority beside it (71 minutes; 35.1 GB in use on the
+machine at most; ``021-release.log`` holds the printout)::
+
+    PASS  frozen       7 of 7 items passed, 277 s
+    PASS  faults       4 of 4 items passed, 667 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS scrb: 32 passed; not applicable: antenna, levels
+
+Nothing was open or left out, and every recorded figure came within 2% of
+``runs/signoff.csv``. Its figures equal run 020's. During run 020's second
+sign-off command the machine held 39.2 GB at most, with the own checks, the
+hold-cell table and a faults run of the development build beside it.
 
 Hand-off views
 ==============
@@ -93,14 +107,14 @@ Sign-off figures of run 020 against release 1.1
 
 Slack in ps, the sign-off's setup and hold items (output checks aside):
 
-==============================  =====================  =====================
-item                            release 1.1 (run 018)  release 1.2 (run 020)
-==============================  =====================  =====================
-setup, func, SS / TT / FF       +50.0 / +212.2 / +273.0  +50.4 / +212.5 / +272.4
-hold, func, SS / TT / FF        +34.2 / +20.6 / +6.5  +34.2 / +20.6 / +6.5
-setup, shift, SS / TT / FF      +4,660.9 / +4,726.0 / +4,761.9  +4,660.6 / +4,725.7 / +4,761.5
-hold, shift, SS / TT / FF       +29.3 / +20.6 / +6.5  +29.5 / +20.6 / +6.5
-==============================  =====================  =====================
+============================  ================================  ================================
+item                          release 1.1 (run 018)             release 1.2 (run 020)
+============================  ================================  ================================
+setup, func, SS / TT / FF     +50.0 / +212.2 / +273.0           +50.4 / +212.5 / +272.4
+hold, func, SS / TT / FF      +34.2 / +20.6 / +6.5              +34.2 / +20.6 / +6.5
+setup, shift, SS / TT / FF    +4,660.9 / +4,726.0 / +4,761.9    +4,660.6 / +4,725.7 / +4,761.5
+hold, shift, SS / TT / FF     +29.3 / +20.6 / +6.5              +29.5 / +20.6 / +6.5
+============================  ================================  ================================
 
 No setup, hold or recovery item is thinner than release 1.1's by more than
 0.6 ps. The output checks at SS moved most, both by less than 3 ps and

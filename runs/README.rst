@@ -35,6 +35,11 @@ run    stage reached               WNS (ps)   TNS    hold (ps)         overflow 
 017    clean build; sign-off,      +50.0      0      +6.5, +6.5 sh.    49        0      28,280 (53%)     fcab5db
        whole (release 1.1)
 018    release sign-off            +50.0      0      +6.5, +6.5 sh.    --        0      28,280 (53%)     fcab5db
+019    functional ECO; sign-off    +50.1      0      +6.5, +6.5 sh.    --        --     28,286 (53%)     4417a5c
+       logic and timing
+020    clean build; sign-off,      +50.4      0      +6.5, +6.5 sh.    --        0      28,286 (53%)     4417a5c,
+       whole (release 1.2)                                                                               9f7cd25
+021    release sign-off            +50.4      0      +6.5, +6.5 sh.    --        0      28,286 (53%)     9f7cd25
 =====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
@@ -66,16 +71,27 @@ The records:
 - ``017-release.rst``: release 1.1 at fcab5db, built from a clean checkout
   (run 017, printout ``017-signoff.log``) and the release run (run 018,
   ``018-release.log``); the hand-off manifest with checksums
+- ``019-eco.rst``: the functional ECO for D4 on release 1.1's routed
+  database: bench change, patch by unit, the ECO stage, slack at the
+  patched registers before and after
+- ``020-release.rst``: release 1.2, built from a clean checkout (run 020,
+  printouts ``020-signoff.log`` and ``020-signoff-again.log``) and the
+  release run (run 021, ``021-release.log``); the hand-off manifest with
+  checksums
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
 The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
 015 as the release run of release 1.0 (commit b31008e), and runs 017 and
-018 sign off release 1.1 (commit fcab5db), run 018 as its release run. Run 011 signed
-off the earlier freeze at 4d295cd.
+018 sign off release 1.1 (commit fcab5db), run 018 as its release run. Release
+1.2 adds the D4 change of e1d7069 to that freeze; runs 020 and 021 sign it
+off, run 021 as its release run. Run 011 signed off the earlier freeze at
+4d295cd.
 
 ``signoff.csv`` holds the sign-off's main figures. It is written by the
 sign-off command (``signoff run signoff/scrb.toml --record``), not by hand,
 and each later whole run must come within 2% of it. Run 013 wrote the
 figures that runs 014 and 015 met; run 016 wrote those of its layout for
 placement, routing, slack and power (cell area, wire length, slack, power),
-and the bench, synthesis and exception figures stay those of run 013.
+and the bench, synthesis and exception figures stay those of run 013. Run
+020 wrote all 19 again for the ECO's layout (its second sign-off command
+wrote the same), which run 021 met.
