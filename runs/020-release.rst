@@ -2,7 +2,7 @@
 020 and 021 Release 1.2: build from a clean checkout, release run
 =================================================================
 
-Release 1.2 is the commit tagged v1.2. Its RTL is the freeze at 91c6df7
+Release 1.2 is commit d5bc4e2 (tag v1.2). Its RTL is the freeze at 91c6df7
 with the D4 change of e1d7069; its layout is release 1.1's with the
 functional ECO of run 019.
 

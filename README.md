@@ -18,7 +18,7 @@ the scan_en pin, outside the window of `doc/layout.png` (`runs/019-eco.rst`).
 
 ## State
 
-**Release 1.2 is the commit tagged v1.2.** It closes the design review's deviation D4: a demand write sampled
+**Release 1.2 is commit d5bc4e2 (tag v1.2).** Its layout and checks were built at 4417a5c and 9f7cd25; the commits after those change only documents, run records, the record file as the sign-off wrote it, and the hold-cell table script. It closes the design review's deviation D4: a demand write sampled
 at READ_LATENCY 0 with no TRAIN pending is now held in the write path's redirect queue until every
 earlier read has filled, so no write is lost or reordered against a copy (commit e1d7069, the only RTL
 change since the freeze at 91c6df7). The change went into release 1.1's routed database as a
