@@ -9,7 +9,6 @@ SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/tables.mk
@@ -53,7 +52,7 @@ RUN ?= local
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_JOBS ?= 4
 
-signoff: eco
+signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory -j 3 handoff HANDOFF_RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
@@ -72,3 +71,10 @@ model:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# SPEED GRADES
+# The DDR5-8800 grade's design description: design.json with core_clk and
+# every lane clock at 909 ps.
+.PHONY: design-8800
+design-8800:
+	python3 scripts/grade_design.py design.json 0.909 > design_8800.json

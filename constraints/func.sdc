@@ -1,14 +1,34 @@
 # Times in ps and capacitances in fF, the units of the kit's libraries.
 source /opt/signoff/sdc.tcl
 
+# SPEED GRADE
+# The grade is the one place that sets the period of core_clk and of every
+# lane clock (implementation plan, Speed grade DDR5-8800): DDR5-8000 at
+# 1000 ps, DDR5-8800 at 909 ps. The grade comes as SCRB_GRADE, a Tcl or an
+# environment variable, from the sign-off configuration's mode or from make.
+# Nothing else in the constraints depends on it: port budgets, uncertainties
+# and mgmt_clk keep their values in ps.
+set grade_periods {8000 1000 8800 909}
+if {[info exists ::SCRB_GRADE]} {
+  set grade $::SCRB_GRADE
+} elseif {[info exists ::env(SCRB_GRADE)]} {
+  set grade $::env(SCRB_GRADE)
+} else {
+  error "func.sdc: no speed grade; set SCRB_GRADE to 8000 or 8800"
+}
+if {![dict exists $grade_periods $grade]} {
+  error "func.sdc: unknown speed grade '$grade'; set SCRB_GRADE to 8000 or 8800"
+}
+set grade_period [dict get $grade_periods $grade]
+
 # CORE CLOCK
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $grade_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # LANE CLOCKS
 for {set lane 0} {$lane < 20} {incr lane} {
-  create_clock -name lane_clk_$lane -period 1000 [get_ports "lane_clk\[$lane\]"]
+  create_clock -name lane_clk_$lane -period $grade_period [get_ports "lane_clk\[$lane\]"]
 }
 set_clock_uncertainty -setup 40 [get_clocks lane_clk_*]
 set_clock_uncertainty -hold 10 [get_clocks lane_clk_*]

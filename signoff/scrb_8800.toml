@@ -1,0 +1,24 @@
+# DDR5-8800 grade: core_clk and every lane clock at 1.1 GHz (909 ps); every
+# other figure is the DDR5-8000 grade's (implementation plan, Speed grade
+# DDR5-8800). design_8800.json is design.json with the clocks' periods of
+# this grade, written by make design-8800.
+include = ["signoff/scrb_8800.limits.toml", "signoff/scrb_common.toml"]
+design = "design_8800.json"
+patience = 3
+
+# The layout, built at the DDR5-8800 grade's constraints, and its
+# synthesized netlist; both grades judge the same files.
+[files]
+synth = "build/flow/results/asap7/scrb/g8800/1_2_yosys.v"
+def = "build/flow/results/asap7/scrb/g8800/6_final.def"
+gds = "build/flow/results/asap7/scrb/g8800/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SCRB_GRADE = "8800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
