@@ -4,7 +4,10 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 EB_DEPTH ?= 6
 FLOW_THREADS ?= 8
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
-FLOW_VARIANT ?= eb$(EB_DEPTH)
+# The layout is built at one speed grade's constraints (constraints/func.sdc
+# takes the period from SCRB_GRADE); the DDR5-8800 grade's layout serves both.
+export SCRB_GRADE ?= 8800
+FLOW_VARIANT ?= g$(SCRB_GRADE)
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrb/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/scrb/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/scrb/$(FLOW_VARIANT)
@@ -12,13 +15,8 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # SYNTHESIS SETTINGS
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-# The layout is release 1.1's, changed since by a functional ECO (flow/eco.mk).
-# flow/base holds release 1.1's copy of each RTL file changed since, and the
-# base layout is built from those in their place.
-BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(or $(wildcard $(FLOW_DIR)/base/$(notdir $(file))),$(file)))
-# The same holds for the shift constraints, which the layout reads from the
-# clock tree stage on.
-BASE_SHIFT_SDC = $(or $(wildcard $(FLOW_DIR)/base/shift.sdc),$(PROJECT_DIR)/constraints/shift.sdc)
+# The layout under check and hand-off: the flow's final results.
+FINAL_RESULTS = $(FLOW_RESULTS)
 SYNTH_SDC = $(PROJECT_DIR)/constraints/func.sdc
 FLOW_SDCS = $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/constraints/func.sdc
 SYNTH_VT = LVT RVT SLVT
@@ -44,7 +42,6 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) EB_DEPTH=$(EB_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  FLOW_SHIFT_SDC_FILE=$(BASE_SHIFT_SDC) \
   $(LAYOUT_FLOW_VARS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place ci-flow early-def check-floorplan check-floorplan-bad
@@ -56,13 +53,13 @@ synth: $(FLOW_RESULTS)/1_2_yosys.v
 # kept build folder leaves the netlist as it is. The stamp holds their
 # checksum and is written only when that changes.
 SYNTH_STAMP = $(FLOW_RESULTS)/settings.synth
-SYNTH_INPUTS_SUM := $(shell cat $(BASE_RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) /dev/null | sha1sum | cut -c1-40)
+SYNTH_INPUTS_SUM := $(shell { cat $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) /dev/null; echo grade $(SCRB_GRADE); } | sha1sum | cut -c1-40)
 $(shell mkdir -p $(FLOW_RESULTS) && { [ "$$(cat $(SYNTH_STAMP) 2>/dev/null)" = "$(SYNTH_INPUTS_SUM)" ] || echo $(SYNTH_INPUTS_SUM) > $(SYNTH_STAMP); })
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_STAMP)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
-	$(call synthesize,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_REPORTS)/synth,$(FLOW_LOGS)/1_2_synth.log,,$(BASE_RTL_FILES))
+	$(call synthesize,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_REPORTS)/synth,$(FLOW_LOGS)/1_2_synth.log)
 	cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # STAGE SETTINGS
@@ -76,7 +73,7 @@ FLOW_STAGE_SECTION_route = /^\# ROUTING/,/^\# FINISHING/
 FLOW_STAGE_SECTION_final = /^\# FINISHING/,$$
 FLOW_STAGE_SCRIPTS_place = floorplan.tcl pdn.tcl pins.tcl regions.tcl scan.tcl scan_swap.tcl place.tcl
 # The shift constraints first act in the clock tree stage's repair.
-FLOW_STAGE_SCRIPTS_cts = cts_pre.tcl cts_post.tcl clock_balance.tcl scan_order.tcl modes.tcl $(BASE_SHIFT_SDC)
+FLOW_STAGE_SCRIPTS_cts = cts_pre.tcl cts_post.tcl clock_balance.tcl scan_order.tcl modes.tcl ../constraints/shift.sdc
 FLOW_STAGE_SCRIPTS_route = $(notdir $(wildcard $(FLOW_DIR)/route_*.tcl))
 FLOW_STAGE_SCRIPTS_final = $(notdir $(wildcard $(FLOW_DIR)/final_*.tcl))
 FLOW_STAGE_RESULTS_place = 1_synth.* 2_* 3_* 4_* 5_* 6_*

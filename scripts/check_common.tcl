@@ -48,7 +48,7 @@ proc check_limit {name default} {
 set ::project_dir [file normalize [file join [file dirname [info script]] ..]]
 set ::platform_dir [check_setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set ::check_out [file normalize [check_setting CHECK_OUT $::project_dir/build/checks]]
-set ::check_layout [file normalize [check_setting CHECK_DEF $::project_dir/build/flow/results/asap7/scrb/eco/6_final.def]]
+set ::check_layout [file normalize [check_setting CHECK_DEF $::project_dir/build/flow/results/asap7/scrb/g8800/6_final.def]]
 set ::check_run [check_setting CHECK_RUN \
   [file tail [file dirname $::check_layout]]/[file rootname [file tail $::check_layout]]]
 set ::check_macros {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}

@@ -306,7 +306,7 @@ for {set chain 0} {$chain < $count} {incr chain} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -320,6 +320,35 @@ if {[llength $lengths] == $count} {
   if {$longest - $shortest > 0.05 * $longest} {
     fail "chains of $shortest to $longest flip-flops differ by more than 5%"
   }
+}
+
+# SPARE CELLS
+# Each spare cell (spare_*) is dont_touch, out of the chains, and every input
+# of it, a flip-flop's clock included, is tied low by its cluster's tie cell.
+set spares 0
+set spare_ties 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  incr spares
+  if {[string match TIELO* [[$inst getMaster] getName]]} { incr spare_ties }
+  if {![$inst isDoNotTouch]} { fail "spare cell [$inst getName] is not dont_touch" }
+  if {[dict exists $stitched [$inst getName]]} { fail "spare cell [$inst getName] is in a scan chain" }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+      }
+    }
+    if {!$tied} { fail "spare cell [$inst getName] input [$mterm getName] is not tied low" }
+  }
+}
+puts "check_floorplan: $spares spare cells in $spare_ties clusters"
+if {$spares == 0} {
+  fail "no spare cells"
 }
 
 # ROUTING LAYERS

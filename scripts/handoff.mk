@@ -28,7 +28,7 @@ HANDOFF_INPUTS = $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(FINAL
 HANDOFF_MISSING = $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifneq ($(HANDOFF_MISSING),)
-$(error handoff: missing $(HANDOFF_MISSING); run make eco first)
+$(error handoff: missing $(HANDOFF_MISSING); run make final first)
 endif
 endif
 

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 project=$PWD
-netlist=$(realpath -m "${1:-${SCAN_NETLIST:-build/flow/results/asap7/scrb/eco/6_final.v}}")
+netlist=$(realpath -m "${1:-${SCAN_NETLIST:-build/flow/results/asap7/scrb/g8800/6_final.v}}")
 report=$(realpath -m "${2:-${SCAN_REPORT:-build/flow/logs/asap7/scrb/eb6/3_3_place_gp.log}}")
 out=$(realpath -m "${CHECK_OUT:-build/checks}/scan_shift")
 simulate=${SIMULATE:-$project/tools/simulate.sh}
