@@ -24,8 +24,7 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit
 
 # EQUIVALENCE
 # The last netlist of the landing flow (global placement, scan stitched) against the RTL it was built
-# from (the base layout's, flow/base in place of the files changed since). A second
-# synthesis run writes the inner stages that guide the proof; it must give the flow's netlist byte for byte.
+# from. A second synthesis run writes the inner stages that guide the proof; it must give the flow's netlist byte for byte.
 EQUIV_DIR = $(BUILD)/equiv
 
 .PHONY: equiv equiv-final equiv-final-bad equiv-final-bad-gate
@@ -41,16 +40,16 @@ endef
 
 equiv:
 	test -f $(FLOW_RESULTS)/3_3_place_gp.odb || (echo "equiv: no placed database; run make ci-flow first"; exit 1)
-	$(call equiv_stages,$(EQUIV_DIR),$(BASE_RTL_FILES),$(FLOW_RESULTS)/1_2_yosys.v)
-	$(TOOLS_DIR)/equiv.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(EQUIV_DIR)/synth/stages $(EQUIV_DIR)/check $(FLOW_THREADS) $(BASE_RTL_FILES)
+	$(call equiv_stages,$(EQUIV_DIR),$(RTL_FILES),$(FLOW_RESULTS)/1_2_yosys.v)
+	$(TOOLS_DIR)/equiv.sh $(FLOW_RESULTS)/3_3_place_gp.odb $(EQUIV_DIR)/synth/stages $(EQUIV_DIR)/check $(FLOW_THREADS) $(RTL_FILES)
 
-# The final netlist of the routed layout (the base's clock trees and hold cells, the functional ECO's
-# cones) against the RTL, the same way, guided by the stages of the RTL's own synthesis. It needs the
+# The final netlist of the routed layout (clock trees, hold cells, spare cells and the routed ECO
+# stage's changes) against the RTL, the same way, guided by the stages of the RTL's synthesis. It needs the
 # routed layout, so make signoff runs it and the landing checks do not.
 EQUIV_FINAL_DIR = $(BUILD)/equiv-final
 equiv-final:
-	test -f $(FINAL_RESULTS)/6_final.odb || (echo "equiv-final: no final database; run make eco first"; exit 1)
-	$(call equiv_stages,$(EQUIV_FINAL_DIR),$(RTL_FILES),$(ECO_RTL_NETLIST))
+	test -f $(FINAL_RESULTS)/6_final.odb || (echo "equiv-final: no final database; run make final first"; exit 1)
+	$(call equiv_stages,$(EQUIV_FINAL_DIR),$(RTL_FILES),$(FLOW_RESULTS)/1_2_yosys.v)
 	$(TOOLS_DIR)/equiv.sh $(FINAL_RESULTS)/6_final.odb $(EQUIV_FINAL_DIR)/synth/stages $(EQUIV_FINAL_DIR)/check $(FLOW_THREADS) $(RTL_FILES)
 
 # The same proof on a bad input: one XOR gate ahead of a decoder's S1 syndrome register made an XNOR
