@@ -8,18 +8,19 @@
 # that the spares are no clock sinks and stay out of the scan chains (which
 # are stitched before this runs). Cells and tie nets are dont_touch, so that
 # no repair sizes, buffers or removes them; the detailed placer legalizes them
-# where they are put. Sourced after global placement and scan stitching.
+# where they are put. Sourced after global placement and scan stitching,
+# inside the flow's hook procedure, so the settings are global.
 
-set spare_cells {
+set ::spare_cells {
   NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2
   AO21x1_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2
   XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
 }
-set spare_tie TIELOx1_ASAP7_75t_R
-set spare_pitch 50.0
+set ::spare_tie TIELOx1_ASAP7_75t_R
+set ::spare_pitch 50.0
 
 # Units beside which a cluster goes: instance name prefixes of the flat netlist.
-set spare_units {
+set ::spare_units {
   "g_subchannel\[0\].u_write_path." "g_subchannel\[1\].u_write_path."
   "g_subchannel\[0\].u_cmd_queue." "g_subchannel\[1\].u_cmd_queue."
   "g_subchannel\[0\].u_read_path." "g_subchannel\[1\].u_read_path."
