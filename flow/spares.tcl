@@ -44,7 +44,7 @@ proc spare_cluster {block name x y} {
       set inst [odb::dbInst_create $block $cell "${name}_${short}_$i"]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
         $iterm connect $net
       }
       lappend insts $inst

@@ -323,19 +323,19 @@ if {[llength $lengths] == $count} {
 }
 
 # SPARE CELLS
-# Each spare cell (spare_*) is dont_touch, out of the chains, and every input
-# of it, a flip-flop's clock included, is tied low by its cluster's tie cell.
+# Each spare cell (spare_*) is out of the chains, every input of it, a
+# flip-flop's clock included, is tied low by its cluster's tie cell, and each
+# cluster is whole. The DEF does not carry dont_touch, so that is not read.
 set spares 0
 set spare_ties 0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
   incr spares
   if {[string match TIELO* [[$inst getMaster] getName]]} { incr spare_ties }
-  if {![$inst isDoNotTouch]} { fail "spare cell [$inst getName] is not dont_touch" }
   if {[dict exists $stitched [$inst getName]]} { fail "spare cell [$inst getName] is in a scan chain" }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
     set net [$iterm getNet]
     set tied 0
     if {$net ne "NULL"} {
@@ -347,8 +347,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "check_floorplan: $spares spare cells in $spare_ties clusters"
-if {$spares == 0} {
-  fail "no spare cells"
+if {$spares == 0 || $spares != 20 * $spare_ties} {
+  fail "$spares spare cells in $spare_ties clusters, not 20 a cluster"
 }
 
 # ROUTING LAYERS
