@@ -28,3 +28,19 @@ hold-cell-table:
 power-groups:
 	python3 $(TABLES_DIR)/power_groups.py --power $(TABLE_POWER) --report $(TABLE_POWER)/../report.json \
 	  --config $(TABLE_SIGNOFF_CONFIG) --out $(TABLE_OUT)
+
+# FAILING SETUP PATHS
+# The worst path to each endpoint that misses setup in functional mode, by
+# unit and cause, at one corner. TABLE_RUN names the layout in the title.
+TABLE_CORNER ?= SS
+TABLE_RUN ?= $(notdir $(TABLE_RESULTS))
+.PHONY: failing-paths
+failing-paths:
+	mkdir -p $(TABLE_OUT)
+	env CHECK_CORNER=$(TABLE_CORNER) CHECK_DEF=$(TABLE_RESULTS)/6_final.def CHECK_SPEF=$(TABLE_PARASITICS) \
+	  CHECK_OUT=$(TABLE_OUT) CHECK_SDC=$(TABLE_CONSTRAINTS)/func.sdc CHECK_SLACK_MAX_PS=$(or $(TABLE_SLACK_MAX_PS),0) \
+	  openroad -no_splash -threads 2 -exit $(TABLES_DIR)/failing_paths.tcl > $(TABLE_OUT)/failing_paths.$(TABLE_CORNER).log 2>&1 \
+	  || { tail -5 $(TABLE_OUT)/failing_paths.$(TABLE_CORNER).log; exit 1; }
+	grep "^failing_paths:" $(TABLE_OUT)/failing_paths.$(TABLE_CORNER).log
+	python3 $(TABLES_DIR)/failing_paths.py $(TABLE_OUT)/failing_paths.$(TABLE_CORNER).json "$(TABLE_RUN), $(TABLE_CORNER)" \
+	  $(TABLE_OUT)/failing_paths.$(TABLE_CORNER).rst
