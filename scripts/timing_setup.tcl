@@ -7,48 +7,62 @@ proc check_is_corner_session {} {
   info exists ::env(CHECK_CORNER)
 }
 
-proc check_corner_sessions {script} {
+# A check may run other sessions than one a corner: each is named by a label
+# and given the environment it runs under, CHECK_CORNER included.
+proc check_corner_sessions {script {sessions {SS {CHECK_CORNER SS} FF {CHECK_CORNER FF}}}} {
   file mkdir $::check_out
   set threads [check_setting CHECK_THREADS 1]
-  set sessions {}
-  foreach corner {SS FF} {
-    set figures $::check_out/$::check_name.$corner.tsv
-    set log $::check_out/$::check_name.$corner.log
+  set running {}
+  dict for {label settings} $sessions {
+    set figures $::check_out/$::check_name.$label.tsv
+    set log $::check_out/$::check_name.$label.log
     file delete $figures
-    set ::env(CHECK_CORNER) $corner
+    set saved {}
+    dict for {name value} $settings {
+      if {[info exists ::env($name)]} {
+        dict set saved $name $::env($name)
+      }
+      set ::env($name) $value
+    }
     set ::env(CHECK_FIGURES) $figures
     set pipe [open "|[list [info nameofexecutable] -no_splash -threads $threads -exit $script] >& $log" w]
-    unset ::env(CHECK_CORNER)
-    dict set sessions $corner [list $pipe $figures $log]
+    dict for {name value} $settings {
+      if {[dict exists $saved $name]} {
+        set ::env($name) [dict get $saved $name]
+      } else {
+        unset ::env($name)
+      }
+    }
+    dict set running $label [list $pipe $figures $log]
   }
   set results {}
-  dict for {corner session} $sessions {
+  dict for {label session} $running {
     lassign $session pipe figures log
     if {[catch {close $pipe}]} {
-      check_result 0 "$corner: the corner session failed, see $log"
+      check_result 0 "$label: the corner session failed, see $log"
       continue
     }
     if {![file readable $figures]} {
-      check_result 0 "$corner: the corner session wrote no figures, see $log"
+      check_result 0 "$label: the corner session wrote no figures, see $log"
       continue
     }
     set file [open $figures]
     set lines [split [string trim [read $file]] \n]
     close $file
     if {[lindex $lines end] ne "end"} {
-      check_result 0 "$corner: the figures in $figures are incomplete"
+      check_result 0 "$label: the figures in $figures are incomplete"
       continue
     }
     set table {}
     foreach line [lrange $lines 0 end-1] {
       set fields [split $line \t]
       if {[llength $fields] < 2} {
-        check_result 0 "$corner: unparsed line in $figures: $line"
+        check_result 0 "$label: unparsed line in $figures: $line"
         continue
       }
       dict set table [lindex $fields 0] [lrange $fields 1 end]
     }
-    dict set results $corner $table
+    dict set results $label $table
   }
   return $results
 }
