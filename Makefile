@@ -25,6 +25,7 @@ help:
 	@echo "make lane-phase-report LANE_PHASE_RUN=LABEL   doc/lane_phase.rst from a sign-off run's phase tests"
 	@echo "make hold-cell-table   hold cells by end class and by the mode and corner they were built for, in build/tables"
 	@echo "make power-groups      workload power of the last sign-off run by group (clock network, registers, logic, hold cells, SRAMs)"
+	@echo "make sync-resolution   resolution time of every two-flop synchronizer at SS under both grades, in build/tables; sync-resolution-bad must fail"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the final-netlist equivalence proof"
 
 # LANDING CHECKS

@@ -136,6 +136,23 @@ own-bad-four-state:
 	$(call own_check_fails,four_state,bad/four_state,[a-z_]+ unknown at,CHECK_OUT=$(CHECK_BAD) CHECK_THREADS=$(CHECK_THREADS) \
 	  SIMULATE=$(SIMULATE) $(CHECKS_DIR)/four_state_sim.sh +reset_at_ns=200)
 
+# SYNCHRONIZER RESOLUTION
+# A table, not a verdict on the layout: the resolution time of every two-flop
+# synchronizer at SS under each speed grade's constraints, one session a grade.
+# The bad case narrows the run to a name that no synchronizer has.
+SYNC_TABLE ?= $(CHECKS_PROJECT)/build/tables/sync_resolution.rst
+
+.PHONY: sync-resolution sync-resolution-bad
+
+sync-resolution:
+	$(call own_check,sync_resolution,sync_resolution,$(CHECK_ENV) CHECK_TABLE=$(SYNC_TABLE) \
+	  $(CHECK_TIMER) $(CHECKS_DIR)/sync_resolution.tcl)
+
+sync-resolution-bad:
+	$(call own_check_fails,sync_resolution,bad/sync_resolution,8800 lane write pointer: no synchronizer found,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD) \
+	  CHECK_SYNC_ONLY=no_such_synchronizer* CHECK_TABLE=$(CHECK_BAD)/sync_resolution.rst \
+	  $(CHECK_TIMER) $(CHECKS_DIR)/sync_resolution.tcl)
+
 # SHIFT CONSTRAINTS AT A CLOCK GATE
 # One clock gate of the kit with two registers behind it, read with the shift
 # constraints at SS in each timer that reads them: the registers must see the
