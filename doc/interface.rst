@@ -3,7 +3,7 @@ Firethorn-SCRB interface specification
 =======================================
 
 ``scrb`` is the read, write, patrol-scrub and sparing datapath of one
-DDR5-8000 channel. It takes the read data of two 40-bit subchannels from the
+DDR5 channel. It takes the read data of two 40-bit subchannels from the
 PHY on twenty lane clocks, aligns the ten lanes of each subchannel, corrects
 every codeword with a Reed-Solomon chipkill code and returns the corrected line
 to the channel's front end. It encodes the front end's write data for the PHY.
@@ -13,8 +13,9 @@ front end schedules every DRAM command, so the block asks for its own accesses
 by request, and the front end answers each of them with a descriptor.
 
 The block is one flat SystemVerilog module, ``scrb``, with core_clk at
-1.0 GHz. This document gives what is seen at its ports and registers. The
-implementation plan gives the design behind it.
+1.0 GHz for DDR5-8000 or 1.1 GHz for DDR5-8800 (see `Clocks`_). This
+document gives what is seen at its ports and registers. The implementation
+plan gives the design behind it.
 
 Parameters and constants
 ========================
@@ -85,18 +86,39 @@ bus beats n and n+1, and beat k of its line belongs to bus beat n+k.
 Clocks
 ======
 
+The block comes in two speed grades, which differ only in the period of
+core_clk and of the lane clocks. The RTL, every cycle count of this document
+and the demand read latency of 14 core cycles are the same in both.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 66
+   :widths: 20 26 27 27
+
+   * - grade
+     - core_clk and lane_clk period
+     - corrected data per core cycle
+     - throughput per channel
+   * - DDR5-8000
+     - 1.000 ns (1.0 GHz)
+     - 512 bits
+     - 64 GB/s
+   * - DDR5-8800
+     - 0.909 ns (1.1 GHz)
+     - 512 bits
+     - 70.4 GB/s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
 
    * - clock
      - period
      - use
    * - ``core_clk``
-     - 1.000 ns
+     - 1.000 ns, or 0.909 ns at DDR5-8800
      - most registers and all ten SRAMs
    * - ``lane_clk[19:0]``
-     - 1.000 ns
+     - the same as core_clk
      - lane i receives PHY read lane i. Each is asynchronous to core_clk and to
        the others, and its phase drifts slowly
    * - ``mgmt_clk``
@@ -607,6 +629,28 @@ phases, so a lane-to-lane skew at the PHY of up to MAX_HOLD - 1 cycles is
 always accepted. A lane listed in ``LANE_MISSING`` is never valid until the
 next training, because its offset is not known.
 
+The PHY's skew is given in ps, so the same skew counts for more cycles at the
+faster grade. At ``EB_DEPTH`` 6 the PHY must keep its lane-to-lane skew
+within one period, which also keeps every offset at 1 or less (see `Lane
+window`_):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - grade
+     - PHY lane-to-lane skew, at most
+     - MAX_HOLD window (2 edges)
+   * - DDR5-8000
+     - 1,000 ps
+     - 2.0 ns
+   * - DDR5-8800
+     - 909 ps
+     - 1.82 ns
+
+A skew of 950 ps, for example, gives offset 1 at DDR5-8000 but offset 2 at
+DDR5-8800, and at depth 6 that lane then has no whole entry of room upwards.
+
 The upper bound of 11 keeps the redirect queue from filling (see
 `Redirects`_). Training does not check the lower bound, so a training that
 measures an RL below 4 succeeds, and the front end's lead has to keep RL at 4
@@ -750,6 +794,35 @@ lane's estimate reads START + k.
   ``EB_DEPTH`` - 1 - START - k entries up before its words leave the window.
   The margins are tabulated in the implementation plan (section "Elastic
   buffer"). A TRAIN restarts the lanes and clears the drift built up.
+
+An entry is one period of drift, so the margins in ps differ between the
+grades. At ``EB_DEPTH`` 6, with the skew within the limit of `Training`_, the
+PHY must keep the drift of each lane between TRAINs within these limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - drift after a TRAIN
+     - offset k
+     - DDR5-8000
+     - DDR5-8800
+   * - towards the lower edge
+     - any
+     - 1,000 ps
+     - 909 ps
+   * - towards the upper edge
+     - 0
+     - 2,000 ps
+     - 1,818 ps
+   * - towards the upper edge
+     - 1
+     - 1,000 ps
+     - 909 ps
+
+The offset follows from the lanes' phases at the TRAIN and is not known in
+advance, so in practice each lane must stay within one period of drift either
+way: 1,000 ps at DDR5-8000 and 909 ps at DDR5-8800.
 
 Tracker
 =======
@@ -1303,8 +1376,9 @@ Resets
 Every reset input is active low, asserted asynchronously and released through
 a two-flop reset synchronizer in its own domain. Every functional register has
 a synchronous reset from that synchronizer. The minimum assertion of each reset
-is 32 ns, which is 32 core_clk or lane_clk cycles and 8 mgmt_clk cycles. No
-port accepts a transfer while the logic behind it is in reset.
+is 32 ns, which is 32 core_clk or lane_clk cycles at DDR5-8000 (35 at
+DDR5-8800) and 8 mgmt_clk cycles. No port accepts a transfer while the logic
+behind it is in reset.
 
 .. list-table::
    :header-rows: 1
