@@ -5,13 +5,14 @@ Firethorn-SCRB implementation plan
 Design
 ======
 
-``scrb`` sits between the PHY lanes of one DDR5-8000 channel and the channel's
-front end. Each of the two subchannels has ten x4 devices on ten lanes, eight
+``scrb`` sits between the PHY lanes of one DDR5 channel and the channel's
+front end, at two speed grades, DDR5-8000 and DDR5-8800 (see `Speed grade
+DDR5-8800`_). Each of the two subchannels has ten x4 devices on ten lanes, eight
 for data and two for check symbols. A lane delivers 32 bits per lane_clk cycle,
 one byte for each of four codewords, so one core cycle of a subchannel carries
 four codewords of ten symbols and 256 data bits. A 64-byte line is two such
 beats. The block moves 256 data bits per subchannel per core cycle in each
-direction, 64 GB/s per channel at 1.0 GHz.
+direction, 64 GB/s per channel at 1.0 GHz and 70.4 GB/s at 1.1 GHz.
 
 Read data flows north from the pins:
 
@@ -738,11 +739,11 @@ Clocks, resets and crossings
      - setup / hold uncertainty
      - sinks
    * - core_clk
-     - 1.000 ns
+     - 1.000 ns, 0.909 ns at DDR5-8800
      - 30 / 10 ps
      - most registers, all ten SRAMs
    * - lane_clk_i
-     - 1.000 ns, asynchronous to all others
+     - 1.000 ns, 0.909 ns at DDR5-8800, asynchronous to all others
      - 40 / 10 ps
      - one lane slice
    * - mgmt_clk
@@ -837,8 +838,10 @@ because the parent balances core_clk across the die and the PHY budgets the
 lane trees. An input delay is therefore the budget plus the mean insertion of
 its clock, and an output delay the budget less it, and the constraints state
 every port delay against that mean arrival. The registers on port paths must
-arrive within 50 ps of their clock's mean at every corner, so the south-edge
-port registers of core_clk get a branch of their own balanced to the mean.
+arrive within max(5% of the period, 30 ps) of their clock's mean at every
+corner, 50 ps at 1000 ps and 45 ps at 909 ps, so the south-edge port
+registers of core_clk get a branch of their own balanced to the mean. The
+budgets of each grade are given in `Port budgets per grade`_.
 
 Clock trees
 ===========
@@ -903,7 +906,7 @@ Two branches leave the root on their own:
   register tree.
 - The port-register branch serves the front-end and PHY write port registers
   along the south edge. It is balanced to the mean arrival of the register
-  tree within 50 ps at every corner.
+  tree within 45 ps at every corner, the limit at 909 ps.
 
 As built
 --------
@@ -1303,6 +1306,311 @@ is release 1.1's layout with the D4 change of the write path.
   cells means the change should be redesigned first. D4 took 267 cells in
   the cones of four registers (0.32%).
 
+Speed grade DDR5-8800
+=====================
+
+The block has a second speed grade, DDR5-8800, with core_clk and every
+lane_clk at 1.1 GHz. One layout, built at the faster grade's 909 ps, is signed
+off under both grades, and one RTL serves both. mgmt_clk (4 ns), scan_clk
+(10 ns), the clock uncertainties, the port budgets in ps, the outline and
+every other target are those of DDR5-8000. The functional constraints take
+the period from ``SCRB_GRADE`` (8000 for 1000 ps, 8800 for 909 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - grade
+     - core_clk, lane_clk
+     - corrected data per core cycle
+     - throughput per channel
+   * - DDR5-8000
+     - 1000 ps (1.0 GHz)
+     - 512 bits
+     - 64 GB/s
+   * - DDR5-8800
+     - 909 ps (1.1 GHz)
+     - 512 bits
+     - 70.4 GB/s
+
+What stays in cycles
+--------------------
+
+Every cycle count of the interface stays as it is: read return at n+RL+4,
+PHY write data at n+8, the credits and the queue depths. The demand read
+latency target is 14 core cycles in both grades, which is 14 ns at DDR5-8000
+and 12.7 ns at DDR5-8800. The sizes derived in cycles elsewhere in this plan
+(pipeline stages, redirect queue, training window) therefore hold for both.
+
+Port budgets per grade
+----------------------
+
+The budgets outside the block are fixed in ps, so the faster grade takes its
+91 ps out of the time left inside. The figures below are the period less the
+outside budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - ports
+     - clock
+     - outside, max (ps)
+     - inside at DDR5-8000 (ps)
+     - inside at DDR5-8800 (ps)
+   * - PHY read (``phy_rd_*``)
+     - lane_clk_i
+     - 450 (min 40)
+     - 510
+     - 419
+   * - PHY write (``phy_wr_*``)
+     - core_clk
+     - 500
+     - 470
+     - 379
+   * - front end, in and out
+     - core_clk
+     - 550
+     - 420
+     - 329
+   * - register port
+     - mgmt_clk
+     - 1,600
+     - 2,300
+     - 2,300
+
+The front-end ports are the tightest. Release 1.2's ``fe_req_addr`` output
+used 332 ps inside the block, 3 ps more than DDR5-8800 leaves. The sign-off
+holds the port registers within max(5% of the period, 30 ps) of their
+clock's mean arrival, which is 50 ps at 1000 ps and 45 ps at 909 ps. We aim
+at 15 ps in both.
+
+Elastic-buffer margins per grade
+--------------------------------
+
+The margins of `Start and margins`_ are in entries, and they are the same in
+both grades for a given offset k. The offset itself comes from the PHY's
+lane-to-lane skew, which is given in ps, so the same skew can give a larger k
+at the faster grade. A skew of one period or less keeps k at 1 or less, and
+that bound falls from 1,000 ps to 909 ps. The hold window of MAX_HOLD edges
+shrinks from 2.0 ns to 1.82 ns at depth 6.
+
+For example, a PHY skew of 950 ps gives k = 1 at 1000 ps but k = 2 at 909 ps.
+At depth 6 that lane then sits at distance 5, the upper edge of the window,
+with no whole entry of room upwards.
+
+The PHY's limits in ps are the cycle margins times each grade's period.
+The skew that training always accepts is MAX_HOLD - 1 cycles (see the
+interface specification, section Training).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 24 24 24
+
+   * - EB_DEPTH
+     - grade
+     - skew always accepted (ps)
+     - MAX_HOLD window (ns)
+     - drift down / up for k = 0, 1, 2 (ps)
+   * - 4
+     - DDR5-8000
+     - 0
+     - 1.0
+     - 0 / 1,000; 0 / 0; no room
+   * - 4
+     - DDR5-8800
+     - 0
+     - 0.909
+     - 0 / 909; 0 / 0; no room
+   * - 6
+     - DDR5-8000
+     - 1,000
+     - 2.0
+     - 1,000 / 2,000; 1,000 / 1,000; 1,000 / 0
+   * - 6
+     - DDR5-8800
+     - 909
+     - 1.82
+     - 909 / 1,818; 909 / 909; 909 / 0
+   * - 8
+     - DDR5-8000
+     - 3,000
+     - 4.0
+     - 1,000 / 4,000; 1,000 / 3,000; 1,000 / 2,000
+   * - 8
+     - DDR5-8800
+     - 2,727
+     - 3.64
+     - 909 / 3,636; 909 / 2,727; 909 / 1,818
+
+At the planned depth of 6, a PHY whose lane-to-lane skew stays within one
+period keeps every lane at k = 1 or less, so each lane may drift one period
+either way after a TRAIN: 1,000 ps at DDR5-8000 and 909 ps at DDR5-8800.
+
+SRAM power and IR drop
+----------------------
+
+The SRAM power scales with the clock: 3.0 mW each at 1.0 GHz and 3.3 mW each
+at 1.1 GHz, 30 and 33 mW for the ten macros. Both rest on the requirement's
+assumption, because the fakeram model has no power data. The IR drop limit of
+3% per rail applies at both grades. Scaled by 1.1, the worst SRAM's share of
+the hand estimate in `Power grid and IR drop`_ becomes 8.6 mV, and with the
+logic allowance scaled as well the total becomes 12.9 mV, against 18.9 mV.
+
+Synchronizer resolution
+-----------------------
+
+The resolution time of a two-flop synchronizer is the time its first stage
+has to settle before the second stage samples it: the capture clock's period
+less the first stage's clock to Q, the path to the second stage, the second
+stage's setup and the skew between the two clock pins, with the derates of
+the functional constraints. It is the setup slack of the path between the
+stages plus the clock's setup uncertainty. At 909 ps
+every core_clk and lane_clk synchronizer loses 91 ps, so its MTBF falls by a
+factor of e^(91 ps / tau), tau being the resolution time constant of the
+flip-flop. The kit gives no tau for its flip-flops, so we report the time
+and not the MTBF. The mgmt_clk synchronizers keep their time.
+
+``make sync-resolution`` reads every synchronizer (first stages
+``*_sync.meta*``, and ``stage[0]`` of each ``reset_sync``) at SS under each
+grade's constraints and writes the table ``build/tables/sync_resolution.rst``.
+The figures below were read on release 1.2's routed layout (``eco/6_final``,
+layout sha1 ef31c283a248) with the SS parasitics of its release run (run
+021). The 2.0 layout's figures will replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 8 13 13 13 13
+
+   * - synchronizers
+     - clock
+     - count
+     - DDR5-8000 min (ps)
+     - DDR5-8000 mean (ps)
+     - DDR5-8800 min (ps)
+     - DDR5-8800 mean (ps)
+   * - lane write pointer
+     - core_clk
+     - 80
+     - 789.0
+     - 868.5
+     - 698.0
+     - 777.5
+   * - lane read pointer
+     - lane_clk_i
+     - 80
+     - 860.6
+     - 875.1
+     - 769.6
+     - 784.1
+   * - lane overflow
+     - core_clk
+     - 20
+     - 795.9
+     - 852.0
+     - 704.9
+     - 761.0
+   * - management request
+     - core_clk
+     - 1
+     - 872.6
+     - 872.6
+     - 781.6
+     - 781.6
+   * - management acknowledge, ready, interrupt
+     - mgmt_clk
+     - 3
+     - 3,878.1
+     - 3,878.4
+     - 3,878.1
+     - 3,878.4
+   * - reset, core_clk (core and the core copy of the lane reset)
+     - core_clk
+     - 2
+     - 770.0
+     - 783.7
+     - 679.0
+     - 692.7
+   * - reset, mgmt_clk
+     - mgmt_clk
+     - 1
+     - 3,865.5
+     - 3,865.5
+     - 3,865.5
+     - 3,865.5
+   * - reset, lanes
+     - lane_clk_i
+     - 20
+     - 864.2
+     - 866.0
+     - 773.2
+     - 775.0
+
+Two of the worst paths lose time to placement, and the 2.0 layout should not
+repeat them. The worst write-pointer synchronizer (lane 11, bit 3) carries
+two hold buffers (HB1xp67, 62 ps) between its stages, and its second stage
+is clocked about 40 ps before its first. The two stages of the core copy of
+the lane reset sit 36 um apart, and the inverter between them takes 72 ps.
+
+Closure policy
+--------------
+
+We close timing at 909 ps in this order:
+
+- SLVT first. Release 1.2 used SLVT for 2.4% of its cells, and the limit is
+  28%.
+- Then sizing, placement, and useful skew on named registers.
+- An RTL change may only move logic across existing registers or duplicate
+  it, and never changes a latency.
+
+The SRAM inputs met setup at 1000 ps only because each SRAM clock was
+advanced (see `As built`_), and at 909 ps they miss by about 71 ps. We fix
+those paths with SLVT cells rather than by moving the SRAM clocks back, which
+would add hold cells on the 1,816 SRAM input pins. Closure may add about 500
+um2 of cells, spare cells included, and the final utilization must stay at
+54% or less.
+
+Closure at 909 ps
+-----------------
+
+The closure plan follows from the baseline timing report of the 2.0 layout.
+
+Spare cells
+-----------
+
+The 2.0 layout carries spare cells for metal-only ECOs, placed after scan
+stitching by ``flow/spares.tcl``. There are 27 clusters of 20 cells, 540
+cells in all: 18 on a 50 um grid over the standard-cell rows, and nine beside
+the units whose logic is the likeliest to change (the two write paths, the
+two command queues, the two read paths, the tracker twice and the patrol
+unit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - per cluster
+     - note
+   * - NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO21x1, OA21x2, INVx2, BUFx2
+     - 2 each
+     - RVT
+   * - XOR2x1
+     - 1
+     -
+   * - SDFHx1
+     - 2
+     - clock tied low, out of the scan chains
+   * - TIELOx1
+     - 1
+     - ties every input of the cluster low
+
+A cluster takes 2.52 um2, and the 27 take 68.1 um2 (0.13% of the core), out
+of the 500 um2 allowed for closure. Every spare and its tie net are
+dont_touch, so no repair sizes, buffers or removes them. The spare
+flip-flops are no clock sinks, so a metal-only ECO that uses one must connect
+its CLK to a core_clk leaf and have that leaf timed again.
+
 Estimates and pending figures
 =============================
 
@@ -1334,8 +1642,8 @@ Estimates and pending figures
      - 240 ps, 50 ps
      - fakeram typical-only model with 10% derate, estimate
    * - SRAM power
-     - 3 mW each
-     - the requirement's assumption, estimate
+     - 3.0 mW each at 1.0 GHz, 3.3 mW at 1.1 GHz
+     - the requirement's assumption scaled with the clock, estimate
    * - logic power
      - 100 mW
      - allowance. Sign-off: 105.0 mW in the workload, SRAMs included (run
