@@ -1281,30 +1281,16 @@ less about 410 synchronizer flops), so about 1,000 per chain, balanced within
 Functional ECO
 ==============
 
-A logic change to a signed-off layout is made as a functional ECO on that
-layout's routed database, not by a new layout from synthesis. Release 1.2
-is release 1.1's layout with the D4 change of the write path.
-
-- The base is rebuilt from committed sources, not kept as a file. Release
-  1.1's copies of the four RTL files and the shift constraints that have
-  changed since stay in ``flow/base``, and the base's synthesis and layout
-  stages read them in place of ``rtl/`` and ``constraints/``. The base's
-  final DEF is release 1.1's (sha1 ed15af2ba25f), and the sign-off's
-  ``frozen`` check starts from it.
-- The current RTL is synthesized in full. The endpoints whose logic differs
-  from the base netlist are found by simulating both netlists on the same
-  random values at every register, clock gate, macro and port, and their
-  fan-in cones are copied into the base's final database. The same patch
-  applied to the base netlist is the netlist that the sign-off's
-  equivalence check compares the layout with.
-- Cells that drive nothing once the new cones are connected are removed.
-  New cells are placed near their drivers and loads and legalized with
-  every base cell locked, and only the nets whose pins changed are routed
-  again. Timing repair may size the new cells and buffer the touched nets;
-  hold repair runs only where an end misses.
-- The functional change must stay local: a patch above about 1% of the
-  cells means the change should be redesigned first. D4 took 267 cells in
-  the cones of four registers (0.32%).
+Release 1.2 was release 1.1's layout with the D4 change of the write path,
+made as a functional ECO on release 1.1's routed database. The base was
+rebuilt from committed copies of release 1.1's sources, the current RTL was
+synthesized in full, and the fan-in cones of the endpoints whose logic
+differed were copied into the base's database. The new cells were legalized
+with every base cell locked, and only the touched nets were routed again.
+D4 took 267 cells in the cones of four registers (0.32%). The ECO's scripts
+and the base's sources are no longer in the tree and stay at tag v1.2. The
+2.0 layout is built afresh from ``rtl/`` and carries spare cells for
+metal-only ECOs (see `Spare cells`_).
 
 Speed grade DDR5-8800
 =====================
