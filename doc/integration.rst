@@ -8,7 +8,9 @@ channel's front end on core_clk and to software through a 32-bit register port
 on mgmt_clk. The ports, registers and timing are given in the Firethorn-SCRB
 interface specification, and the design behind them in the implementation
 plan. Here we collect what the top level has to provide and what the front end
-and software have to do.
+and software have to do. One layout serves two speed grades, DDR5-8000 with
+core_clk and the lane clocks at 1.0 GHz and DDR5-8800 at 1.1 GHz (see
+`Speed grades`_).
 
 Clocks and their roots
 ======================
@@ -29,11 +31,11 @@ by case analysis on ``scan_mode``.
      - root (output of the mux)
      - sinks
    * - ``core_clk``
-     - 1.000 ns
+     - 1.000 ns, 0.909 ns at DDR5-8800
      - ``u_core_clock_mux.u_select/Y``
      - most registers, all ten SRAMs, the 80 clock gates
    * - ``lane_clk[i]``
-     - 1.000 ns
+     - as core_clk
      - ``g_lane_clock[i].u_clock_mux.u_select/Y``
      - lane i's pin register, elastic buffer, write pointer and read-pointer
        synchronizer
@@ -66,61 +68,161 @@ Port budgets
 Every port delay counts from the mean arrival of its clock at the block's own
 registers, not from the clock port. The parent balances its clock tree to that
 mean, so the clock's insertion inside the block cancels, and the block keeps
-the registers on its port paths within 50 ps of the mean at every corner
+the registers on its port paths within max(5% of the period, 30 ps) of the
+mean at every corner, 50 ps at DDR5-8000 and 45 ps at DDR5-8800
 (implementation plan, section "Port budgets"). The delays are those of the
 functional and shift constraints (``constraints/func.sdc`` and
 ``constraints/shift.sdc``).
 
+The outside budgets are the same in ps at both grades, so the faster grade
+takes its 91 ps from the time left to the block.
+
 .. list-table::
    :header-rows: 1
-   :widths: 38 14 16 16 16
+   :widths: 34 12 13 13 14 14
 
    * - ports
      - clock
      - outside, max (ps)
      - outside, min (ps)
-     - left to the block (ps)
+     - left to the block, DDR5-8000 (ps)
+     - left to the block, DDR5-8800 (ps)
    * - ``phy_rd_data[32i+31:32i]``, ``phy_rd_valid[i]``
      - lane_clk[i]
      - 450
      - 40
      - 550
+     - 459
    * - ``phy_wr_data``, ``phy_wr_en``
      - core_clk
      - 500
      - 0
      - 500
+     - 409
    * - ``fe_wr_data``, ``fe_wr_valid``, ``fe_cmd_*``, ``fe_req_credit``
      - core_clk
      - 550
      - 0
      - 450
+     - 359
    * - ``fe_rd_*``, ``fe_wr_ready``, ``fe_cmd_credit``, ``fe_req_*`` (out),
        ``fe_ready``
      - core_clk
      - 550
      - 0
      - 450
+     - 359
    * - ``scan_in``, ``scan_out``, ``scan_clk`` in functional mode
      - core_clk
      - 550
      - 0
      - 450
+     - 359
    * - ``mgmt_req``, ``mgmt_we``, ``mgmt_addr``, ``mgmt_wdata``, ``mgmt_ack``,
        ``mgmt_err``, ``mgmt_rdata``, ``mgmt_irq``
      - mgmt_clk
      - 1,600
      - 0
      - 2,400
+     - 2,400
    * - every port in shift mode
      - scan_clk
      - 2,000
      - 0
      - 8,000
+     - 8,000
 
 The reset inputs are asynchronous. Each reaches only its reset synchronizers,
 within 800 ps and with no hold check. ``mgmt_irq`` is a level from a
 synchronizer and can be sampled by the parent on mgmt_clk.
+
+Speed grades
+============
+
+The block is built once, at DDR5-8800, and signed off at both grades. The
+grades differ only in the period of core_clk and of the lane clocks (1,000 ps
+and 909 ps). Every cycle count of the interface stays, so the front end and
+software see the same block. The PHY's limits and the synchronizers'
+resolution time change with the period, as below. Power, IR drop and the hand-off views of each
+grade follow with the 2.0 layout's sign-off runs.
+
+PHY skew and drift
+------------------
+
+Training and the elastic buffers count in lane cycles, and the PHY's skew and
+drift are counted in ps, so the PHY's limits shrink with the period. At
+``EB_DEPTH`` 6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - PHY limit
+     - DDR5-8000
+     - DDR5-8800
+   * - lane-to-lane skew of a subchannel at a TRAIN
+     - 1,000 ps
+     - 909 ps
+   * - drift of a lane between TRAINs, either way
+     - 1,000 ps
+     - 909 ps
+
+A skew within the limit keeps every lane's offset at 1 or less, and such a
+lane has one entry of room each way. A lane with offset 0 has a second entry
+upwards (2,000 or 1,818 ps). A larger skew may still train, because training
+holds an early lane back by up to two cycles, but a lane held by two sits at
+the upper edge of its buffer with no whole entry of room upwards. For
+example, a skew of 950 ps trains with offset 1 at DDR5-8000 and offset 2 at
+DDR5-8800. The interface specification gives the rules (sections Training
+and Lane window).
+
+Synchronizers
+-------------
+
+Every core_clk and lane_clk synchronizer has 91 ps less to resolve at
+DDR5-8800, and its MTBF falls by a factor of e^(91 ps / tau), tau being the
+flip-flop's resolution time constant, which the kit does not give. The
+mgmt_clk synchronizers keep their time. The least resolution time in each
+group, at SS, was read on release 1.2's routed layout with the parasitics of
+its release run (run 021, ``make sync-resolution``). The 2.0 layout's
+figures will replace these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - synchronizers
+     - clock
+     - DDR5-8000 (ps)
+     - DDR5-8800 (ps)
+   * - lane write pointer and overflow
+     - core_clk
+     - 789.0
+     - 698.0
+   * - lane read pointer
+     - lane_clk[i]
+     - 860.6
+     - 769.6
+   * - register request
+     - core_clk
+     - 872.6
+     - 781.6
+   * - register acknowledge, ready, interrupt
+     - mgmt_clk
+     - 3,878.1
+     - 3,878.1
+   * - core reset, core copy of the lane reset
+     - core_clk
+     - 770.0
+     - 679.0
+   * - lane resets
+     - lane_clk[i]
+     - 864.2
+     - 773.2
+   * - management reset
+     - mgmt_clk
+     - 3,865.5
+     - 3,865.5
 
 Front-end checklist
 ===================
@@ -408,27 +510,34 @@ ECOs and spare cells
 --------------------
 
 Release 1.2 changed the logic by an all-layer functional ECO on release 1.1's
-routed database (the write path's redirect hold, design review D4): new
-cells went into free sites with every base cell kept in place, and the
-touched nets were routed again (figures in the README and the run record).
-Release 1.1 carries no spare cells, so a metal-only ECO, which changes only
-the wiring and leaves the base layers as they are, is not possible on it or
-on release 1.2.
+routed database (the write path's redirect hold, design review D4). Neither
+release carries spare cells, so a metal-only ECO, which changes only the
+wiring and leaves the base layers as they are, is not possible on them.
 
-For a derivative that must take metal-only ECOs, we would add spare-cell
-clusters before placement, each of 20 cells: two each of NAND2x1, NOR2x1,
-AOI22x1, OAI22x1, AO21x1, OA21x2, INVx2 and BUFx2, one XOR2x1, two SDFHx1
-and one TIELOx1 that ties every spare input low. A cluster takes 2.5 um2. One
-cluster every 50 um over the standard-cell rows gives 21, and nine more go
-beside the units whose logic is most likely to change: each write path, each
-command queue, each read path's fill port, the tracker (two) and the patrol
-unit. The 30 clusters come to 600 cells and 76 um2, 0.14% of the core, and
-their 60 flip-flops add 60 sinks to the core clock tree. The D4 fix done as
-a metal-only ECO would have needed about ten gates per write path: five
-two-input comparisons of the walk pointer against the tail, an OR tree and
-the new terms of the hold. With one XOR2 in a cluster the comparisons would
-be built from NAND2 and OAI22 cells, so the cluster beside each write path
-and its two nearest grid clusters would have covered it.
+The 2.0 layout carries 27 spare-cell clusters of 20 cells, 540 cells in all:
+18 on a 50 um grid over the standard-cell rows, and nine beside the units
+whose logic is the likeliest to change (the two write paths, the two command
+queues, the two read paths, the tracker twice and the patrol unit). Each
+cluster holds:
+
+- two each of NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO21x1, OA21x2, INVx2 and
+  BUFx2,
+- one XOR2x1,
+- two SDFHx1 scan flip-flops,
+- one TIELOx1.
+
+The cluster's TIELOx1 ties every input of the cluster low, the flip-flops'
+clock pins included, so the spares are no clock sinks and do not switch. The
+spares are out of the scan chains, and they and their tie nets are
+dont_touch, so that no repair sizes, buffers or removes them. A cluster
+takes 2.52 um2, and all 27 take 68.1 um2.
+
+A metal-only ECO that uses a spare flip-flop must connect its CLK to a
+core_clk leaf in place of the tie net, and that leaf and the flip-flop's
+setup and hold are timed again. The flip-flop stays outside the scan chains.
+The D4 fix would have needed about ten gates per write path, which the
+cluster beside each write path and its two nearest grid clusters would
+cover.
 
 Open items
 ----------
