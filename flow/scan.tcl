@@ -237,3 +237,39 @@ proc scan_buffer_ports {count} {
   }
   puts "scan: $buffered scan ports buffered, the outputs behind a gate with scan_mode"
 }
+
+# Port buffering passes over inputs under case analysis, so scan_en and
+# scan_mode, which the constraints hold, get a buffer beside their pins here
+# that takes every load of the port; repair builds their trees behind it.
+proc scan_buffer_controls {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  foreach port {scan_en scan_mode} {
+    set bterm [$block findBTerm $port]
+    set outer [$bterm getNet]
+    set inner [odb::dbNet_create $block "${port}_buffered"]
+    set cell [odb::dbInst_create $block $buffer_master "scan_port_buffer_$port"]
+    set loads 0
+    # The scan outputs' gates are dont_touch, so they are released while
+    # their scan_mode pin moves.
+    foreach iterm [$outer getITerms] {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $inner
+      $load setDoNotTouch $kept
+      incr loads
+    }
+    [$cell findITerm A] connect $outer
+    [$cell findITerm Y] connect $inner
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin] + 2000), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    puts "scan: $port buffered beside its pin in front of $loads loads"
+  }
+}
