@@ -90,6 +90,10 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
 # The ECO stage keeps 3 ps of hold on the extracted routes, the largest gap
 # to sign-off's hold slack on run 011 (shift mode, slow corner).
 export ECO_HOLD_MARGIN = 3
+# It keeps 10 ps of setup too: on run 023's second layout at 909 ps the
+# final report, after fill, read 0.5 ps under the stage's last timing (-0.4
+# against +0.1 ps at SS), and the flow's timer sits a few ps from sign-off's.
+export ECO_SETUP_MARGIN = 10
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
