@@ -19,8 +19,15 @@ set_case_analysis 1 [get_ports scan_mode]
 # constant SE makes a gate's conditional CLK to GCLK arc true, and OpenSTA then
 # drops the unconditional arc, the only one that passes a rising edge, which
 # left every register behind a gate without a clock. The gates' SE stays data,
-# so their clock gating checks on it are timed.
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+# so their clock gating checks on it are timed. The spare flip-flops have SE
+# tied low and take no part in shift.
+set scan_flops {}
+foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+  if {![string match spare_* [get_full_name $cell]]} {
+    lappend scan_flops $cell
+  }
+}
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
