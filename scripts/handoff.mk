@@ -10,10 +10,18 @@ HANDOFF_TIMER ?= openroad -no_splash -threads 1 -exit
 HANDOFF_CORNERS = SS FF
 HANDOFF_SCRIPTS = $(PROJECT_DIR)/scripts
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
-HANDOFF_ENV = HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SPEF) CHECK_DEF=$(HANDOFF_DEF)
+HANDOFF_ENV = HANDOFF_SPEF=$(HANDOFF_SPEF) CHECK_DEF=$(HANDOFF_DEF)
+
+# SPEED GRADES
+# One layout serves both grades. Each grade has its own functional
+# constraints, timing models, budgets and clock insertion in grade_GRADE/;
+# the layout, netlists, parasitics and shift constraints are shared.
+HANDOFF_GRADES = 8000 8800
 
 # Views that are committed under handoff/; the rest stay in the build.
-HANDOFF_COMMITTED = scrb.lef scrb_SS.lib scrb_FF.lib scrb_func.sdc scrb_shift.sdc scrb_budgets.sdc scrb_clock_insertion.tsv
+HANDOFF_GRADE_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),scrb_$(corner).lib) scrb_func.sdc scrb_budgets.sdc scrb_clock_insertion.tsv
+HANDOFF_COMMITTED = scrb.lef scrb_shift.sdc \
+  $(foreach grade,$(HANDOFF_GRADES),$(addprefix grade_$(grade)/,$(HANDOFF_GRADE_VIEWS)))
 HANDOFF_VIEWS = $(HANDOFF_COMMITTED) scrb.gds scrb.v scrb_pg.v scrb_synth.v $(foreach corner,$(HANDOFF_CORNERS),scrb_$(corner).spef)
 
 .PHONY: handoff handoff-commit
@@ -55,62 +63,85 @@ $(HANDOFF_DIR)/scrb_%.spef: $(HANDOFF_SPEF)/%.spef
 # ABSTRACT
 $(HANDOFF_DIR)/scrb.lef $(HANDOFF_DIR)/scrb_pg.v &: $(HANDOFF_SCRIPTS)/handoff_abstract.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
+	$(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF_DIR) $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/abstract.log; exit 1; }
 
 # TIMING MODELS
-# One session a corner, with only that corner's libraries loaded: with both,
-# the fast model took the slow clock-to-output and hid hold at the top. The
-# input driver is left out of the constraints, or its delay would be counted
-# into every arc of the model.
+# One session a grade and corner, with only that corner's libraries loaded:
+# with both, the fast model took the slow clock-to-output and hid hold at the
+# top. The input driver is left out of the constraints, or its delay would be
+# counted into every arc of the model.
 $(HANDOFF_DIR)/model/func.sdc: $(PROJECT_DIR)/constraints/func.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/scrb_%.lib $(HANDOFF_DIR)/insertion_%.tsv $(HANDOFF_DIR)/budgets_%.sdc &: $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_SCRIPTS)/handoff_corner.tcl $(HANDOFF_SPEF)/%.spef
+# $(call handoff_grade_rules,grade)
+define handoff_grade_rules
+$(HANDOFF_DIR)/grade_$(1)/scrb_%.lib $(HANDOFF_DIR)/grade_$(1)/insertion_%.tsv $(HANDOFF_DIR)/grade_$(1)/budgets_%.sdc &: \
+  $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_SCRIPTS)/handoff_corner.tcl $(HANDOFF_SPEF)/%.spef
 	@mkdir -p $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model/func.sdc \
-	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_corner.tcl > $(HANDOFF_LOGS)/corner_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/corner_$*.log; exit 1; }
-	grep -q '^end$$' $(HANDOFF_DIR)/scrb_$*.notes
-	grep -q '^parasitics	1	' $(HANDOFF_DIR)/scrb_$*.notes || { cat $(HANDOFF_DIR)/scrb_$*.notes; exit 1; }
+	$(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF_DIR)/grade_$(1) SCRB_GRADE=$(1) HANDOFF_CORNER=$$* HANDOFF_SDC=$(HANDOFF_DIR)/model/func.sdc \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_corner.tcl > $(HANDOFF_LOGS)/corner_$(1)_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/corner_$(1)_$$*.log; exit 1; }
+	grep -q '^end$$$$' $(HANDOFF_DIR)/grade_$(1)/scrb_$$*.notes
+	grep -q '^parasitics	1	' $(HANDOFF_DIR)/grade_$(1)/scrb_$$*.notes || { cat $(HANDOFF_DIR)/grade_$(1)/scrb_$$*.notes; exit 1; }
+	grep -q '^library (scrb_$(1)_$$*) {$$$$' $(HANDOFF_DIR)/grade_$(1)/scrb_$$*.lib
 
-# CONSTRAINTS FOR THE TOP
-# The committed constraints take each port group's reference from the sign-off's
-# helper, which the top does not have. One session a mode records the register
-# clock pin that the helper chose, and the hand-off copies name it.
-HANDOFF_MODES = func shift
-HANDOFF_REFERENCES = $(HANDOFF_DIR)/reference
-.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REFERENCES)/$(mode).tsv)
+$(HANDOFF_REFERENCES)/func_$(1).tsv: $(PROJECT_DIR)/constraints/func.sdc $(HANDOFF_REFERENCE_INPUTS)
+	$$(call handoff_reference,func,func_$(1),$(1))
 
-$(HANDOFF_REFERENCES)/%.tsv: $(PROJECT_DIR)/constraints/%.sdc $(HANDOFF_SCRIPTS)/handoff_reference.tcl \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scrb_$(corner).spef)
-	@mkdir -p $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_reference.tcl > $(HANDOFF_LOGS)/reference_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/reference_$*.log; exit 1; }
-	grep -q '^end$$' $(HANDOFF_REFERENCES)/$*.notes
-	grep -q '^parasitics	1	' $(HANDOFF_REFERENCES)/$*.notes || { cat $(HANDOFF_REFERENCES)/$*.notes; exit 1; }
-
-$(HANDOFF_DIR)/scrb_%.sdc: $(PROJECT_DIR)/constraints/%.sdc $(HANDOFF_SCRIPTS)/handoff_sdc.tcl $(HANDOFF_REFERENCES)/%.tsv
-	@mkdir -p $(dir $@)
-	tclsh $(HANDOFF_SCRIPTS)/handoff_sdc.tcl $* $< $@ $(filter %.tsv,$^)
+$(HANDOFF_DIR)/grade_$(1)/scrb_func.sdc: $(PROJECT_DIR)/constraints/func.sdc $(HANDOFF_SCRIPTS)/handoff_sdc.tcl $(HANDOFF_REFERENCES)/func_$(1).tsv
+	@mkdir -p $$(dir $$@)
+	tclsh $(HANDOFF_SCRIPTS)/handoff_sdc.tcl func $$< $$@ -grade $(1) $$(filter %.tsv,$$^)
 
 # Both corners give the same budgets; they differ only if a constraint read
 # the corner.
-$(HANDOFF_DIR)/scrb_budgets.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/budgets_$(corner).sdc)
-	cmp $^
-	{ echo "# Generated by make handoff from constraints/func.sdc: each port delay as set, counted from the mean"; \
-	  echo "# insertion of its clock inside the block (scrb_clock_insertion.tsv)"; \
-	  cat $<; } > $@
+$(HANDOFF_DIR)/grade_$(1)/scrb_budgets.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/grade_$(1)/budgets_$(corner).sdc)
+	cmp $$^
+	{ echo "# Generated by make handoff from constraints/func.sdc for the DDR5-$(1) grade: each port delay as set,"; \
+	  echo "# counted from the mean insertion of its clock inside the block (scrb_clock_insertion.tsv)"; \
+	  cat $$<; } > $$@
 
-$(HANDOFF_DIR)/scrb_clock_insertion.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/insertion_$(corner).tsv)
-	{ echo "# Generated by make handoff: clock latency from the port to the registers, ps, on the routed layout with its extracted parasitics"; \
+$(HANDOFF_DIR)/grade_$(1)/scrb_clock_insertion.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/grade_$(1)/insertion_$(corner).tsv)
+	{ echo "# Generated by make handoff for the DDR5-$(1) grade: clock latency from the port to the registers, ps,"; \
+	  echo "# on the routed layout with its extracted parasitics"; \
 	  printf 'clock\tcorner\tregisters\tmin\tmean\tmax\n'; \
-	  cat $^; } > $@
+	  cat $$^; } > $$@
+endef
+
+# CONSTRAINTS FOR THE TOP
+# The committed constraints take each port group's reference from the sign-off's
+# helper, which the top does not have. One session a mode (and grade, for the
+# functional mode) records the register clock pin that the helper chose, and
+# the hand-off copies name it.
+HANDOFF_MODES = func shift
+HANDOFF_REFERENCES = $(HANDOFF_DIR)/reference
+HANDOFF_REFERENCE_INPUTS = $(HANDOFF_SCRIPTS)/handoff_reference.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scrb_$(corner).spef)
+.SECONDARY: $(HANDOFF_REFERENCES)/shift.tsv $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_REFERENCES)/func_$(grade).tsv)
+
+# $(call handoff_reference,mode,table,grade)
+define handoff_reference
+@mkdir -p $(HANDOFF_LOGS)
+$(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_TABLE=$(2) SCRB_GRADE=$(3) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_reference.tcl > $(HANDOFF_LOGS)/reference_$(2).log 2>&1 \
+  || { tail -20 $(HANDOFF_LOGS)/reference_$(2).log; exit 1; }
+grep -q '^end$$' $(HANDOFF_REFERENCES)/$(2).notes
+grep -q '^parasitics	1	' $(HANDOFF_REFERENCES)/$(2).notes || { cat $(HANDOFF_REFERENCES)/$(2).notes; exit 1; }
+endef
+
+# The shift constraints do not depend on the grade.
+$(HANDOFF_REFERENCES)/shift.tsv: $(PROJECT_DIR)/constraints/shift.sdc $(HANDOFF_REFERENCE_INPUTS)
+	$(call handoff_reference,shift,shift,)
+
+$(HANDOFF_DIR)/scrb_shift.sdc: $(PROJECT_DIR)/constraints/shift.sdc $(HANDOFF_SCRIPTS)/handoff_sdc.tcl $(HANDOFF_REFERENCES)/shift.tsv
+	@mkdir -p $(dir $@)
+	tclsh $(HANDOFF_SCRIPTS)/handoff_sdc.tcl shift $< $@ $(filter %.tsv,$^)
+
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_grade_rules,$(grade))))
 
 # MANIFEST
+# Each view is listed with its folder under build/handoff.
 $(HANDOFF_DIR)/MANIFEST.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run, as in make handoff HANDOFF_RUN=LABEL"; exit 1; }
 	{ printf 'run\t%s\ncommit\t%s%s\n' "$(HANDOFF_RUN)" "$$(git -C $(PROJECT_DIR) rev-parse HEAD)" \
@@ -122,60 +153,73 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mv $@.new $@
 	cat $@
 
-# The small views are committed under handoff/ once make handoff has built them.
+# The small views are committed under handoff/, each grade's in its own
+# folder, once make handoff has built them.
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	mkdir -p $(PROJECT_DIR)/handoff
-	cp $^ $(PROJECT_DIR)/handoff/
+	cd $(HANDOFF_DIR) && cp --parents $(HANDOFF_COMMITTED) $(PROJECT_DIR)/handoff/
 
 # HAND-OFF CONSTRAINTS CHECK
-# Each mode and corner is read in a fresh session from the hand-off netlist,
-# parasitics and constraints and the kit's libraries alone, two sessions at a
-# time.
+# Each mode, grade and corner is read in a fresh session from the hand-off
+# netlist, parasitics and constraints and the kit's libraries alone, two
+# sessions at a time.
 HANDOFF_CHECK_DIR = $(BUILD)/checks/handoff_sdc
 HANDOFF_CHECK_LIBS_SS = $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
 HANDOFF_CHECK_LIBS_FF = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(SYNTH_MACRO_LIBS)
-HANDOFF_CHECK_VIEWS = $(addprefix $(HANDOFF_DIR)/,scrb.v $(foreach mode,$(HANDOFF_MODES),scrb_$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),scrb_$(corner).spef))
 
-# $(call handoff_sdc_check,folder with scrb_MODE.sdc,output folder,modes)
+# A session is named by mode and grade, and given as NAME=CONSTRAINTS.
+HANDOFF_CHECK_SESSIONS = $(foreach grade,$(HANDOFF_GRADES),func_$(grade)=$(HANDOFF_DIR)/grade_$(grade)/scrb_func.sdc) \
+  shift=$(HANDOFF_DIR)/scrb_shift.sdc
+HANDOFF_CHECK_VIEWS = $(HANDOFF_DIR)/scrb.v $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(lastword $(subst =, ,$(session)))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scrb_$(corner).spef)
+
+# $(call handoff_sdc_check,output folder,sessions as NAME=CONSTRAINTS)
 define handoff_sdc_check
-rm -rf $(2) && mkdir -p $(2); \
-for mode in $(3); do \
+rm -rf $(1) && mkdir -p $(1); \
+for session in $(2); do \
+  name=$${session%%=*}; constraints=$${session#*=}; \
   $(foreach corner,$(HANDOFF_CORNERS), \
   { HANDOFF_CHECK_LEFS="$(SYNTH_LEFS)" HANDOFF_CHECK_LIBS="$(HANDOFF_CHECK_LIBS_$(corner))" HANDOFF_CHECK_NETLIST=$(HANDOFF_DIR)/scrb.v \
-      HANDOFF_CHECK_SDC=$(1)/scrb_$$mode.sdc HANDOFF_CHECK_SPEF=$(HANDOFF_DIR)/scrb_$(corner).spef HANDOFF_CHECK_REPORT=$(2)/$${mode}_$(corner).setup \
-      $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_sdc_check.tcl > $(2)/$${mode}_$(corner).log 2>&1; \
-    echo $$? > $(2)/$${mode}_$(corner).status; } &) \
+      HANDOFF_CHECK_SDC=$$constraints HANDOFF_CHECK_SPEF=$(HANDOFF_DIR)/scrb_$(corner).spef HANDOFF_CHECK_REPORT=$(1)/$${name}_$(corner).setup \
+      $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/handoff_sdc_check.tcl > $(1)/$${name}_$(corner).log 2>&1; \
+    echo $$? > $(1)/$${name}_$(corner).status; } &) \
   wait; \
 done; \
-tclsh $(HANDOFF_SCRIPTS)/handoff_sdc_judge.tcl $(2) $(foreach mode,$(3),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+tclsh $(HANDOFF_SCRIPTS)/handoff_sdc_judge.tcl $(1) \
+  $(foreach session,$(2),$(foreach corner,$(HANDOFF_CORNERS),$(firstword $(subst =, ,$(session)))_$(corner)))
 endef
 
 .PHONY: handoff-sdc-check handoff-sdc-check-bad
 
 handoff-sdc-check: $(HANDOFF_CHECK_VIEWS)
-	@$(call handoff_sdc_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR),$(HANDOFF_MODES))
+	@$(call handoff_sdc_check,$(HANDOFF_CHECK_DIR),$(HANDOFF_CHECK_SESSIONS))
 
-# The bad case drops the front end's input delays from a copy of the functional
-# constraints: the check must fail and name those inputs. The register inputs
-# that they feed then have no arrival, so these endpoints may fail as well.
+# The bad case drops the front end's input delays from a copy of each grade's
+# functional constraints: the check must fail and name those inputs. The
+# register inputs that they feed then have no arrival, so these endpoints may
+# fail as well.
 HANDOFF_CHECK_BAD_DIR = $(BUILD)/checks/bad/handoff_sdc
 
 handoff-sdc-check-bad: $(HANDOFF_CHECK_VIEWS)
 	@rm -rf $(HANDOFF_CHECK_BAD_DIR) && mkdir -p $(HANDOFF_CHECK_BAD_DIR)/sdc
-	@sed -f $(PROJECT_DIR)/tests/cases/handoff_drop_fe_inputs.sed $(HANDOFF_DIR)/scrb_func.sdc > $(HANDOFF_CHECK_BAD_DIR)/sdc/scrb_func.sdc
-	@! cmp -s $(HANDOFF_DIR)/scrb_func.sdc $(HANDOFF_CHECK_BAD_DIR)/sdc/scrb_func.sdc \
-	  || { echo "handoff-sdc-check-bad: the edit changed nothing"; exit 1; }
-	@$(call handoff_sdc_check,$(HANDOFF_CHECK_BAD_DIR)/sdc,$(HANDOFF_CHECK_BAD_DIR)/run,func) \
+	@for grade in $(HANDOFF_GRADES); do \
+	  sed -f $(PROJECT_DIR)/tests/cases/handoff_drop_fe_inputs.sed $(HANDOFF_DIR)/grade_$$grade/scrb_func.sdc \
+	    > $(HANDOFF_CHECK_BAD_DIR)/sdc/scrb_func_$$grade.sdc; \
+	  ! cmp -s $(HANDOFF_DIR)/grade_$$grade/scrb_func.sdc $(HANDOFF_CHECK_BAD_DIR)/sdc/scrb_func_$$grade.sdc \
+	    || { echo "handoff-sdc-check-bad: the edit changed nothing in grade $$grade"; exit 1; }; \
+	done
+	@$(call handoff_sdc_check,$(HANDOFF_CHECK_BAD_DIR)/run,$(foreach grade,$(HANDOFF_GRADES),func_$(grade)=$(HANDOFF_CHECK_BAD_DIR)/sdc/scrb_func_$(grade).sdc)) \
 	  > $(HANDOFF_CHECK_BAD_DIR)/judge.log; status=$$?; \
 	  cat $(HANDOFF_CHECK_BAD_DIR)/judge.log; \
 	  [ $$status -ne 0 ] || { echo "handoff-sdc-check-bad: the check passed a copy without the front end's input delays"; exit 1; }; \
 	  grep -q '^handoff-sdc-check: failed$$' $(HANDOFF_CHECK_BAD_DIR)/judge.log || { echo "handoff-sdc-check-bad: no verdict"; exit 1; }; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    unconstrained=$(HANDOFF_CHECK_BAD_DIR)/run/func_$$corner.unconstrained; \
-	    grep -q "^handoff-sdc-check: FAIL func $$corner: " $(HANDOFF_CHECK_BAD_DIR)/judge.log \
-	      && grep -q '^input	fe_' $$unconstrained && ! grep -v -e '^input	fe_' -e '^endpoint	' $$unconstrained \
-	      || { echo "handoff-sdc-check-bad: func $$corner did not fail on the front end's inputs alone"; exit 1; }; \
+	  for grade in $(HANDOFF_GRADES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      unconstrained=$(HANDOFF_CHECK_BAD_DIR)/run/func_$${grade}_$$corner.unconstrained; \
+	      grep -q "^handoff-sdc-check: FAIL func $$grade $$corner: " $(HANDOFF_CHECK_BAD_DIR)/judge.log \
+	        && grep -q '^input	fe_' $$unconstrained && ! grep -v -e '^input	fe_' -e '^endpoint	' $$unconstrained \
+	        || { echo "handoff-sdc-check-bad: func $$grade $$corner did not fail on the front end's inputs alone"; exit 1; }; \
+	    done; \
 	  done; \
 	  ! grep '^  ' $(HANDOFF_CHECK_BAD_DIR)/judge.log \
 	    | grep -v -e '^  [0-9]* inputs without input delay or exception: fe_' -e '^  [0-9]* endpoints without a check or bound: ' \
@@ -194,7 +238,7 @@ handoff-sdc-check-bad-shift: $(HANDOFF_CHECK_VIEWS)
 	@sed -f $(PROJECT_DIR)/tests/cases/shift_scan_en_port.sed $(HANDOFF_DIR)/scrb_shift.sdc > $(HANDOFF_CHECK_BAD_SHIFT_DIR)/sdc/scrb_shift.sdc
 	@! cmp -s $(HANDOFF_DIR)/scrb_shift.sdc $(HANDOFF_CHECK_BAD_SHIFT_DIR)/sdc/scrb_shift.sdc \
 	  || { echo "handoff-sdc-check-bad-shift: the edit changed nothing"; exit 1; }
-	@$(call handoff_sdc_check,$(HANDOFF_CHECK_BAD_SHIFT_DIR)/sdc,$(HANDOFF_CHECK_BAD_SHIFT_DIR)/run,shift) \
+	@$(call handoff_sdc_check,$(HANDOFF_CHECK_BAD_SHIFT_DIR)/run,shift=$(HANDOFF_CHECK_BAD_SHIFT_DIR)/sdc/scrb_shift.sdc) \
 	  > $(HANDOFF_CHECK_BAD_SHIFT_DIR)/judge.log; status=$$?; \
 	  cat $(HANDOFF_CHECK_BAD_SHIFT_DIR)/judge.log; \
 	  [ $$status -ne 0 ] || { echo "handoff-sdc-check-bad-shift: the check passed a copy that holds scan_en at its port"; exit 1; }; \

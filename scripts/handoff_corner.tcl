@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] check_common.tcl]
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 set corner $::env(HANDOFF_CORNER)
+set grade $::env(SCRB_GRADE)
 set out [file normalize $::env(HANDOFF_OUT)]
 set spef [file join $::env(HANDOFF_SPEF) $corner.spef]
 file mkdir $out
@@ -73,7 +74,9 @@ if {![llength $::port_delays]} {
 report_checks -path_delay max -format end > /dev/null
 
 # TIMING MODEL
-write_timing_model -library_name scrb_$corner -cell_name scrb $out/scrb_$corner.lib
+# The library is named by grade and corner, so that a top that reads the
+# models of both grades can tell them apart.
+write_timing_model -library_name scrb_${grade}_$corner -cell_name scrb $out/scrb_$corner.lib
 
 # CLOCK INSERTION
 # Latency from the clock port to each register's clock pin, midway between

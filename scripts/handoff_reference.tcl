@@ -3,10 +3,11 @@ source [file join [file dirname [info script]] check_common.tcl]
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 set mode $::env(HANDOFF_MODE)
+set name [check_setting HANDOFF_TABLE $mode]
 set corners $::env(HANDOFF_CORNERS)
 set out [file normalize $::env(HANDOFF_OUT)]
 file mkdir $out/reference
-set ::check_figures [open $out/reference/$mode.notes w]
+set ::check_figures [open $out/reference/$name.notes w]
 
 # DESIGN
 # Both corners are timed in one session, as the flow does after the clock
@@ -72,7 +73,7 @@ if {![dict size $::references]} {
 # registers at each corner, both midway between early and late, in ps. The
 # sinks are those that the helper averages.
 set sinks [::clock_arrival::latencies [::clock_arrival::macros]]
-set table [open $out/reference/$mode.tsv w]
+set table [open $out/reference/$name.tsv w]
 foreach clock [lsort -dictionary [dict keys $::references]] {
   set pins [dict get $::references $clock]
   if {[dict size $pins] != 1} {

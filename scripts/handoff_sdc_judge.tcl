@@ -181,8 +181,11 @@ proc judge {directory session} {
   list $problems $counts
 }
 
+# A session is named MODE_CORNER or MODE_GRADE_CORNER.
 foreach session $sessions {
-  lassign [split $session _] mode corner
+  set words [split $session _]
+  set corner [lindex $words end]
+  set mode [join [lrange $words 0 end-1]]
   lassign [judge $directory $session] problems counts
   if {[llength $problems]} {
     incr failed
