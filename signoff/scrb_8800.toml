@@ -22,3 +22,18 @@ vars = { SCRB_GRADE = "8800" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# HAND-OFF VIEWS
+# This grade's functional constraints, timing models, budgets and clock
+# insertion; the shared views are named in scrb_common.toml.
+[[rebuilt]]
+committed = "handoff/grade_8800/scrb_*.lib"
+built = "build/handoff/grade_8800/scrb_*.lib"
+
+[[rebuilt]]
+committed = "handoff/grade_8800/scrb_*.sdc"
+built = "build/handoff/grade_8800/scrb_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/grade_8800/scrb_clock_insertion.tsv"
+built = "build/handoff/grade_8800/scrb_clock_insertion.tsv"

@@ -1,8 +1,8 @@
 # The parts of the sign-off that both speed grades share: the macros, the
-# scan step, the crossings, the hand-off views and the faults. Each grade's
-# configuration (scrb.toml for DDR5-8000, scrb_8800.toml for DDR5-8800)
-# includes it beside its locked limits, and names the layout, its design
-# description and its modes with the grade.
+# scan step, the crossings, the shared hand-off views and the faults. Each
+# grade's configuration (scrb.toml for DDR5-8000, scrb_8800.toml for
+# DDR5-8800) includes it beside its locked limits, and names the layout, its
+# design description, its modes and its own hand-off views with the grade.
 
 # MACROS
 [[macro]]
@@ -84,21 +84,15 @@ reason = "the response's fields are held from before the acknowledge level's ris
 
 # HAND-OFF VIEWS
 # Committed under handoff/ by make handoff-commit; make handoff writes them again.
+# These serve both grades; each grade's own views, in handoff/grade_GRADE/,
+# are named in its configuration.
 [[rebuilt]]
 committed = "handoff/scrb.lef"
 built = "build/handoff/scrb.lef"
 
 [[rebuilt]]
-committed = "handoff/scrb_*.lib"
-built = "build/handoff/scrb_*.lib"
-
-[[rebuilt]]
-committed = "handoff/scrb_*.sdc"
-built = "build/handoff/scrb_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/scrb_clock_insertion.tsv"
-built = "build/handoff/scrb_clock_insertion.tsv"
+committed = "handoff/scrb_shift.sdc"
+built = "build/handoff/scrb_shift.sdc"
 
 # FAULTS
 [[fault]]
