@@ -344,6 +344,9 @@ run on that build (run 018); the manifest is in the run record "017 and 018
 Release 1.1".
 The manifest in ``build/handoff`` gives each view's size and SHA-256, the
 commit and the run.
+The functional constraints, timing models, budgets and clock insertion are
+made for each speed grade and stand in ``grade_8000/`` and ``grade_8800/``
+(``grade_GRADE`` below). The other views serve both grades.
 
 .. list-table::
    :header-rows: 1
@@ -359,13 +362,13 @@ commit and the run.
      - synthesized netlist
    * - ``scrb.lef``
      - abstract, 405.54 x 135 um
-   * - ``scrb_SS.lib``, ``scrb_FF.lib``
-     - timing models, library names ``scrb_SS`` and ``scrb_FF``
-   * - ``scrb_func.sdc``, ``scrb_shift.sdc``
+   * - ``grade_GRADE/scrb_SS.lib``, ``grade_GRADE/scrb_FF.lib``
+     - timing models, library names ``scrb_GRADE_SS`` and ``scrb_GRADE_FF``
+   * - ``grade_GRADE/scrb_func.sdc``, ``scrb_shift.sdc``
      - the block's constraints in each mode, reading no other file
-   * - ``scrb_budgets.sdc``
+   * - ``grade_GRADE/scrb_budgets.sdc``
      - the functional port delays alone, against each clock's mean insertion
-   * - ``scrb_clock_insertion.tsv``
+   * - ``grade_GRADE/scrb_clock_insertion.tsv``
      - insertion of each clock at SS and FF
    * - ``scrb_SS.spef``, ``scrb_FF.spef``
      - extracted parasitics
