@@ -27,5 +27,5 @@ set worst [lindex [find_timing_paths -path_delay max -to $sram_inputs -group_pat
 if {$worst eq ""} {
   error "no timed path into an SRAM input"
 }
-puts [format "failing_paths: worst setup slack into %d SRAM inputs %.1f ps, %s to %s" [llength $sram_inputs] \
-  [expr {[$worst slack] * 1e12}] [get_full_name [$worst startpoint]] [get_full_name [[$worst vertex] pin]]]
+puts [format "failing_paths: worst setup slack into %d SRAM inputs %.1f ps, at %s" [llength $sram_inputs] \
+  [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]
