@@ -4,7 +4,9 @@
 SHELL := /bin/bash
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(PROJECT_DIR)/build
+# DDR5-8000 and DDR5-8800: one layout, built at the faster grade, judged under both.
 CONFIG := signoff/scrb.toml
+CONFIG_8800 := signoff/scrb_8800.toml
 SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
@@ -13,7 +15,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/tables.mk
 
-.PHONY: help ci ci-function ci-early model signoff signoff-command clean
+.PHONY: help ci ci-function ci-function-8800 ci-early model signoff signoff-command clean
 
 help:
 	@echo "make ci          the landing checks (function sign-off, flow through global placement, equivalence, early sign-off, floorplan check)"
@@ -35,8 +37,12 @@ ci:
 ci-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
 
+# The bench again at the DDR5-8800 grade's period.
+ci-function-8800:
+	signoff run $(CONFIG_8800) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-function-8800
+
 ci-early: early-def
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/ci-early
+	signoff run $(CONFIG_8800) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/ci-early
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -63,8 +69,14 @@ signoff: final
 	$(MAKE) --no-print-directory lane-phase-report LANE_PHASE_RUN=$(RUN) || status=1; \
 	exit $$status
 
+# Both grades' configurations, one after the other: a whole run takes most of
+# the machine's memory. The DDR5-8800 run goes first, since the own checks and
+# tables read its parasitics.
 signoff-command:
-	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/scrb
+	@status=0; \
+	signoff run $(CONFIG_8800) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/scrb_8800 || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/scrb || status=1; \
+	exit $$status
 
 # MODELS
 model:

@@ -8,7 +8,7 @@ CHECKS_PROJECT := $(abspath $(CHECKS_DIR)/..)
 # gets placement estimates, which fail their parasitics item.
 CHECK_OUT ?= $(CHECKS_PROJECT)/build/checks
 CHECK_DEF ?= $(FINAL_RESULTS)/6_final.def
-CHECK_SPEF ?= $(wildcard $(CHECKS_PROJECT)/build/signoff/scrb/parasitics)
+CHECK_SPEF ?= $(wildcard $(CHECKS_PROJECT)/build/signoff/scrb_8800/parasitics)
 CHECK_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 CHECK_SCAN_REPORT ?= $(FLOW_LOGS)/3_3_place_gp.log
 CHECK_THREADS ?= 1

@@ -44,6 +44,7 @@ function_pid=$!
 step flow make --no-print-directory ci-flow
 step equiv make --no-print-directory equiv
 step early make --no-print-directory ci-early
+step function-8800 make --no-print-directory ci-function-8800
 
 start=$SECONDS
 if wait "$function_pid"; then

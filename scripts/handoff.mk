@@ -255,7 +255,7 @@ handoff-sdc-check-bad-shift: $(HANDOFF_CHECK_VIEWS)
 
 # LANE PHASE REPORT
 # The table of the bench's phase sweep, from the logs of a sign-off run.
-LANE_PHASE_BENCH ?= $(BUILD)/signoff/scrb/bench
+LANE_PHASE_BENCH ?= $(BUILD)/signoff/scrb_8800/bench
 LANE_PHASE_RUN ?= $(HANDOFF_RUN)
 
 .PHONY: lane-phase-report lane-phase-report-bad

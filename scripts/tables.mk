@@ -6,10 +6,10 @@ TABLES_PROJECT := $(abspath $(TABLES_DIR)/..)
 # results, the parasitics folder of its sign-off run (SS.spef and FF.spef) and
 # that run's power folder. Each folder's report.json lies one folder up.
 TABLE_RESULTS ?= $(FINAL_RESULTS)
-TABLE_PARASITICS ?= $(TABLES_PROJECT)/build/signoff/scrb/parasitics
-TABLE_POWER ?= $(TABLES_PROJECT)/build/signoff/scrb/power
+TABLE_PARASITICS ?= $(TABLES_PROJECT)/build/signoff/scrb_8800/parasitics
+TABLE_POWER ?= $(TABLES_PROJECT)/build/signoff/scrb_8800/power
 TABLE_CONSTRAINTS ?= $(TABLES_PROJECT)/constraints
-TABLE_SIGNOFF_CONFIG ?= $(TABLES_PROJECT)/$(CONFIG)
+TABLE_SIGNOFF_CONFIG ?= $(TABLES_PROJECT)/$(CONFIG_8800)
 TABLE_OUT ?= $(TABLES_PROJECT)/build/tables
 TABLE_JOBS ?= 4
 TABLE_TIMER ?= $(LAYOUT_TOOL) -threads 1 -exit
