@@ -71,7 +71,7 @@ FLOW_STAGE_SECTION_place = 1,/^\# CLOCK TREE/
 FLOW_STAGE_SECTION_cts = /^\# CLOCK TREE/,/^\# ROUTING/
 FLOW_STAGE_SECTION_route = /^\# ROUTING/,/^\# FINISHING/
 FLOW_STAGE_SECTION_final = /^\# FINISHING/,$$
-FLOW_STAGE_SCRIPTS_place = floorplan.tcl pdn.tcl pins.tcl regions.tcl scan.tcl scan_swap.tcl place.tcl
+FLOW_STAGE_SCRIPTS_place = floorplan.tcl pdn.tcl pins.tcl regions.tcl scan.tcl scan_swap.tcl place.tcl spares.tcl
 # The shift constraints first act in the clock tree stage's repair.
 FLOW_STAGE_SCRIPTS_cts = cts_pre.tcl cts_post.tcl clock_balance.tcl scan_order.tcl modes.tcl ../constraints/shift.sdc
 FLOW_STAGE_SCRIPTS_route = $(notdir $(wildcard $(FLOW_DIR)/route_*.tcl))

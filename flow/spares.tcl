@@ -4,12 +4,15 @@
 # one more beside each unit whose logic is the likeliest to change. Each
 # cluster holds 20 cells: two each of NAND2x1, NOR2x1, AOI22x1, OAI22x1,
 # AO21x1, OA21x2, INVx2 and BUFx2, one XOR2x1, two SDFHx1 and the TIELOx1 that
-# ties every input of the cluster low, the flip-flops' clocks included, so
-# that the spares are no clock sinks and stay out of the scan chains (which
-# are stitched before this runs). Cells and tie nets are dont_touch, so that
-# no repair sizes, buffers or removes them; the detailed placer legalizes them
-# where they are put. Sourced after global placement and scan stitching,
-# inside the flow's hook procedure, so the settings are global.
+# ties every data input of the cluster low. The spare flip-flops are clocked
+# by core_clk from the tree's root net, so that the tree builder gives them a
+# leaf and the sign-off finds every register clocked; they stay out of the
+# scan chains, which are stitched before this runs. The other spare cells and
+# the tie nets are dont_touch, so that no repair sizes, buffers or removes
+# them; the flip-flops are left free, since a dont_touch sink stops the tree
+# builder. The detailed placer legalizes every cell where it is put. Sourced
+# after global placement and scan stitching, inside the flow's hook
+# procedure, so the settings are global.
 
 set ::spare_cells {
   NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2
@@ -27,7 +30,7 @@ set ::spare_units {
   "u_tracker." "u_tracker." "u_patrol."
 }
 
-proc spare_cluster {block name x y} {
+proc spare_cluster {block name x y clock} {
   global spare_cells spare_tie
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -45,7 +48,11 @@ proc spare_cluster {block name x y} {
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
-        $iterm connect $net
+        if {[$mterm getSigType] eq "CLOCK"} {
+          $iterm connect $clock
+        } else {
+          $iterm connect $net
+        }
       }
       lappend insts $inst
     }
@@ -53,7 +60,9 @@ proc spare_cluster {block name x y} {
   foreach inst $insts {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
+    if {![[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
+    }
   }
   $net setDoNotTouch 1
   return [llength $insts]
@@ -83,12 +92,15 @@ proc spare_clusters {} {
   set y1 [expr {[$core yMax] / double($dbu)}]
   set clusters 0
   set cells 0
+  set root [$block findInst u_core_clock_mux.u_select]
+  if {$root eq "NULL"} { error "spares: no core clock multiplexer" }
+  set clock [[$root findITerm Y] getNet]
 
   # GRID
   for {set y [expr {$y0 + $spare_pitch / 2}]} {$y < $y1} {set y [expr {$y + $spare_pitch}]} {
     for {set x [expr {$x0 + $spare_pitch / 2}]} {$x < $x1} {set x [expr {$x + $spare_pitch}]} {
       if {[spare_on_macro $block [expr {$x * $dbu}] [expr {$y * $dbu}] $dbu]} continue
-      incr cells [spare_cluster $block "spare_$clusters" $x $y]
+      incr cells [spare_cluster $block "spare_$clusters" $x $y $clock]
       puts [format "spares: cluster spare_%d on the grid at (%.1f, %.1f) um" $clusters $x $y]
       incr clusters
     }
@@ -118,7 +130,7 @@ proc spare_clusters {} {
     dict set seen $prefix $cx
     set x [expr {$cx / $dbu}]
     set y [expr {$cy / $dbu}]
-    incr cells [spare_cluster $block "spare_$clusters" $x $y]
+    incr cells [spare_cluster $block "spare_$clusters" $x $y $clock]
     puts [format "spares: cluster spare_%d beside %s at (%.1f, %.1f) um" $clusters $prefix $x $y]
     incr clusters
   }

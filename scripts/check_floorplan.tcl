@@ -323,11 +323,14 @@ if {[llength $lengths] == $count} {
 }
 
 # SPARE CELLS
-# Each spare cell (spare_*) is out of the chains, every input of it, a
-# flip-flop's clock included, is tied low by its cluster's tie cell, and each
-# cluster is whole. The DEF does not carry dont_touch, so that is not read.
+# Each spare cell (spare_*) is out of the chains, every data input of it is
+# tied low by its cluster's tie cell, each spare flip-flop's clock is on the
+# core clock's net, and each cluster is whole. The DEF does not carry
+# dont_touch, so that is not read.
 set spares 0
 set spare_ties 0
+set core_clock [[[$block findInst u_core_clock_mux.u_select] findITerm Y] getNet]
+set core_clock [expr {$core_clock eq "NULL" ? "" : [$core_clock getName]}]
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
   incr spares
@@ -337,6 +340,12 @@ foreach inst [$block getInsts] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
     set net [$iterm getNet]
+    if {[$mterm getSigType] eq "CLOCK"} {
+      if {$net eq "NULL" || [$net getName] ne $core_clock} {
+        fail "spare cell [$inst getName] clock [$mterm getName] is not on the core clock's net"
+      }
+      continue
+    }
     set tied 0
     if {$net ne "NULL"} {
       foreach other [$net getITerms] {
