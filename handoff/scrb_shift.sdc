@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 # Each port group's delays count from its clock's arrival at the register
 # clock pin nearest the mean arrival over the clock's registers, with the
 # latency of that pin and the mean as taken on the routed layout.
-# scan_clk at g_subchannel[0].u_write_path.g_beat[1].beat_data[225]$_DFF_P_/CLK: 251.6/156.7 ps at SS/FF, register mean 251.6/156.7 ps
-set reference_pin(scan_clk) {g_subchannel[0].u_write_path.g_beat[1].beat_data[225]$_DFF_P_/CLK}
+# scan_clk at g_subchannel[0].u_cmd_queue.cycle[2]$_DFF_P_/CLK: 258.7/159.6 ps at SS/FF, register mean 258.8/159.5 ps
+set reference_pin(scan_clk) {g_subchannel[0].u_cmd_queue.cycle[2]$_DFF_P_/CLK}
 
 # MODE
 # Scan shift: every clock multiplexer passes scan_clk, which so clocks all
@@ -28,8 +28,15 @@ set_case_analysis 1 [get_ports scan_mode]
 # constant SE makes a gate's conditional CLK to GCLK arc true, and OpenSTA then
 # drops the unconditional arc, the only one that passes a rising edge, which
 # left every register behind a gate without a clock. The gates' SE stays data,
-# so their clock gating checks on it are timed.
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+# so their clock gating checks on it are timed. The spare flip-flops have SE
+# tied low and take no part in shift.
+set scan_flops {}
+foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+  if {![string match spare_* [get_full_name $cell]]} {
+    lappend scan_flops $cell
+  }
+}
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
