@@ -1,7 +1,8 @@
 # DDR5-8800 grade: core_clk and every lane clock at 1.1 GHz (909 ps); every
 # other figure is the DDR5-8000 grade's (implementation plan, Speed grade
-# DDR5-8800). design_8800.json is design.json with the clocks' periods of
-# this grade, written by make design-8800.
+# DDR5-8800). design_8800.json is design.json with core_clk and the lane
+# clocks at 0.908 ns, written by make design-8800 (the Makefile says why not
+# 0.909 ns); the constraints time the grade at 909 ps.
 include = ["signoff/scrb_8800.limits.toml", "signoff/scrb_common.toml"]
 design = "design_8800.json"
 patience = 3
