@@ -1550,7 +1550,8 @@ We close timing at 909 ps in this order:
   it, and never changes a latency.
 
 The SRAM inputs met setup at 1000 ps only because each SRAM clock was
-advanced (see `As built`_), and at 909 ps they miss by about 71 ps. We fix
+advanced (see `As built`_), and at 909 ps they were estimated to miss by
+about 71 ps (run 022 measured -15.7 ps on release 1.2's layout). We fix
 those paths with SLVT cells rather than by moving the SRAM clocks back, which
 would add hold cells on the 1,816 SRAM input pins. Closure may add about 500
 um2 of cells, spare cells included, and the final utilization must stay at
@@ -1559,7 +1560,42 @@ um2 of cells, spare cells included, and the final utilization must stay at
 Closure at 909 ps
 -----------------
 
-The closure plan follows from the baseline timing report of the 2.0 layout.
+Release 1.2's layout, timed at 909 ps before any change (run 022), misses
+setup at SS on 137 endpoints by up to 40.6 ps (1,264 ps in all), and TT, FF,
+hold and shift pass. The misses lie in the tracker (77), the two write paths
+(46), the two command queues (9), the patrol unit (3), one deskew and one
+elastic-buffer read. On 132 of them the launch clock arrives 5 to 72 ps
+after the capture clock, more than the miss: release 1.2's tree spent that
+offset where 1000 ps left room. Their data paths are deep (2 to 27 cells,
+16.5 in the median) but short (90 um of wire in the median), and none starts
+or ends at a port. The worst path into an SRAM input is at -15.7 ps, not the
+-71 ps estimated, and the request port's ``fe_req_addr`` outputs miss by
+2.7 ps at most.
+
+No path calls for RTL, so the 2.0 layout is built afresh at 909 ps from the
+same RTL, and each step meets the grade's period:
+
+- Synthesis at 909 ps (its estimate of the layout meets it with 1 ps to
+  spare).
+- The regions, SRAM row, pins and port-register placement of release 1.2.
+  The request port's outputs come from registers with nothing after them
+  but the inverter that the QN-only scan flip-flop needs and the port's
+  buffer.
+- Setup repair with threshold swaps ahead of upsizing at placement, after
+  the tree and on the global routes. SLVT stays the repair's choice, path
+  by path; the 2.0 layout uses it for 4.5% of its 98,000 standard cells
+  (about 4,400, against 2.4% in release 1.2 and the limit of 28%).
+- The clock trees as in release 1.2: the tree builder bounded at 40 ps of
+  skew from the clock multiplexer, the SRAMs hung on the register tree with
+  their clocks advanced, the lane and management trees delayed to the core
+  tree's latency. No register gets useful skew by hand, so the trees keep
+  the 80 ps target without exceptions.
+- The routed ECO stage keeps 10 ps of setup at SS and 3 ps of hold on the
+  extracted routes.
+
+Area stays inside the outline: the 2.0 layout fills 51.7% of the core when
+placed and 52.7% when routed (release 1.2: 51.6% and 52.8%), spare cells
+included.
 
 Spare cells
 -----------
