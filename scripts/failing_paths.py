@@ -3,7 +3,8 @@
 
 Usage: failing_paths.py PATHS_JSON RUN_LABEL OUT_RST
 
-Each endpoint's worst path gets one cause, the first of these that holds:
+Each failing endpoint's worst path gets one cause, the first of these that
+holds (a path that meets is marked so):
 port (it starts or ends at a port), SRAM (an SRAM pin on the path), clock
 (the capture clock arrives earlier than the launch clock by more than the
 miss, so balanced clocks would meet it), wire and placement (the path's
@@ -72,7 +73,9 @@ def analyse(check):
     data = source[-1]["arrival"] - source[0]["arrival"] if source else 0.0
     start, end = check["startpoint"], check["endpoint"]
     skew = launch - capture
-    if "/" not in start or "/" not in end:
+    if slack >= 0:
+        cause = "meets"
+    elif "/" not in start or "/" not in end:
         cause = "port"
     elif sram or "fakeram" in check["target_clock_path"][-1].get("cell", ""):
         cause = "SRAM"
