@@ -338,10 +338,9 @@ Hand-off
 
 The views for the top are built by ``make handoff HANDOFF_RUN=LABEL`` from
 the final layout and the flow's extraction of it, and the small ones are kept
-in ``handoff/`` (see its README). The figures in this section come from run
-017, the build of release 1.1 from a clean checkout, and from the release
-run on that build (run 018); the manifest is in the run record "017 and 018
-Release 1.1".
+in ``handoff/`` (see its README). The figures in this section come from the
+2.0 layout of run 023 (final DEF sha1 ddacb0d50ef5) and its sign-off runs
+under both grades.
 The manifest in ``build/handoff`` gives each view's size and SHA-256, the
 commit and the run.
 The functional constraints, timing models, budgets and clock insertion are
@@ -424,27 +423,29 @@ from the mean, so the top balances its tree to it.
      - FF min / mean / max (ps)
      - FF mean / SS mean
    * - ``core_clk``
-     - 19,365
-     - 227.9 / 241.7 / 270.1
-     - 138.9 / 150.2 / 167.5
-     - 0.62
+     - 19,420
+     - 195.9 / 213.7 / 254.5
+     - 124.5 / 136.4 / 157.7
+     - 0.64
    * - ``lane_clk[0]``
      - 257
-     - 84.3 / 85.4 / 86.1
-     - 48.5 / 51.5 / 52.4
-     - 0.60
+     - 76.6 / 78.0 / 79.0
+     - 46.1 / 49.6 / 50.8
+     - 0.64
    * - ``lane_clk[1]`` to ``lane_clk[19]``
      - 257 to 259
-     - 84.3 to 89.9 (mean)
-     - 50.6 to 54.5 (mean)
-     - 0.60
-   * - ``mgmt_clk``
-     - 97
-     - 79.3 / 80.4 / 81.1
-     - 48.2 / 50.3 / 51.0
+     - 74.3 to 84.5 (mean)
+     - 47.3 to 52.9 (mean)
      - 0.63
+   * - ``mgmt_clk``
+     - 98
+     - 71.7 / 72.7 / 73.2
+     - 45.8 / 48.5 / 49.0
+     - 0.67
 
-The table of every clock is ``scrb_clock_insertion.tsv``. The clock tree
+The table of every clock is ``grade_GRADE/scrb_clock_insertion.tsv``; the
+two grades' tables are equal, since insertion does not depend on the
+period. The clock tree
 check of the same run reports a larger insertion, because it takes the
 latest arrival at any sink, the SRAMs included, with the port's driver. In
 release 1.0 each lane tree carried about 190 ps of buffers at its root to
@@ -455,9 +456,8 @@ about 87 ps at SS.
 ``scan_clk`` reaches every register through one tree inside the block: its
 input buffer at the pin, a trunk along the south edge and a padded tap to each
 clock multiplexer. In shift mode the registers behind each multiplexer are
-clocked, on average, 294.7 to 316.0 ps after the pin at SS and 168.3 to
-189.7 ps at FF (the project's scan-clock check on run 016's layout, which run
-017 rebuilt).
+clocked, on average, 261.8 to 291.1 ps after the pin at SS and 155.3 to
+176.8 ps at FF (the project's scan-clock check on run 023's layout).
 
 Port timing
 -----------
@@ -529,15 +529,16 @@ cluster holds:
 - two SDFHx1 scan flip-flops,
 - one TIELOx1.
 
-The cluster's TIELOx1 ties every input of the cluster low, the flip-flops'
-clock pins included, so the spares are no clock sinks and do not switch. The
-spares are out of the scan chains, and they and their tie nets are
-dont_touch, so that no repair sizes, buffers or removes them. A cluster
-takes 2.52 um2, and all 27 take 68.1 um2.
+The cluster's TIELOx1 ties every data input of the cluster low. The spare
+flip-flops are clocked by core_clk from a leaf of its tree, since the
+sign-off finds every register clocked, so each is a clock sink (54 in all)
+that holds 0; their SE and SI are tied low, and they stay out of the scan
+chains. The other spares and the tie nets are dont_touch, so that no repair
+sizes, buffers or removes them; the flip-flops are left free for the tree
+builder. A cluster takes 2.52 um2, and all 27 take 68.1 um2.
 
-A metal-only ECO that uses a spare flip-flop must connect its CLK to a
-core_clk leaf in place of the tie net, and that leaf and the flip-flop's
-setup and hold are timed again. The flip-flop stays outside the scan chains.
+A metal-only ECO that uses a spare flip-flop connects its D and QN and
+times its setup and hold again; its clock is already on the tree.
 The D4 fix would have needed about ten gates per write path, which the
 cluster beside each write path and its two nearest grid clusters would
 cover.

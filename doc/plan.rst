@@ -1622,16 +1622,17 @@ unit).
      -
    * - SDFHx1
      - 2
-     - clock tied low, out of the scan chains
+     - clocked by core_clk, data inputs tied low, out of the scan chains
    * - TIELOx1
      - 1
-     - ties every input of the cluster low
+     - ties every data input of the cluster low
 
 A cluster takes 2.52 um2, and the 27 take 68.1 um2 (0.13% of the core), out
-of the 500 um2 allowed for closure. Every spare and its tie net are
+of the 500 um2 allowed for closure. Every spare gate and its tie net are
 dont_touch, so no repair sizes, buffers or removes them. The spare
-flip-flops are no clock sinks, so a metal-only ECO that uses one must connect
-its CLK to a core_clk leaf and have that leaf timed again.
+flip-flops hang on the core clock's root net before the tree is built, so
+the tree builder gives them leaves (a dont_touch sink would stop it) and the
+sign-off finds every register clocked; they add 54 sinks to core_clk.
 
 Estimates and pending figures
 =============================
