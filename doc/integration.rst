@@ -183,9 +183,8 @@ Every core_clk and lane_clk synchronizer has 91 ps less to resolve at
 DDR5-8800, and its MTBF falls by a factor of e^(91 ps / tau), tau being the
 flip-flop's resolution time constant, which the kit does not give. The
 mgmt_clk synchronizers keep their time. The least resolution time in each
-group, at SS, was read on release 1.2's routed layout with the parasitics of
-its release run (run 021, ``make sync-resolution``). The 2.0 layout's
-figures will replace these.
+group, at SS, was read on the 2.0 layout of run 023 with the parasitics of
+its DDR5-8800 sign-off run (``make sync-resolution``).
 
 .. list-table::
    :header-rows: 1
@@ -197,32 +196,32 @@ figures will replace these.
      - DDR5-8800 (ps)
    * - lane write pointer and overflow
      - core_clk
-     - 789.0
-     - 698.0
+     - 824.3
+     - 733.3
    * - lane read pointer
      - lane_clk[i]
-     - 860.6
-     - 769.6
+     - 866.4
+     - 775.4
    * - register request
      - core_clk
-     - 872.6
-     - 781.6
+     - 861.9
+     - 770.9
    * - register acknowledge, ready, interrupt
      - mgmt_clk
-     - 3,878.1
-     - 3,878.1
+     - 3,872.9
+     - 3,872.9
    * - core reset, core copy of the lane reset
      - core_clk
-     - 770.0
-     - 679.0
+     - 865.6
+     - 774.6
    * - lane resets
      - lane_clk[i]
-     - 864.2
-     - 773.2
+     - 860.4
+     - 769.4
    * - management reset
      - mgmt_clk
-     - 3,865.5
-     - 3,865.5
+     - 3,864.6
+     - 3,864.6
 
 Front-end checklist
 ===================

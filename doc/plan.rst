@@ -1460,9 +1460,8 @@ and not the MTBF. The mgmt_clk synchronizers keep their time.
 ``make sync-resolution`` reads every synchronizer (first stages
 ``*_sync.meta*``, and ``stage[0]`` of each ``reset_sync``) at SS under each
 grade's constraints and writes the table ``build/tables/sync_resolution.rst``.
-The figures below were read on release 1.2's routed layout (``eco/6_final``,
-layout sha1 ef31c283a248) with the SS parasitics of its release run (run
-021). The 2.0 layout's figures will replace them.
+The figures below were read on the 2.0 layout of run 023 (layout sha1
+ddacb0d50ef5) with the SS parasitics of its DDR5-8800 sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -1478,65 +1477,64 @@ layout sha1 ef31c283a248) with the SS parasitics of its release run (run
    * - lane write pointer
      - core_clk
      - 80
-     - 789.0
-     - 868.5
-     - 698.0
-     - 777.5
+     - 836.0
+     - 870.1
+     - 745.0
+     - 779.1
    * - lane read pointer
      - lane_clk_i
      - 80
-     - 860.6
-     - 875.1
-     - 769.6
-     - 784.1
+     - 866.4
+     - 875.2
+     - 775.4
+     - 784.2
    * - lane overflow
      - core_clk
      - 20
-     - 795.9
-     - 852.0
-     - 704.9
-     - 761.0
+     - 824.3
+     - 861.9
+     - 733.3
+     - 770.9
    * - management request
      - core_clk
      - 1
-     - 872.6
-     - 872.6
-     - 781.6
-     - 781.6
+     - 861.9
+     - 861.9
+     - 770.9
+     - 770.9
    * - management acknowledge, ready, interrupt
      - mgmt_clk
      - 3
-     - 3,878.1
-     - 3,878.4
-     - 3,878.1
-     - 3,878.4
+     - 3,872.9
+     - 3,877.2
+     - 3,872.9
+     - 3,877.2
    * - reset, core_clk (core and the core copy of the lane reset)
      - core_clk
      - 2
-     - 770.0
-     - 783.7
-     - 679.0
-     - 692.7
+     - 865.6
+     - 867.2
+     - 774.6
+     - 776.2
    * - reset, mgmt_clk
      - mgmt_clk
      - 1
-     - 3,865.5
-     - 3,865.5
-     - 3,865.5
-     - 3,865.5
+     - 3,864.6
+     - 3,864.6
+     - 3,864.6
+     - 3,864.6
    * - reset, lanes
      - lane_clk_i
      - 20
-     - 864.2
-     - 866.0
-     - 773.2
-     - 775.0
+     - 860.4
+     - 864.6
+     - 769.4
+     - 773.6
 
-Two of the worst paths lose time to placement, and the 2.0 layout should not
-repeat them. The worst write-pointer synchronizer (lane 11, bit 3) carries
-two hold buffers (HB1xp67, 62 ps) between its stages, and its second stage
-is clocked about 40 ps before its first. The two stages of the core copy of
-the lane reset sit 36 um apart, and the inverter between them takes 72 ps.
+On release 1.2's layout the least times were 698.0 ps (write pointer, lane
+11, with two hold buffers of 62 ps between its stages) and 679.0 ps (the
+core copy of the lane reset, its stages 36 um apart) at DDR5-8800; on the
+2.0 layout the least is 733.3 ps (a lane overflow synchronizer).
 
 Closure policy
 --------------
