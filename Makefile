@@ -89,9 +89,7 @@ clean:
 # The DDR5-8800 grade's design description: design.json with core_clk and
 # every lane clock run by the bench at 908 ps and timed at the grade's
 # 909 ps. The bench rounds 909 ps to a 910 ps clock (half periods of
-# 455 ps), and with 909 ps the sign-off's RTL check left 1,744 registers of
-# the RTL without a partner that it pairs at 1000 ps on the same netlist
-# (run 023). 908 ps halves exactly and lies under the grade's period.
+# 455 ps), slower than the grade; 908 ps halves exactly and lies under it.
 .PHONY: design-8800
 design-8800:
 	python3 scripts/grade_design.py design.json 0.908 0.909 > design_8800.json

@@ -18,3 +18,22 @@ scrb,setup_slack_ns,0.050419
 scrb,synth_cells,83464
 scrb,timed_endpoints,104006
 scrb,wire_length_um,1.15589e+06
+scrb_8800,bench_cycles,2521
+scrb_8800,bench_read_bits_per_cycle,512
+scrb_8800,bench_read_latency_cycles,9
+scrb_8800,bench_read_latency_ns,7.741
+scrb_8800,bench_workload_end_ns,2193.4
+scrb_8800,bench_workload_start_ns,198.3
+scrb_8800,cell_area_um2,16616.4
+scrb_8800,core_area_um2,53585
+scrb_8800,die_area_um2,54747.9
+scrb_8800,excepted_endpoints,2348
+scrb_8800,exceptions,27
+scrb_8800,hold_slack_ns,0.006572
+scrb_8800,max_delays_ns,1.9
+scrb_8800,period_ns,0.909
+scrb_8800,power_mw,111.767
+scrb_8800,setup_slack_ns,0.030434
+scrb_8800,synth_cells,82741
+scrb_8800,timed_endpoints,104012
+scrb_8800,wire_length_um,1.14768e+06

@@ -1,8 +1,8 @@
 # DDR5-8800 grade: core_clk and every lane clock at 1.1 GHz (909 ps); every
 # other figure is the DDR5-8000 grade's (implementation plan, Speed grade
-# DDR5-8800). design_8800.json is design.json with core_clk and the lane
-# clocks at 0.908 ns, written by make design-8800 (the Makefile says why not
-# 0.909 ns); the constraints time the grade at 909 ps.
+# DDR5-8800). design_8800.json is design.json with the bench's core_clk and
+# lane clocks at 0.908 ns and their target at the grade's 0.909 ns, written
+# by make design-8800 (the Makefile says why).
 include = ["signoff/scrb_8800.limits.toml", "signoff/scrb_common.toml"]
 design = "design_8800.json"
 patience = 3
