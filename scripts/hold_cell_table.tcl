@@ -35,8 +35,11 @@ read_spef $spef
 check_annotation $spef
 # The shift constraints hold scan enable on the scan flip-flops' SE pins and
 # the functional ones on the scan_en port, so the value that every SE pin
-# takes stands for scan_en.
-set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+# takes stands for scan_en. The spare flip-flops have SE tied low.
+set scan_flops [lmap cell [get_cells -filter "ref_name =~ SDF*"] {
+  expr {[string match spare_* [get_full_name $cell]] ? [continue] : $cell}
+}]
+set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 set values [lsort -unique [lmap pin $scan_enables {sta::pin_sim_logic_value $pin}]]
 check_figure case scan_en [expr {[llength $values] == 1 ? $values : "mixed"}]
 check_figure case scan_mode [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_mode]]]
