@@ -336,6 +336,84 @@ spare cells, and the store needs new registers on the core clock tree, in the
 scan chains and in placed rows near the write paths, so it needs a new
 layout from synthesis.
 
+Speed grade DDR5-8800
+=====================
+
+The DDR5-8800 grade (core_clk and every lane clock at 909 ps, one layout
+for both grades) was reviewed before the 2.0 layout was built, against the
+limits, mode changes and budgets. Its rows are settled by the runs named,
+with their records under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - handled, and by which rule
+     - test or run
+   * - G1
+     - A pipeline stage added to close 909 ps moves ``fe_rd`` to n+RL+5 or
+       PHY write data past n+8, and every read or write check of the bench
+       fails; one RTL also serves the 1.0 GHz grade. Release 1.2's worst
+       path is about -41 ps at 909 ps.
+     - high
+     - Handled. No cycle count changes: the 2.0 layout is built from the
+       same RTL, and no path needed an RTL change (implementation plan,
+       Speed grade DDR5-8800).
+     - Run 022: release 1.2's layout at 909 ps, -40.6 ps, 137 failing
+       endpoints by unit and cause. Run 023: the 2.0 layout meets 909 ps
+       (+30.4 ps at SS); the bench passes at the DDR5-8800 period (37 of
+       37) and at 1000 ps on the unchanged RTL.
+   * - G2
+     - The front-end ports keep 909 - 550 - 30 = 329 ps inside the block,
+       and ``fe_req_addr[2]`` used 332 ps at 1.0 GHz. The port-register
+       bar falls from 50 to 45 ps.
+     - medium-high
+     - Handled by the layout at 909 ps: output setup is timed at the
+       grade's period in the flow and the sign-off; the port registers
+       stay within the bar at every corner. The aim of 15 ps is not met.
+     - Run 022: ``fe_req_addr[2]`` -2.7 ps on release 1.2's layout. Run
+       023: output setup +81.6 ps at SS (``fe_req_addr[28]``); port
+       registers at most 42.2 ps from core_clk's mean at SS, 28.7 at TT
+       and 21.4 at FF (bar 45.5 ps; ``rd_data[79]`` of the read path).
+   * - G3
+     - One layout under two configurations fails if set up the obvious
+       way: release 1.2's frozen table fails every cell of a new layout,
+       the shared design description runs the bench at 1.0 ns so the power
+       check reads the wrong period, and the bench rounds 0.909 ns to a
+       910 ps clock.
+     - medium
+     - Handled. ``scrb.toml`` has no frozen table (it stays at tag v1.2);
+       ``scrb_8800.toml`` names ``design_8800.json`` with 0.909 ns; the
+       constraints take the period from the grade.
+     - Run 023: design (14 of 14), bench (37 of 37) and power (24 of 24,
+       111.8 mW) under ``scrb_8800``; the bench runs at 0.908 ns, since
+       0.909 ns gives a 910 ps clock. Both configurations' release runs on
+       one layout: not yet run.
+   * - G4
+     - Drift tolerance is not the same in entries near one cycle of lane
+       skew: a PHY skew of 950 ps gives k = 1 at 1.0 GHz but k = 2 at
+       909 ps, and at depth 6 that lane has no whole entry of upward room.
+     - medium
+     - Handled in the specification and integration notes, which give the
+       PHY's skew and drift limits in ps for each grade (909 ps keeps k at
+       1 or less at DDR5-8800, and MAX_HOLD spans 1.82 ns).
+     - Run 023: the lane-phase sweep at 909 ps, eight phases with one
+       signature, no overflow, read latency 8 to 9 cycles. The bench prints
+       no trained offset per lane, so the margins by k are the plan's.
+   * - G5
+     - Area for closure is small (the outline is fixed, release 1.2's
+       final utilization 52.8% against 54%), and SRAM inputs, met at
+       1.0 GHz by advancing their clocks, were estimated at -71 ps.
+     - medium-low
+     - Handled. The SRAM clocks stay advanced; the repair's threshold swaps
+       come before upsizing, and the spare cells count in the area.
+     - Run 022: worst SRAM input -15.7 ps on release 1.2's layout. Run 023:
+       worst SRAM input +109.1 ps, utilization 51.7% placed and 52.7%
+       final, SLVT 4.5% of 98,000 cells, hold cells in the README.
+
 Protocol models
 ===============
 
