@@ -40,6 +40,11 @@ run    stage reached               WNS (ps)   TNS    hold (ps)         overflow 
 020    clean build; sign-off,      +50.4      0      +6.5, +6.5 sh.    --        0      28,286 (53%)     4417a5c,
        whole (release 1.2)                                                                               9f7cd25
 021    release sign-off            +50.4      0      +6.5, +6.5 sh.    --        0      28,286 (53%)     9f7cd25
+022    release 1.2's layout at     -40.6      -1.26  +6.5 (FF)         --        --     28,286 (53%)     93c7424
+       909 ps, sign-off timing     (909 ps)   ns
+023    new layout at 909 ps (3     +30.4      0      +6.6, +6.6 sh.    7         0      28,213 (53%)     0dbf906
+       tries); sign-off, whole,    (909 ps)
+       both grades
 =====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
@@ -78,6 +83,12 @@ The records:
   printouts ``020-signoff.log`` and ``020-signoff-again.log``) and the
   release run (run 021, ``021-release.log``); the hand-off manifest with
   checksums
+- ``022-baseline-909.rst``: release 1.2's layout timed at 909 ps before any
+  change for the DDR5-8800 grade; failing endpoints by unit and cause, the
+  ten worst paths
+- ``023-layout-909.rst``: the 2.0 layout built at 909 ps (three layouts and
+  what each fixed), its sign-off under both grades, the ten worst paths
+  after
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
 The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
