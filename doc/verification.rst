@@ -825,3 +825,14 @@ survive, and we see no port at which the bench could catch them:
   ignored until the pointers have settled after a start, and a lane of an
   untrained subchannel is never valid. From a random start the write
   pointer returns to its range within one lap, long before r+8.
+
+At the DDR5-8800 period the same draw leaves a third survivor (run 023,
+``signoff/scrb_8800.toml``, bench clock 0.908 ns): 104, in the tracker's
+count of redirects not yet in the slot (``rtl/tracker.sv`` line 685, the
+value that the entry's ``entry_pending`` takes stuck at 0), so an entry
+counts no pending redirect. The check then catches 29 of 30 and 18 of 20
+control mutants (90%), within the bars. At 1000 ps the bench catches 104
+(run 023, ``signoff/scrb.toml``: survivors 9 and 94 only). Which run
+catches it at 1000 ps, and why that run misses it at 0.908 ns, was not
+traced. The bench is locked, so no run has been added for it; it stays a
+known miss of the DDR5-8800 grade.
