@@ -96,7 +96,9 @@ The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
 018 sign off release 1.1 (commit fcab5db), run 018 as its release run. Release
 1.2 adds the D4 change of e1d7069 to that freeze; runs 020 and 021 sign it
 off, run 021 as its release run. Run 011 signed off the earlier freeze at
-4d295cd.
+4d295cd. Runs 022 and 023 keep release 1.2's RTL: run 022 times release
+1.2's layout at 909 ps, and run 023 builds the 2.0 layout at 909 ps and
+signs it off under both grades.
 
 ``signoff.csv`` holds the sign-off's main figures. It is written by the
 sign-off command (``signoff run signoff/scrb.toml --record``), not by hand,
@@ -105,4 +107,6 @@ figures that runs 014 and 015 met; run 016 wrote those of its layout for
 placement, routing, slack and power (cell area, wire length, slack, power),
 and the bench, synthesis and exception figures stay those of run 013. Run
 020 wrote all 19 again for the ECO's layout (its second sign-off command
-wrote the same), which run 021 met.
+wrote the same), which run 021 met. Run 023 wrote the 2.0 layout's figures
+for both configurations (``scrb`` and ``scrb_8800``), each with ``--record``;
+the release procedure writes them again.
