@@ -143,8 +143,8 @@ The block is built once, at DDR5-8800, and signed off at both grades. The
 grades differ only in the period of core_clk and of the lane clocks (1,000 ps
 and 909 ps). Every cycle count of the interface stays, so the front end and
 software see the same block. The PHY's limits and the synchronizers'
-resolution time change with the period, as below. Power, IR drop and the hand-off views of each
-grade follow with the 2.0 layout's sign-off runs.
+resolution time change with the period, as below. Power and IR drop of each
+grade are under Hand-off, Power.
 
 PHY skew and drift
 ------------------
@@ -462,9 +462,12 @@ Port timing
 -----------
 
 The port delays of the functional and shift constraints, listed above under
-Port budgets, were met in the release run (run 018) with the rest of the block: the worst
-functional slack was +50.0 ps for setup at SS and +6.5 ps for hold at FF, and
-in shift +4,661 ps and +6.5 ps. The timing models carry the same paths. They
+Port budgets, were met on the 2.0 layout in both grades' sign-off runs (run
+023) with the rest of the block: the worst functional slack was +30.4 ps for
+setup at SS at DDR5-8800 (+96.0 ps at DDR5-8000) and +6.6 ps for hold at FF,
+and in shift +4,668 ps and +6.6 ps. Output setup at SS was +81.6 ps at
+DDR5-8800 (``fe_req_addr[28]``), and the port registers of core_clk lay up
+to 42.2 ps from the clock's mean at SS. The timing models carry the same paths. They
 were written from the functional constraints without ``set_driving_cell``,
 so the top's own driver is counted once, and each port is timed against the
 clock that the constraints give it.
@@ -481,10 +484,30 @@ held at 0 in functional mode.
 Power
 -----
 
-The release run (run 018) read 101.4 mW in total at the sign-off's power corner. The ten SRAMs
-are counted at 3 mW each, since their models have no power data. The IR drop
-was 0.99% of VDD and 0.96% on VSS (run 018), with the supplies taken
-as ideal at the M7 pins, so the top's own drop to those pins comes on top.
+The sign-off's power check reads the bench's workload on the 2.0 layout at
+its power corner (TT), with the ten SRAMs counted at 3.3 mW each at
+DDR5-8800 and 3 mW at DDR5-8000, since their models have no power data (run
+023):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - grade
+     - power
+     - energy per corrected bit
+     - IR drop, VDD / VSS
+   * - DDR5-8000
+     - 101.7 mW
+     - 0.199 pJ
+     - 0.99% / 0.96%
+   * - DDR5-8800
+     - 111.8 mW (bench clock 0.908 ns)
+     - 0.198 pJ
+     - 1.09% / 1.06%
+
+The supplies are taken as ideal at the M7 pins, so the top's own drop to
+those pins comes on top.
 
 Scan
 ----

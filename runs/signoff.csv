@@ -5,19 +5,19 @@ scrb,bench_read_latency_cycles,9
 scrb,bench_read_latency_ns,8.661
 scrb,bench_workload_end_ns,2402.6
 scrb,bench_workload_start_ns,206.3
-scrb,cell_area_um2,16689.2
+scrb,cell_area_um2,16616.4
 scrb,core_area_um2,53585
 scrb,die_area_um2,54747.9
-scrb,excepted_endpoints,2342
+scrb,excepted_endpoints,2348
 scrb,exceptions,27
-scrb,hold_slack_ns,0.006462
+scrb,hold_slack_ns,0.006572
 scrb,max_delays_ns,1.9
 scrb,period_ns,1
-scrb,power_mw,101.453
-scrb,setup_slack_ns,0.050419
-scrb,synth_cells,83464
-scrb,timed_endpoints,104006
-scrb,wire_length_um,1.15589e+06
+scrb,power_mw,101.726
+scrb,setup_slack_ns,0.096029
+scrb,synth_cells,82741
+scrb,timed_endpoints,104012
+scrb,wire_length_um,1.14768e+06
 scrb_8800,bench_cycles,2521
 scrb_8800,bench_read_bits_per_cycle,512
 scrb_8800,bench_read_latency_cycles,9

@@ -1,184 +1,171 @@
 # Firethorn-SCRB
 
-Firethorn-SCRB is the read, write, patrol-scrub and sparing datapath of one DDR5-8000 channel of a server
+Firethorn-SCRB is the read, write, patrol-scrub and sparing datapath of one DDR5 channel of a server
 memory controller. It takes twenty PHY read lanes on their own strobe-derived clocks through elastic
-buffers into the 1.0 GHz core clock, corrects any one failed x4 device with a Reed-Solomon RS(10,8)
-chipkill code, returns corrected lines to the channel's front end at 64 GB/s, encodes write data for the
-PHY, and runs a patrol scrub and a copy of a failing rank to a spare rank under live traffic. It is one
-flat block, `scrb`, on the ASAP7 kit, with ten SRAM macros.
+buffers into the core clock, corrects any one failed x4 device with a Reed-Solomon RS(10,8) chipkill
+code, returns corrected lines to the channel's front end at 512 bits per core cycle, encodes write
+data for the PHY, and runs a patrol scrub and a copy of a failing rank to a spare rank under live
+traffic. It comes in two speed grades from one layout: DDR5-8000, with the core clock and every lane
+clock at 1.0 GHz (64 GB/s), and DDR5-8800 at 1.1 GHz (70.4 GB/s). It is one flat block, `scrb`, on
+the ASAP7 kit, with ten SRAM macros.
 
 ![Placement of scrb by unit, with the SRAM macros named and the pin field on the south edge](doc/placement.png)
 
 The clock trees (core_clk and two lane trees), the scan_clk tree (trunk, taps and the 22 clock
 multiplexers) and the global-route density are in `doc/clocks.png`, `doc/scan_clock.png` and
 `doc/congestion.png`. `doc/layout.png` shows the routed layout of the lane 9 slice and the tracker beside
-it (x 162.1 to 177.5 um, y 0 to 11.5 um), with each routing layer in its own colour. All five come from
-run 016's layout, which is this release's base; the ECO changed 268 cells in the two write paths and at
-the scan_en pin, outside the window of `doc/layout.png` (`runs/019-eco.rst`).
+it, with each routing layer in its own colour. All five come from the 2.0 layout of run 023 (final DEF
+sha1 ddacb0d50ef5).
 
 ## State
 
-**Release 1.2 is commit d5bc4e2 (tag v1.2).** Its layout and checks were built at 4417a5c and 9f7cd25; the commits after those change only documents, run records, the record file as the sign-off wrote it, and the hold-cell table script. It closes the design review's deviation D4: a demand write sampled
-at READ_LATENCY 0 with no TRAIN pending is now held in the write path's redirect queue until every
-earlier read has filled, so no write is lost or reordered against a copy (commit e1d7069, the only RTL
-change since the freeze at 91c6df7). The change went into release 1.1's routed database as a
-functional ECO, not a new layout: the base layout is rebuilt from release 1.1's sources (its final DEF
-is release 1.1's, sha1 ed15af2ba25f), the changed registers' fan-in cones of the new synthesis replace
-the old ones, and only the touched nets are routed again. The sign-off holds the result to the base
-with its `frozen` check. The shift constraints now hold scan enable at the scan flip-flops rather
-than at the `scan_en` port, which gives every register behind the core's clock gates its clock in
-the open timers too. Release 1.1 (commit fcab5db, tag v1.1) stays buildable from its commit.
+**Release 2.0 (the DDR5-8800 grade) is in progress; release 1.2 (commit d5bc4e2, tag v1.2) is the last
+release.** The figures below come from run 023: the 2.0 layout built with the settings of commit
+0dbf906 (final DEF sha1 ddacb0d50ef5, unchanged by later commits, which touch documents, reports,
+checks' scripts and the sign-off configurations), signed off under both configurations.
 
-From a clean checkout of 4417a5c, `make signoff RUN=020 SIGNOFF_FLAGS=--record` rebuilt the base
-layout, ran the ECO stage to GDS, built the hand-off views and read their constraints alone, ran the
-sign-off command, the project's own checks and the final-netlist equivalence proof. The hand-off
-constraints, every own check and the proof (EQUIVALENT) passed; the sign-off command passed 30 checks and
-failed the planted-fault check, because the synchronizer fault's build still wrote the base's DEF, which
-the sign-off no longer reads. With that fixed (9f7cd25), the sign-off command run again on the same
-build gave **SIGNOFF PASS** (31 checks passed; antenna, levels and record had nothing to judge, and
-`record` wrote its 19 figures to `runs/signoff.csv`). On the
-same build, the release run `signoff run signoff/scrb.toml --release` (run 021) gave **SIGNOFF PASS** as a release run (32 checks passed; antenna and levels had nothing to
-judge; nothing open, nothing left out) in 71 minutes, and `record` found all 21 main figures within 2%. Both are
-recorded in `runs/020-release.rst`; the ECO's development build is run 019 (`runs/019-eco.rst`).
-Nothing stands in `signoff/pending`.
+Done for 2.0:
 
-Figures below come from release 1.2: sign-off figures from run 021 (the release run), own-check
-figures from run 020 on the sign-off's extracted parasitics. Release 1.1's figures are those of
-runs 016 to 018.
+- Both grades' sign-off configurations: `signoff/scrb.toml` (DDR5-8000) and `signoff/scrb_8800.toml`
+  (DDR5-8800, locked limits), sharing `signoff/scrb_common.toml`. The functional constraints take the
+  core and lane clock period from the grade (`SCRB_GRADE`: 8000 for 1000 ps, 8800 for 909 ps). The
+  DDR5-8800 design description runs the bench at 0.908 ns (the Makefile's `design-8800` says why).
+- Run 022: release 1.2's layout timed at 909 ps before any change: -40.6 ps at SS on 137 endpoints,
+  by unit and cause (`runs/022-baseline-909.rst`). No path needed an RTL change, and the RTL is the
+  release 1.2 RTL.
+- Run 023: a new layout, built at 909 ps from synthesis to GDS with the outline, pins and pin order of
+  release 1.2 (the LEF abstract is unchanged), carrying 540 spare cells in 27 clusters for metal-only
+  ECOs (`runs/023-layout-909.rst`). It meets every timing target of both grades in the sign-off
+  command and the project's own checks; the whole sign-off of each grade on it is in the table below.
+- The hand-off views per grade (`handoff/grade_8000`, `handoff/grade_8800`, shared views in
+  `handoff/`), the specification's and plan's grade sections, the integration notes per grade, the
+  design review's rows G1 to G5 (`doc/design_review.rst`).
 
-## The ECO
+Still to do for 2.0: the release procedure. One uninterrupted `make signoff RUN=LABEL
+SIGNOFF_FLAGS=--record` from a clean checkout of the release commit (both configurations, one after
+the other, with nothing beside it), then `signoff run signoff/scrb.toml --release` and `signoff run
+signoff/scrb_8800.toml --release` on that build, and the tag v2.0. The open items are listed under
+Open.
 
-| figure | value | source |
-|---|---|---|
-| registers added / changed | 0 / 4 (`redirect_second` and `redirect_valid` of each write path) | `make eco-patch`, run 019 |
-| cells in their fan-in cones, by unit | 126 (write path 0), 144 (write path 1), 267 in all, 0.32% of 82,694 | `make eco-patch`, run 019 |
-| cells_added / cells_removed / cells_resized / cells_moved | 268 / 185 / 0 / 0 (268: the 267 cone cells and the scan_en port buffer) | sign-off frozen, run 021 |
-| nets_rerouted | 844 with changed wires (517 routed again by the ECO stage; detailed routing moved wires of neighbouring nets as well) | sign-off frozen, run 021 |
-| new cells placed | write path 0: 126 cells in x 122.7 to 199.0 um, y 32.4 to 65.9 um; write path 1: 141 cells in x 230.6 to 275.9 um, y 43.5 to 57.2 um; one BUFx2 at the scan_en pin | run 019 |
-| setup at the patched registers, SS (flow's timer) | +62.9 ps before, -95.2 ps as copied, +49.0 ps after sizing 34 new cells | ECO stage, run 019 |
-| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged; 185 cells removed, each listed | sign-off frozen, run 021 |
+Release 1.2 stays buildable from its tag: check out v1.2 (for example `git worktree add ../scrb-1.2
+v1.2`), make its `build` a fresh folder, and run `make signoff RUN=LABEL` there, then `signoff run
+signoff/scrb.toml --release`. The locked bench equals v1.2's `tb/`; the lock now also holds
+`signoff/scrb_8800.limits.toml`, which release 1.2's configuration does not include, so the lock check
+of a v1.2 checkout needs that file copied in beside it, as every checkout of main has it. Release 1.1
+(fcab5db, tag v1.1) likewise. The tags are local to this repository's history.
 
-The copied cones came from synthesis without placement, so their ripple sum missed setup at SS until the
-new cells were sized; no buffer and no hold cell was needed. The ECO also buffers the `scan_en` port,
-which reached a scan flip-flop's SE pin directly: the flow's port buffering passes over inputs under
-case analysis, which the old shift constraints put on that port.
+## Targets and results
 
-## What changed for the integrator
+Sign-off figures are the sign-off command's on layout 3 of run 023 (`build/signoff/scrb_8800` and
+`build/signoff/scrb`); own checks read the DDR5-8800 run's extracted parasitics. Release 1.2's figures
+are those of runs 020 and 021 (1.0 GHz).
 
-- Interface: sending an untrained subchannel TRAIN first is now a traffic rule. A read sent before the
-  training completes with status 3, and a write is completed in order with any copy of its line; a
-  write to a line under copy sampled at READ_LATENCY 0 holds its write-data slot until the reads sent
-  before it have filled (interface specification, Redirects; integration notes, Front-end checklist).
-- Pins, supply pins, die and the abstract (`handoff/scrb.lef`): unchanged.
-- Clock insertion (`handoff/scrb_clock_insertion.tsv`): unchanged but for core_clk's mean at SS
-  (241.7 to 241.8 ps); the ECO touched no clock net.
-- Timing models: new `handoff/scrb_SS.lib` and `scrb_FF.lib` from the ECO's layout.
-- Constraints: `handoff/scrb_shift.sdc` holds scan enable at 1 on the scan flip-flops' SE pins, not on
-  the `scan_en` port, and its scan_clk reference pin moved (now 286.5/173.7 ps at SS/FF). A top must
-  not set case analysis on `scan_en` itself, or OpenSTA leaves the 8,693 registers behind the clock
-  gates without a clock in shift mode (integration notes, Scan; hand-off notes).
-- Netlist: 268 cells named `eco_*`, 185 cells of release 1.1 gone; a spare-cell plan for metal-only
-  ECOs on a derivative is in the integration notes (ECOs and spare cells).
+| target | limit | release 1.2 (1.0 GHz) | 2.0 layout, DDR5-8800 (909 ps) | 2.0 layout, DDR5-8000 (1000 ps) | source |
+|---|---|---|---|---|---|
+| setup, func, SS / TT / FF | 0 ps or better | +50.4 / +212.5 / +272.4 ps | +30.4 / +162.0 / +206.8 ps | +96.0 / +235.3 / +297.8 ps (SS and TT on the 500 ps bound of a lane's buffer read) | sign-off slack |
+| hold, func, SS / TT / FF | 0 ps or better | +34.2 / +20.6 / +6.5 ps | +22.1 / +13.3 / +6.6 ps | +22.1 / +13.3 / +6.6 ps | sign-off slack |
+| setup / hold, shift, SS / TT / FF | 0 ps or better | +4,661 / +4,726 / +4,762; +29.5 / +20.6 / +6.5 ps | +4,668 / +4,745 / +4,775; +22.1 / +13.3 / +6.6 ps | +4,668 / +4,745 / +4,775; +22.1 / +13.3 / +6.6 ps | sign-off slack |
+| output setup / hold, func, SS (worst port) | 0 ps or better | +88.3 / +123.5 ps | +81.6 (`fe_req_addr[28]`) / +95.5 ps | +172.6 (`fe_req_addr[28]`) / +95.5 ps | sign-off slack |
+| port registers to their clock's mean | 45 ps at 909 ps, 50 ps at 1000 ps | at most 14.5 ps | at most 42.2 ps (core_clk at SS; 28.7 TT, 21.4 FF; lanes under 2 ps) | at most 42.2 ps (core_clk at SS; 28.7 TT, 21.4 FF) | sign-off clocks |
+| power in the workload (SRAMs at 3.3 mW each at 1.1 GHz, 3.0 mW at 1.0 GHz) | logic allowance 100 mW at 1.0 GHz | 101.45 mW | 111.8 mW (bench clock 0.908 ns) | 101.7 mW | sign-off power |
+| energy per corrected data bit in the workload | reported | 0.198 pJ | 0.198 pJ | 0.199 pJ | power / (512 bits x clock) |
+| static IR drop per rail | 3% | 0.99% VDD, 0.96% VSS | 1.09% VDD, 1.06% VSS | 0.99% VDD, 0.96% VSS | sign-off ir |
+| core_clk insertion / skew at SS | 350 / 80 ps | 327.6 / 47.0 ps | 301.2 / 63.3 ps (FF: 181.2 / 35.5 ps) | same layout | scripts/clock_tree_report.tcl |
+| lane_clk insertion / skew at SS, each of 20 | 350 / 80 ps | 100.4 to 111.4 / at most 9.3 ps | 89.1 to 105.1 / at most 8.5 ps (FF: at most 63.9 / 8.3 ps) | same layout | scripts/clock_tree_report.tcl |
+| scan_clk at the registers, shift (mean by multiplexer) | balanced | 295.0 to 315.9 ps SS | 261.8 to 291.1 ps SS, 155.3 to 176.8 ps FF | same layout | scripts/scan_clock_report.tcl |
+| Gray buses: delay / spread, SS and FF | 600 / 150 ps | at most 172.2 / 40.7 ps SS | at most 165.8 / 44.4 ps SS, 76.3 / 20.1 ps FF (all 40) | same layout | scripts/gray_bus_table.tcl |
+| buffer data to the core read mux, SS | 800 ps (SDC 500 ps) | at most 384.3 ps | at most 374.8 ps | same layout | scripts/buffer_read_delay.tcl |
+| hold cells | at most 5,300 | 3,465 | 2,913 inserted (1,090 port input buffers more sized to delay cells in place) | same layout | `make hold-cell-table` |
+| utilization, placed / final | 52% (2 points allowed), final at most 54% | 51.6% / 52.8% | 51.7% / 52.7%, spare cells included | same layout | scripts/check_floorplan.tcl, scripts/util_vt.tcl |
+| SLVT share of cells | at most 28% | 2.4% of 98,679 | 4.5% of 98,000 (about 4,400) | same layout | scripts/util_vt.tcl |
+| spare cells for metal-only ECOs | integration notes' plan | none | 540 in 27 clusters, tied, unchained | same layout | flow/spares.tcl, scripts/check_floorplan.tcl |
+| demand read latency, lane pin to fe_rd | 14 core cycles | 9 cycles (8.66 ns) | 9 cycles (7.74 ns) | 9 cycles (8.66 ns) | bench |
+| throughput, corrected data bits per core cycle | 512 | 512 | 512 (70.4 GB/s) | 512 (64 GB/s) | bench `+test=workload` |
+| lane phases: eight offsets under slow drift | identical data, no overflow | all eight pass | all eight pass, read latency 8 to 9 cycles | the eight phase runs pass | bench `+test=phase`, `doc/lane_phase.rst` |
+| coverage, lines / branches; mutants all / control | 90% / 90%; 85% / 70% | 98.0 / 97.2%; 29 of 30 / 19 of 20 | 98.1 / 97.3%; 29 of 30 / 18 of 20 (survivors 9, 94, 104) | 98.0 / 97.2%; 29 of 30 / 19 of 20 (survivors 9, 94) | sign-off coverage, mutants |
+| equivalence: final to synthesis; final to RTL | proved | proved; 166 points on random cycles | proved; RTL check failed in the whole run, passed alone (165 points on random cycles) | proved; the RTL check passes (165 points on random cycles) | sign-off equiv and rtl |
+| final netlist proved equal to the RTL (`make equiv-final`) | EQUIVALENT | EQUIVALENT | EQUIVALENT | same layout | `make equiv-final` |
+| gate-level simulation; planted faults | every run; each caught | 24 of 24; 4 of 4 | 24 of 24; 4 of 4 | 24 of 24; 4 of 4 | sign-off gatesim, faults |
+| DRC, LVS | no violation; no short or open | 0; 0 and 0 | 0; 0 and 0 | same layout | sign-off drc, lvs |
+| hand-off constraints read alone | no error, no unconstrained port or endpoint | pass | pass: func at both grades and shift, SS and FF | both grades | `make handoff-sdc-check` |
+| die area | at most 54,750 um2 | 54,748 um2 | 54,748 um2 (405.54 x 135.0 um), pins and abstract unchanged | same layout | sign-off goals |
+| instances | about 53,000 | 83,464 synthesized; 98,679 standard cells | 82,751 synthesized (24,557 registers); 98,000 standard cells | same layout | synthesis and flow |
+
+Verdicts of run 023 on layout 3: `signoff run signoff/scrb.toml --record` (DDR5-8000) gave **SIGNOFF
+PASS**, 30 checks passed (frozen, antenna, levels and record had nothing to judge; record wrote its 19
+figures). `signoff run signoff/scrb_8800.toml --record` (DDR5-8800) passed 28 checks and failed two:
+sdc, because the design description then set the target at 0.908 ns against the constraints' 909 ps
+(fixed since: the target is 0.909 ns), and rtl, which failed inside that whole run and passed when run
+alone on the same netlist (see Open). Neither is a release run; the release procedure is still to come.
+At DDR5-8000 on the same layout, no hold or output-check slack is thinner than at DDR5-8800, since hold
+does not depend on the period; against release 1.2 the thinner ones are listed under Open with their
+cause. The setup margin at 909 ps lies on the request port's address registers (+30.4 ps at SS); the
+worst setup path into an SRAM input is at +109.1 ps.
+
+## What changes for the integrator
+
+- Pins, supply pins, die and the abstract (`handoff/scrb.lef`): unchanged from release 1.2, so a top
+  can take either grade.
+- Each grade has its own functional constraints, timing models (libraries `scrb_8000_SS`/`_FF` and
+  `scrb_8800_SS`/`_FF`), budgets and clock insertion in `handoff/grade_8000` and `handoff/grade_8800`;
+  the shift constraints and the LEF serve both (`handoff/README.rst`).
+- Clock insertion is lower than release 1.2's (core_clk mean 213.7 ps at SS, against 241.7 ps), the
+  same at both grades (integration notes, Hand-off).
+- The PHY's lane-to-lane skew must keep within 909 ps at DDR5-8800 (1,000 ps at DDR5-8000), and the
+  drift limits are given in ps for each grade (interface specification, Training and Lane window;
+  integration notes, Speed grades).
+- The netlist carries 540 spare cells (`spare_*`) for metal-only ECOs (integration notes, ECOs and
+  spare cells).
 
 ## Hand-off
 
 | what | where |
 |---|---|
-| GDS (merged with the kit's cells), final netlist with and without supply pins, the patched synthesized netlist, parasitics at SS and FF, manifest with sizes and SHA-256 | `build/handoff`, built by `make handoff` (run 020's checksums in `runs/020-release.rst`) |
-| LEF abstract, Liberty timing models at SS and FF, `func` and `shift` SDC, port budgets, clock insertion per clock and corner | `handoff/` (committed; equal to run 020's) |
-| Gray-bus table, all 40 buses at SS and FF | `doc/gray_buses.rst` (run 020) |
-| lane-phase report, eight phases under slow drift | `doc/lane_phase.rst` (run 020) |
-| integration notes: pins, clocks, port timing, resets, power and IR drop, scan, front-end obligations, ECOs and spare cells, open items | `doc/integration.rst`, section Hand-off |
-
-## Targets and results
-
-| target | limit | release 1.1 | release 1.2 | source (1.2) |
-|---|---|---|---|---|
-| setup, func, SS / TT / FF | 0 ps or better | +50.0 / +212.2 / +273.0 ps | +50.4 / +212.5 / +272.4 ps | sign-off slack, run 021 |
-| hold, func, SS / TT / FF | 0 ps or better | +34.2 / +20.6 / +6.5 ps | +34.2 / +20.6 / +6.5 ps | sign-off slack, run 021 |
-| setup / hold, shift, SS / TT / FF | 0 ps or better | +4,661 / +4,726 / +4,762 ps; +29.3 / +20.6 / +6.5 ps | +4,661 / +4,726 / +4,762 ps; +29.5 / +20.6 / +6.5 ps | sign-off slack, run 021 |
-| hold cells | at most 5,300 (half of 1.0's) | 3,465 | 3,465 (the ECO added none; 1,010 port input buffers sized to delay cells, as in 1.1) | `make hold-cell-table`, run 020 |
-| utilization, placed / final | 52% (2 points allowed) | 51.6% / 52.8% | 51.6% / 52.8% | scripts/check_floorplan.tcl (base), scripts/util_vt.tcl (run 020) |
-| power in the workload | allowance 100 mW logic | 101.45 mW | 101.45 mW | sign-off power, run 021 |
-| core_clk insertion / skew at SS | 350 / 80 ps | 327.4 / 47.5 ps (FF: 190.6 / 30.3 ps) | 327.6 / 47.0 ps (FF: 190.9 / 30.5 ps) | scripts/clock_tree_report.tcl, run 020 |
-| lane_clk insertion / skew at SS, each of 20 | 350 / 80 ps | 100.4 to 111.4 / at most 9.3 ps (FF: at most 64.8 / 6.9 ps) | 100.4 to 111.4 / at most 9.3 ps (FF: at most 64.8 / 6.9 ps) | scripts/clock_tree_report.tcl, run 020 |
-| scan_clk at the registers, shift, SS (mean by multiplexer) | balanced | 295.0 to 315.9 ps (FF 167.3 to 190.7 ps) | 295.0 to 315.9 ps (FF 167.3 to 191.0 ps), now with the registers behind the clock gates | scripts/scan_clock_report.tcl, run 020 |
-| port-register skew to the clock's mean | 50 ps | within the limit (at most 14.4 ps) | within the limit at every corner (at most 14.5 ps, core_clk at SS) | sign-off clocks, run 021 |
-| Gray buses: delay / spread, SS and FF | 600 / 150 ps | at most 172.2 / 40.7 ps at SS, 78.9 / 18.0 ps at FF | at most 172.2 / 40.7 ps at SS, 78.9 / 18.0 ps at FF (all 40) | scripts/gray_bus_table.tcl, run 020 |
-| buffer data to the core read mux, SS | 800 ps (SDC 500 ps) | at most 384.3 ps | at most 384.3 ps | scripts/buffer_read_delay.tcl, run 020 |
-| demand read latency, lane pin to fe_rd | 14 core cycles | 9 cycles (8.66 ns) | 9 cycles (8.66 ns) | bench, run 021 |
-| throughput, corrected data bits per core cycle | 512 | 512 | 512 | bench `+test=workload`, run 021 |
-| lane phases: eight offsets under slow drift | identical data, no overflow | all eight: one signature, no overflow | all eight: one corrected-data signature, no overflow | bench `+test=phase`, run 020 |
-| D4: writes at READ_LATENCY 0 beside a copy read in flight | no write lost or reordered | open (shown by hand, the run failed) | closed: the listed run passes (it fails on release 1.1's RTL at the line buffer's check) | bench `+test=sparing +seed=4 +untrained_writes`, run 021 |
-| coverage, lines / branches | 90% / 90% | 98.0% / 97.0% | 98.0% / 97.2% | sign-off coverage, run 021 |
-| mutants caught, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 29 of 30 (96.7%) / 19 of 20 (95%); survivors 9 and 94 | sign-off mutants, run 021 |
-| equivalence, final netlist to synthesis and to RTL | proved | to synthesis: proved; to RTL: 166 points on random cycles; `make equiv-final` EQUIVALENT | to the patched synthesis: proved; to RTL: the sign-off's check passes with 166 of 24,568 registers on random cycles; `make equiv-final` of the final netlist against the RTL: EQUIVALENT | sign-off equiv and rtl, run 021; `make equiv-final`, run 020 |
-| frozen against release 1.1's layout | ports, pins, pin order, outline, placement, clock tree unchanged | (no start) | unchanged; 185 cells removed, each listed | sign-off frozen, run 021 |
-| gate-level simulation | every bench run | 24 of 24 | 24 of 24, synthesized and final netlists | sign-off gatesim, run 021 |
-| scan shift through every chain | all 24 chains | pass | pass (24,143 flip-flops) | scripts/scan_shift_sim.sh, run 020 |
-| control outputs known after reset (four-state) | none unknown | pass | pass | scripts/four_state_sim.sh, run 020 |
-| static IR drop per rail | 3% | 0.99% VDD, 0.96% VSS | 0.99% VDD, 0.96% VSS (supplies ideal at the M7 pins) | sign-off ir, run 021 |
-| DRC, LVS | no class beyond a stock block's | 0 violations; 0 shorts and 0 opens | 0 violations; 0 shorts and 0 opens (metal traced to the cells' pins, no LVS deck for the kit) | sign-off drc and lvs, run 021 |
-| crossings, structure, electrical | every crossing listed, rules met | pass | pass (electrical with the scan_en port buffer that the ECO added) | sign-off crossings, structure and electrical, run 021 |
-| planted faults | each caught | 4 of 4 | 4 of 4 (tracker compare, lap check, one-stage synchronizer, widened exception) | sign-off faults, run 021 |
-| hand-off views equal to the rebuilt ones | equal | 7 of 7 | 7 of 7 | sign-off rebuilt, run 021 |
-| hand-off constraints read alone | no error, no unconstrained port or endpoint | pass, but 8,680 shift endpoints not judged | pass, func and shift at SS and FF, every endpoint judged (func: 24 bounded scan inputs; shift: none) | `make handoff-sdc-check`, run 020 |
-| die area | at most 54,750 um2 | 54,748 um2 | 54,748 um2 (405.54 x 135.0 um) | sign-off goals, run 021 |
-| SLVT share of cells | at most 28% | 2.3% of 98,596 standard cells | 2.4% of 98,679 standard cells | scripts/util_vt.tcl, run 020 |
-| instances | about 53,000 | 83,392 synthesized; 98,596 standard cells routed | 83,464 in the patched synthesized netlist (24,557 registers); 98,679 standard cells routed | synthesis and flow, run 020 |
-
-Slack thinner than release 1.1's by more than 3 ps: none. The setup, hold and recovery items are within
-0.6 ps of release 1.1's at every mode and corner (the least, setup at FF in functional mode, +272.4
-against +273.0 ps, from `fe_cmd_addr[42]`). The output checks at SS moved most, both under 3 ps and
-outside the ECO: output setup at `fe_req_addr[2]` +88.3 against +91.0 ps and output hold at
-`phy_wr_data[237]` +123.5 against +126.5 ps (run 020 against run 018); their delays count from
-core_clk's mean arrival, and the cause of the shift was not traced further.
-
-The design is larger than the specification's estimate of 53,000 instances at every allowed EB_DEPTH
-(77,353 cells at depth 4, 81,782 at 6 and 84,249 at 8, in an earlier synthesis of the same RTL units),
-mostly in storage that the specification fixes. Depth 4, the nearest to the estimate, fails one of the
-twelve bench runs (the reset run; `runs/eb4-drift.log`), so EB_DEPTH stays at 6, and the design is
-neither padded nor cut (implementation plan, Sizing).
-
-Checks that do not apply: flat timing across a hierarchy (the block is one flat level); clock-path slew
-at every clock-tree pin from the SDC (the constraints set no clock-path slew limit; the sign-off's clocks
-check holds clock pins to 60 ps at the typical corner); antenna rules (the kit has none).
+| GDS, final netlist with and without supply pins, synthesized netlist, parasitics at SS and FF, manifest with sizes and SHA-256 | `build/handoff`, built by `make handoff` |
+| LEF abstract and shift SDC (both grades) | `handoff/` |
+| functional SDC, Liberty at SS and FF, port budgets, clock insertion, per grade | `handoff/grade_8000`, `handoff/grade_8800` |
+| Gray-bus table, all 40 buses at SS and FF | `doc/gray_buses.rst` (run 023) |
+| lane-phase report at 909 ps | `doc/lane_phase.rst` (run 023) |
+| integration notes: pins, clocks, port timing, resets, power, scan, speed grades, front-end obligations, spare cells | `doc/integration.rst` |
 
 ## Open
 
+- Release 2.0's release procedure (above) has not been run; neither configuration has a release run.
+- The sign-off's RTL check failed inside both whole DDR5-8800 runs of run 023 (2,177 registers "differ",
+  1,744 multi-dimensional RTL registers left unpaired) and passed alone on the same netlist (7 of 7, in
+  three configurations, the committed one included) and inside the whole DDR5-8000 run. The failing
+  runs had other heavy runs beside them; the cause is not proved. `make equiv-final` proves the final
+  netlist equal to the RTL (EQUIVALENT). The release runs must show it.
+- The port registers of core_clk lie up to 42.2 ps from the clock's mean at SS (bar 45.5 ps at 909 ps,
+  aim 15 ps; release 1.2: 14.5 ps), latest at the read path's `rd_data` registers. The same spread takes
+  output hold at SS from +123.5 to +95.5 ps. Hold in functional mode at SS and TT is thinner than
+  release 1.2's (+22.1 against +34.2 ps, +13.3 against +20.6 ps): a new layout, whose hold repair aims
+  at FF, where it gives +6.6 against +6.5 ps.
+- Mutant 104 (the tracker's pending-redirect count) survives the bench at the DDR5-8800 period and is
+  caught at 1000 ps; the bench is locked (verification notes, Surviving mutants).
+- The DDR5-8800 bench runs at 0.908 ns, since 0.909 ns gives a 910 ps clock; its target stays 0.909 ns.
+- The bench prints no trained offset per lane, so the lane-phase table gives read latency and overflow
+  at each phase and the plan gives the margins by offset (design review, G4).
 - The design is about 1.6 times the specification's estimate of 53,000 instances, and depth 4 fails the
-  reset run of the bench (see above).
-- D1 of the design review stays open: a hit holds its write-data slot to n+RL+5. Closing it needs a
-  store of about 3,700 flip-flops, which no ECO can add (design review, RTL as built).
+  reset run of the bench.
+- D1 of the design review stays open: a hit holds its write-data slot to n+RL+5 (design review, RTL as
+  built). The 2.0 layout is a new layout, but the RTL is release 1.2's, so D1 is not closed.
 - The bench catches D4 on release 1.1's RTL only through the line buffer's `fill_redirect_apart`
-  assertion: every redirect that met a fill there met a fill without a burst, whose line is read again
-  after training, so the data checks alone pass. The sign-off's mutants run without assertions, so a
-  mutant that removed the new hold would not be caught by data (verification notes, Known misses).
+  assertion (verification notes, Known misses); the bench is now locked.
 - The D4 case extends the listed sparing run rather than adding a run, since the sign-off takes at most
-  twelve bench runs; that run without `+untrained_writes` is no longer listed on its own.
-- No spare cells: a later logic change is again an all-layer ECO (integration notes, ECOs and spare
-  cells).
-- The port registers behind inputs keep 1,804 hold cells in shift mode at FF (release 1.1's cause: the
-  reference pin's clock path gets no common-path credit).
-- The lanes' scan_clk taps are balanced on placement estimates to each lane's read side; on the
-  extracted layout the lanes' register means lie up to 17 ps before the core's mean at SS.
-- The core tree is the tree builder's, from the clock multiplexer, not the plan's hand-drawn trunk; it
-  meets insertion and skew (implementation plan, Clock trees, As built).
-- Two mutants of 30 survive the bench (9 and 94); the reasons are in the verification notes (Surviving
-  mutants), with the bench's known misses.
-- The sign-off's RTL check rests some compare points (syndrome and check-symbol registers, wide XOR trees)
-  on random cycles; `make signoff` also runs the project's proof of the whole final netlist against the
-  RTL (`make equiv-final`), which closes them; the landing checks do not run it. Its bad case on a parity
-  tree ends as no answer (INCONCLUSIVE) rather than a counterexample, a known weakness; a swapped gate
-  outside the parity trees is refuted with a counterexample (`make equiv-final-bad-gate`).
-- The ECO's cone search (`flow/eco_cones.py`) finds changed endpoints by random simulation (4,096
-  patterns); it proves nothing itself, and a change that no pattern reaches would be missed there. The
-  sign-off's equiv and rtl checks and `make equiv-final` prove the result.
+  twelve bench runs.
+- The lanes' scan_clk taps are balanced on placement estimates; the core tree is the tree builder's,
+  from the clock multiplexer, not the plan's hand-drawn trunk.
+- Mutants 9 and 94 survive the bench at both grades (verification notes, Surviving mutants).
+- The sign-off's RTL check rests some compare points (syndrome and check-symbol registers) on random
+  cycles; `make equiv-final` proves the whole final netlist against the RTL. Its bad case on a parity
+  tree ends as no answer (INCONCLUSIVE); a swapped gate elsewhere is refuted (`make equiv-final-bad-gate`).
 - The SRAMs have typical timing views only, so paths through them are estimates, derated by 10%; the
   hand-off timing models use one extraction for SS and FF, since the kit has one set of RC rules.
-- The hand-off constraints name one reference pin per port group for both corners, where the sign-off
-  picks one in each corner's session; on this layout each lies within 0.1 ps of its clock's mean.
-- The pictures show run 016's layout (this release's base), not the ECO's cells.
+- The hand-off constraints name one reference pin per port group for both corners. The two grades'
+  timing models differ only in their library names and the period their constraints give.
+- The spare flip-flops are clocked from the core tree and add 54 sinks; a metal-only ECO that uses
+  one connects its D and QN only.
 
 ## Layout of the repository
 
@@ -188,12 +175,12 @@ check holds clock pins to 60 ps at the typical corner); antenna rules (the kit h
 | `models/` | behavioural models of the three SRAM macros, for simulation only |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the copy protocol and the tracker pipeline (`make model`) |
-| `constraints/` | the SDC of each mode: `func.sdc` and `shift.sdc` |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and ECO scripts and settings; the functional ECO (`eco.mk`, `eco_cones.py`, `eco.tcl`) and, in `flow/base`, release 1.1's copies of the sources that the base layout reads |
+| `constraints/` | the SDC of each mode: `func.sdc` (its period from the grade) and `shift.sdc` |
+| `flow/` | floorplan, pins, power grid, scan, spare cells, placement, clock tree, routing and routed-ECO scripts and settings (the functional ECO of release 1.2 stays at tag v1.2) |
 | `tools/` | the synthesis script, the make include and the notes on the tools that run each step |
-| `signoff/` | the sign-off configuration, the locked limits and, while anything is open, the pending list |
+| `signoff/` | the sign-off configuration of each grade (`scrb.toml`, `scrb_8800.toml`, with `scrb_common.toml`), the locked limits and, while anything is open, the pending list |
 | `scripts/` | the project's own checks, the hand-off and picture scripts, and the landing script |
-| `handoff/` | the small hand-off views for the top level (LEF, Liberty at SS and FF, SDC, clock insertion) |
+| `handoff/` | the small hand-off views for the top level: LEF and shift SDC shared, and per grade (`grade_8000/`, `grade_8800/`) the functional SDC, Liberty at SS and FF, budgets and clock insertion |
 | `tests/cases/` | bad inputs on which the project's own checks must fail |
 | `tests/faults/` | the deliberate test bugs that the sign-off plants |
 | `doc/` | the plan, the interface specification, integration notes, verification notes, the review table, the Gray-bus and lane-phase reports and the pictures |
@@ -201,30 +188,35 @@ check holds clock pins to 60 ps at the typical corner); antenna rules (the kit h
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the function sign-off (lock, design.json,
-the testbench runs, coverage and mutants), the flow through global placement with its checks, the
-equivalence proof of that netlist against the RTL, the early sign-off on the placed DEF and the floorplan
-check.
+The test command is `make ci`, which `.ci/run` calls. It runs the function sign-off of the DDR5-8000
+configuration (lock, design.json, the testbench runs, coverage and mutants), the flow through global
+placement with its checks, the equivalence proof of that netlist against the RTL, the early sign-off
+of the DDR5-8800 configuration on the placed DEF, the bench again at the DDR5-8800 period, and the
+floorplan check.
 
-`make signoff RUN=LABEL` rebuilds the base layout to GDS from a clean checkout (synthesis of release
-1.1's sources, floorplan, scan, placement, clock trees with the scan_clk tree and the chains stitched
-again, routing, the timing ECO on the routed database, fill and the GDS merge), then the functional ECO
-(`make eco`: synthesis of the current RTL, the changed cones, the patch on the base's final database,
-the final report and GDS), builds the hand-off views and reads their constraints
-alone (`make handoff-sdc-check`), runs the whole sign-off command (`SIGNOFF_FLAGS=--record` writes its
-figures to `runs/signoff.csv`), then the project's own checks and the final-netlist equivalence proof
-whatever the command's verdict, and writes the lane-phase report. `make handoff` builds the views for
-the top in `build/handoff` with a manifest, and `make handoff-commit` copies the small ones to
-`handoff/`. `make pictures` draws the five pictures. `make hold-cell-table` and `make power-groups` give
-the hold cells by class and by mode and corner, and the workload power by group, of a sign-off run.
-`make own-checks-bad` shows each own check failing on a bad input, `make handoff-sdc-check-bad` and
-`make handoff-sdc-check-bad-shift` the constraint check, `make eco-patch-check-bad` the check of the
-patched netlist, and `make icg-shift-case-bad` the clock gate that the open timers leave unclocked when
-scan enable is held at its port (`make icg-shift-case` passes with the shift constraints). `make equiv-final` proves the final netlist equal to the RTL, `make equiv-final-bad`
+`make signoff RUN=LABEL` builds the layout to GDS from a clean checkout at the DDR5-8800 grade
+(synthesis, floorplan, scan, placement with the spare cells, clock trees with the scan_clk tree and
+the chains stitched again, routing, the ECO stage on the routed database, fill and the GDS merge),
+builds both grades' hand-off views and reads their constraints alone (`make handoff-sdc-check`), runs
+the whole sign-off command for `signoff/scrb_8800.toml` and then for `signoff/scrb.toml`
+(`SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`), then the project's own checks
+and the final-netlist equivalence proof whatever the verdicts, and writes the lane-phase report from
+the DDR5-8800 bench. `SCRB_GRADE=8000` builds a layout at the 1000 ps constraints instead (variant
+`g8000`). `make handoff` builds the views in `build/handoff` with a manifest, and `make
+handoff-commit` copies the small ones to `handoff/`. `make pictures` draws the five pictures. `make
+hold-cell-table` and `make power-groups` give the hold cells by class and by mode and corner, and the
+workload power by group, of a sign-off run; `make failing-paths` sorts the setup paths under a slack
+bound by unit and cause; `make sync-resolution` tabulates each synchronizer's resolution time at both
+grades. `make own-checks-bad` shows each own check failing on a bad input, `make
+handoff-sdc-check-bad` and `make handoff-sdc-check-bad-shift` the constraint check, `make
+sync-resolution-bad` the synchronizer table, `make check-floorplan-bad` the floorplan check, and
+`make icg-shift-case-bad` the clock gate that the open timers leave unclocked when scan enable is held
+at its port. `make equiv-final` proves the final netlist equal to the RTL, `make equiv-final-bad`
 shows that proof not passing on a swapped XOR gate, and `make equiv-final-bad-gate` shows it refuting
-a swapped gate in the tracker with a counterexample. The release run is
-`signoff run signoff/scrb.toml --release`, on a build that `make signoff` made. `make model` runs the
-Murphi models (not part of CI).
+a swapped gate in the tracker with a counterexample. The release runs are `signoff run
+signoff/scrb.toml --release` and `signoff run signoff/scrb_8800.toml --release`, on a build that
+`make signoff` made. `make design-8800` writes the DDR5-8800 design description from `design.json`.
+`make model` runs the Murphi models (not part of CI).
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Yosys,
