@@ -106,6 +106,13 @@ The two failures::
   multi-dimensional registers unpaired. ``make equiv-final`` proves the
   netlist equal to the RTL (EQUIVALENT). The release runs go alone.
 
+``signoff run signoff/scrb.toml --record`` on the same layout (build/signoff/scrb,
+DDR5-8000, 2 h 16 min beside the other run and the rtl-only runs) gave
+SIGNOFF PASS, 30 checks passed: setup +96.0 / +235.3 / +297.8 ps (SS and TT
+on the 500 ps bound of lane 4's buffer read), hold as at 909 ps, output
+setup +172.6 ps, power 101.7 mW, IR 0.99 / 0.96%, mutants 29 of 30 and 19 of
+20, rtl 7 of 7 inside the whole run.
+
 Mutant 104 (``rtl/tracker.sv:685``, the set of ``entry_pending`` on
 allocation stuck at 0) survives the bench at the DDR5-8800 period; see the
 verification notes.
