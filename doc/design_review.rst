@@ -390,8 +390,9 @@ with their records under ``runs/``.
        constraints take the period from the grade.
      - Run 023: design (14 of 14), bench (37 of 37) and power (24 of 24,
        111.8 mW) under ``scrb_8800``; the bench runs at 0.908 ns, since
-       0.909 ns gives a 910 ps clock. Both configurations' release runs on
-       one layout: not yet run.
+       0.909 ns gives a 910 ps clock. Runs 024 and 025 (release 2.0):
+       SIGNOFF PASS for both configurations on one layout, in
+       ``make signoff`` and in the release runs.
    * - G4
      - Drift tolerance is not the same in entries near one cycle of lane
        skew: a PHY skew of 950 ps gives k = 1 at 1.0 GHz but k = 2 at

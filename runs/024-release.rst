@@ -79,7 +79,36 @@ buses at most 165.8 ps and 44.4 ps of spread at SS (83 of 83); buffer read
 42 of 42; SLVT 4.5% of 98,000 cells; 24 scan chains of 24,143 flip-flops
 shifted through; four-state reset 10 of 10.
 
-Run 025, the release runs, follows on the same checkout and build.
+Run 025: ``signoff run ... --release``
+======================================
+
+On the same checkout (da46cdd, clean: ``git status`` listed nothing, the
+lane-phase report having been put back as committed) and build, each
+configuration's release run ran alone on the machine, one after the other
+(printout ``025-release.log``):
+
+- ``signoff run signoff/scrb_8800.toml --release -j 8 --out
+  build/signoff/release_8800``: 73 minutes, 16.4 GB at most in one process,
+  25.4 GB in use on the machine at most::
+
+    PASS  rtl          7 of 7 items passed, 2454 s
+    PASS  faults       4 of 4 items passed, 707 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS scrb_8800: 31 passed; not applicable: frozen, antenna, levels
+
+- ``signoff run signoff/scrb.toml --release -j 8 --out
+  build/signoff/release_8000``: 65 minutes, 15.8 GB at most in one
+  process, 26.3 GB in use on the machine at most::
+
+    PASS  rtl          7 of 7 items passed, 2156 s
+    PASS  faults       4 of 4 items passed, 714 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS scrb: 31 passed; not applicable: frozen, antenna, levels
+
+Nothing was open or left out in either (``not_run`` empty, ``release``
+true in each report), and every recorded figure came within 2% of
+``runs/signoff.csv``. Their 184 figures equal run 024's, but for the RTL
+simulation's run time (12.3 against 11.2 s, 9.7 against 10.3 s).
 
 Hand-off views
 ==============

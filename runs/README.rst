@@ -45,6 +45,11 @@ run    stage reached               WNS (ps)   TNS    hold (ps)         overflow 
 023    new layout at 909 ps (3     +30.4      0      +6.6, +6.6 sh.    7         0      28,213 (53%)     0dbf906
        tries); sign-off, whole,    (909 ps)
        both grades
+024    clean build; sign-off,      +30.4      0      +6.6, +6.6 sh.    7         0      28,213 (53%)     da46cdd
+       whole, both grades          (909 ps)
+       (release 2.0)
+025    release sign-off, both      +30.4      0      +6.6, +6.6 sh.    --        0      28,213 (53%)     da46cdd
+       grades                      (909 ps)
 =====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
@@ -89,6 +94,10 @@ The records:
 - ``023-layout-909.rst``: the 2.0 layout built at 909 ps (three layouts and
   what each fixed), its sign-off under both grades, the ten worst paths
   after
+- ``024-release.rst``: release 2.0 at da46cdd, built from a clean checkout
+  (run 024, printout ``024-signoff.log``) and the release runs of both
+  grades (run 025, ``025-release.log``); the hand-off manifest with
+  checksums
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
 The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
@@ -98,7 +107,8 @@ The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
 off, run 021 as its release run. Run 011 signed off the earlier freeze at
 4d295cd. Runs 022 and 023 keep release 1.2's RTL: run 022 times release
 1.2's layout at 909 ps, and run 023 builds the 2.0 layout at 909 ps and
-signs it off under both grades.
+signs it off under both grades. Runs 024 and 025 sign off release 2.0
+(commit da46cdd), run 025 as the release run of both grades.
 
 ``signoff.csv`` holds the sign-off's main figures. It is written by the
 sign-off command (``signoff run signoff/scrb.toml --record``), not by hand,
@@ -109,4 +119,4 @@ and the bench, synthesis and exception figures stay those of run 013. Run
 020 wrote all 19 again for the ECO's layout (its second sign-off command
 wrote the same), which run 021 met. Run 023 wrote the 2.0 layout's figures
 for both configurations (``scrb`` and ``scrb_8800``), each with ``--record``;
-the release procedure writes them again.
+run 024 wrote them again, byte for byte, and run 025 met them.

@@ -19,10 +19,15 @@ sha1 ddacb0d50ef5).
 
 ## State
 
-**Release 2.0 (the DDR5-8800 grade) is in progress; release 1.2 (commit d5bc4e2, tag v1.2) is the last
-release.** The figures below come from run 023: the 2.0 layout built with the settings of commit
-0dbf906 (final DEF sha1 ddacb0d50ef5, unchanged by later commits, which touch documents, reports,
-checks' scripts and the sign-off configurations), signed off under both configurations.
+**Release 2.0 is commit da46cdd (tag v2.0): one layout signed off under both speed grades, DDR5-8800
+and DDR5-8000, with SIGNOFF PASS in every run of the release procedure.** From a clean checkout of
+da46cdd, run 024 (`make signoff RUN=024 SIGNOFF_FLAGS=--record`, alone and uninterrupted) rebuilt the
+layout bit for bit (final DEF sha1 ddacb0d50ef5) and gave SIGNOFF PASS for both configurations (30
+passed each), every own check passing and the final netlist proved equal to the RTL; run 025, the
+release runs on that build, gave SIGNOFF PASS for `scrb_8800` (31 passed) and for `scrb` (31 passed)
+(`runs/024-release.rst`, printouts `runs/024-signoff.log` and `runs/025-release.log`). The figures
+below are run 024's, equal to run 023's on the same layout (built with the settings of commit 0dbf906).
+Release 1.2 (commit d5bc4e2, tag v1.2) is the release before.
 
 Done for 2.0:
 
@@ -40,12 +45,7 @@ Done for 2.0:
 - The hand-off views per grade (`handoff/grade_8000`, `handoff/grade_8800`, shared views in
   `handoff/`), the specification's and plan's grade sections, the integration notes per grade, the
   design review's rows G1 to G5 (`doc/design_review.rst`).
-
-Still to do for 2.0: the release procedure. One uninterrupted `make signoff RUN=LABEL
-SIGNOFF_FLAGS=--record` from a clean checkout of the release commit (both configurations, one after
-the other, with nothing beside it), then `signoff run signoff/scrb.toml --release` and `signoff run
-signoff/scrb_8800.toml --release` on that build, and the tag v2.0. The open items are listed under
-Open.
+- The release procedure: runs 024 and 025 above. What stays open is listed under Open.
 
 Release 1.2 stays buildable from its tag: check out v1.2 (for example `git worktree add ../scrb-1.2
 v1.2`), make its `build` a fresh folder, and run `make signoff RUN=LABEL` there, then `signoff run
@@ -56,8 +56,9 @@ of a v1.2 checkout needs that file copied in beside it, as every checkout of mai
 
 ## Targets and results
 
-Sign-off figures are the sign-off command's on layout 3 of run 023 (`build/signoff/scrb_8800` and
-`build/signoff/scrb`); own checks read the DDR5-8800 run's extracted parasitics. Release 1.2's figures
+Sign-off figures are the sign-off command's in run 024 (`build/signoff/scrb_8800` and
+`build/signoff/scrb` of the release build; the same as run 023's and run 025's on this layout); own
+checks read the DDR5-8800 run's extracted parasitics. Release 1.2's figures
 are those of runs 020 and 021 (1.0 GHz).
 
 | target | limit | release 1.2 (1.0 GHz) | 2.0 layout, DDR5-8800 (909 ps) | 2.0 layout, DDR5-8000 (1000 ps) | source |
@@ -81,9 +82,9 @@ are those of runs 020 and 021 (1.0 GHz).
 | spare cells for metal-only ECOs | integration notes' plan | none | 540 in 27 clusters, tied, unchained | same layout | flow/spares.tcl, scripts/check_floorplan.tcl |
 | demand read latency, lane pin to fe_rd | 14 core cycles | 9 cycles (8.66 ns) | 9 cycles (7.74 ns) | 9 cycles (8.66 ns) | bench |
 | throughput, corrected data bits per core cycle | 512 | 512 | 512 (70.4 GB/s) | 512 (64 GB/s) | bench `+test=workload` |
-| lane phases: eight offsets under slow drift | identical data, no overflow | all eight pass | all eight pass, read latency 8 to 9 cycles | the eight phase runs pass | bench `+test=phase`, `doc/lane_phase.rst` |
+| lane phases: eight offsets under slow drift | identical data, no overflow | all eight pass | all eight pass, read latency 8 to 9 cycles (run 024) | the eight phase runs pass | bench `+test=phase`, `doc/lane_phase.rst` |
 | coverage, lines / branches; mutants all / control | 90% / 90%; 85% / 70% | 98.0 / 97.2%; 29 of 30 / 19 of 20 | 98.1 / 97.3%; 29 of 30 / 18 of 20 (survivors 9, 94, 104) | 98.0 / 97.2%; 29 of 30 / 19 of 20 (survivors 9, 94) | sign-off coverage, mutants |
-| equivalence: final to synthesis; final to RTL | proved | proved; 166 points on random cycles | proved; RTL check failed in the whole run, passed alone (165 points on random cycles) | proved; the RTL check passes (165 points on random cycles) | sign-off equiv and rtl |
+| equivalence: final to synthesis; final to RTL | proved | proved; 166 points on random cycles | proved; 165 points on random cycles (the RTL check passed in runs 024 and 025) | proved; the RTL check passes (165 points on random cycles) | sign-off equiv and rtl |
 | final netlist proved equal to the RTL (`make equiv-final`) | EQUIVALENT | EQUIVALENT | EQUIVALENT | same layout | `make equiv-final` |
 | gate-level simulation; planted faults | every run; each caught | 24 of 24; 4 of 4 | 24 of 24; 4 of 4 | 24 of 24; 4 of 4 | sign-off gatesim, faults |
 | DRC, LVS | no violation; no short or open | 0; 0 and 0 | 0; 0 and 0 | same layout | sign-off drc, lvs |
@@ -91,16 +92,16 @@ are those of runs 020 and 021 (1.0 GHz).
 | die area | at most 54,750 um2 | 54,748 um2 | 54,748 um2 (405.54 x 135.0 um), pins and abstract unchanged | same layout | sign-off goals |
 | instances | about 53,000 | 83,464 synthesized; 98,679 standard cells | 82,751 synthesized (24,557 registers); 98,000 standard cells | same layout | synthesis and flow |
 
-Verdicts of run 023 on layout 3: `signoff run signoff/scrb.toml --record` (DDR5-8000) gave **SIGNOFF
-PASS**, 30 checks passed (frozen, antenna, levels and record had nothing to judge; record wrote its 19
-figures). `signoff run signoff/scrb_8800.toml --record` (DDR5-8800) passed 28 checks and failed two:
-sdc, because the design description then set the target at 0.908 ns against the constraints' 909 ps
-(fixed since: the target is 0.909 ns), and rtl, which failed inside that whole run and passed when run
-alone on the same netlist (see Open). Neither is a release run; the release procedure is still to come.
-At DDR5-8000 on the same layout, no hold or output-check slack is thinner than at DDR5-8800, since hold
-does not depend on the period; against release 1.2 the thinner ones are listed under Open with their
-cause. The setup margin at 909 ps lies on the request port's address registers (+30.4 ps at SS); the
-worst setup path into an SRAM input is at +109.1 ps.
+Verdicts of the release procedure on layout 3 (commit da46cdd): run 024's `signoff run
+signoff/scrb_8800.toml --record` and `signoff run signoff/scrb.toml --record` each gave **SIGNOFF
+PASS**, 30 checks passed (frozen, antenna, levels and record had nothing to judge; record wrote the
+19 figures of each, as committed); run 025's `signoff run signoff/scrb_8800.toml --release` and
+`signoff run signoff/scrb.toml --release` each gave **SIGNOFF PASS**, 31 checks passed (record 21 of
+21 items), nothing open or left out. At DDR5-8000 on the same layout, no hold or output-check slack
+is thinner than at DDR5-8800, since hold does not depend on the period; against release 1.2
+the thinner ones are listed under Open with their cause. The setup margin at 909 ps lies on the
+request port's address registers (+30.4 ps at SS); the worst setup path into an SRAM input is at
++109.1 ps.
 
 ## What changes for the integrator
 
@@ -125,17 +126,16 @@ worst setup path into an SRAM input is at +109.1 ps.
 | LEF abstract and shift SDC (both grades) | `handoff/` |
 | functional SDC, Liberty at SS and FF, port budgets, clock insertion, per grade | `handoff/grade_8000`, `handoff/grade_8800` |
 | Gray-bus table, all 40 buses at SS and FF | `doc/gray_buses.rst` (run 023) |
-| lane-phase report at 909 ps | `doc/lane_phase.rst` (run 023) |
+| lane-phase report at the DDR5-8800 period | `doc/lane_phase.rst` (run 024) |
 | integration notes: pins, clocks, port timing, resets, power, scan, speed grades, front-end obligations, spare cells | `doc/integration.rst` |
 
 ## Open
 
-- Release 2.0's release procedure (above) has not been run; neither configuration has a release run.
 - The sign-off's RTL check failed inside both whole DDR5-8800 runs of run 023 (2,177 registers "differ",
-  1,744 multi-dimensional RTL registers left unpaired) and passed alone on the same netlist (7 of 7, in
-  three configurations, the committed one included) and inside the whole DDR5-8000 run. The failing
-  runs had other heavy runs beside them; the cause is not proved. `make equiv-final` proves the final
-  netlist equal to the RTL (EQUIVALENT). The release runs must show it.
+  1,744 multi-dimensional RTL registers left unpaired), which had other heavy runs beside them, and
+  passed on the same netlist when run alone, in the whole DDR5-8000 run, and in the whole runs of the
+  release procedure (runs 024 and 025, alone on the machine). The cause of the failures is not proved;
+  `make equiv-final` proves the final netlist equal to the RTL (EQUIVALENT).
 - The port registers of core_clk lie up to 42.2 ps from the clock's mean at SS (bar 45.5 ps at 909 ps,
   aim 15 ps; release 1.2: 14.5 ps), latest at the read path's `rd_data` registers. The same spread takes
   output hold at SS from +123.5 to +95.5 ps. Hold in functional mode at SS and TT is thinner than
