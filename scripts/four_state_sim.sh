@@ -16,8 +16,10 @@ stop() {
 # SOURCES
 # The RTL instantiates a few of the kit's cells (clock gates and clock
 # multiplexers), which come from the kit's models.
-sources=("$project"/rtl/*.sv "$project"/models/*.sv)
-[ -r "$project/rtl/scrb.sv" ] || stop "cannot read the RTL in $project/rtl"
+# CHECK_RTL names another RTL folder, such as the ECO's patched copy.
+rtl=$(realpath -m "${CHECK_RTL:-$project/rtl}")
+sources=("$rtl"/*.sv "$project"/models/*.sv)
+[ -r "$rtl/scrb.sv" ] || stop "cannot read the RTL in $rtl"
 libraries=()
 for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101; do
   [ -r "$kit/asap7sc7p5t_$group.v" ] || stop "cannot read the cell models $kit/asap7sc7p5t_$group.v"

@@ -1,0 +1,1 @@
+ddacb0d50ef5d8805d0b6ad0a79980ecc3fd2e44

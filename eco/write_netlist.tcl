@@ -1,0 +1,2 @@
+read_db $::env(ECO_IN)
+write_verilog $::env(ECO_OUT)
