@@ -37,26 +37,40 @@ step() {
 }
 
 # FUNCTION SIGN-OFF, BESIDE THE FLOW
-# The function checks need only the sources, so they run while the flow synthesizes and places.
+# The function checks need only the sources, so they run while the flow synthesizes and places:
+# release 2.0's configuration, and release 2.1's patched sources under both grades.
+make --no-print-directory eco-sources >build/ci/eco-sources.log 2>&1 || { echo "ci: the ECO's patches do not apply"; cat build/ci/eco-sources.log; }
 make --no-print-directory ci-function >build/ci/function.log 2>&1 &
 function_pid=$!
+make --no-print-directory ci-function-eco >build/ci/function-eco.log 2>&1 &
+function_eco_pid=$!
+make --no-print-directory ci-function-eco-8800 >build/ci/function-eco-8800.log 2>&1 &
+function_eco_8800_pid=$!
 
 step flow make --no-print-directory ci-flow
 step equiv make --no-print-directory equiv
 step early make --no-print-directory ci-early
 step function-8800 make --no-print-directory ci-function-8800
 
-start=$SECONDS
-if wait "$function_pid"; then
-  passed=$((passed + 1))
-  echo "== function: passed"
-else
-  failed=$((failed + 1))
-  failures+=(function)
-  echo "== function: FAILED, last lines of build/ci/function.log:"
-  tail -n 60 build/ci/function.log
-fi
-grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" build/ci/function.log | tail -n 1 || true
+# Waits for a function run started above and counts it as a step.
+collect() {
+  local name=$1 pid=$2
+  local log=build/ci/$name.log
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAILED, last lines of $log:"
+    tail -n 60 "$log"
+  fi
+  grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1 || true
+}
+
+collect function "$function_pid"
+collect function-eco "$function_eco_pid"
+collect function-eco-8800 "$function_eco_8800_pid"
 
 echo "ci: failed steps: ${failures[*]:-none}; open steps listed in signoff/pending: $open_steps"
 echo "$passed passed, $failed failed"

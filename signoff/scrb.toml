@@ -1,7 +1,7 @@
 # DDR5-8000 grade: core_clk and every lane clock at 1.0 GHz (1000 ps).
 # The layout is built at the DDR5-8800 grade's 909 ps and judged here at
 # 1000 ps; the functional constraints take the period from SCRB_GRADE.
-include = ["signoff/scrb.limits.toml", "signoff/scrb_common.toml"]
+include = ["signoff/scrb.limits.toml", "signoff/scrb_common.toml", "signoff/scrb_base.toml"]
 design = "design.json"
 patience = 3
 
@@ -24,7 +24,7 @@ sdc = ["constraints/shift.sdc"]
 
 # HAND-OFF VIEWS
 # This grade's functional constraints, timing models, budgets and clock
-# insertion; the shared views are named in scrb_common.toml.
+# insertion; the shared views are named in scrb_base.toml.
 [[rebuilt]]
 committed = "handoff/grade_8000/scrb_*.lib"
 built = "build/handoff/grade_8000/scrb_*.lib"

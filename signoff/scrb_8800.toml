@@ -3,7 +3,7 @@
 # DDR5-8800). design_8800.json is design.json with the bench's core_clk and
 # lane clocks at 0.908 ns and their target at the grade's 0.909 ns, written
 # by make design-8800 (the Makefile says why).
-include = ["signoff/scrb_8800.limits.toml", "signoff/scrb_common.toml"]
+include = ["signoff/scrb_8800.limits.toml", "signoff/scrb_common.toml", "signoff/scrb_base.toml"]
 design = "design_8800.json"
 patience = 3
 
@@ -26,7 +26,7 @@ sdc = ["constraints/shift.sdc"]
 
 # HAND-OFF VIEWS
 # This grade's functional constraints, timing models, budgets and clock
-# insertion; the shared views are named in scrb_common.toml.
+# insertion; the shared views are named in scrb_base.toml.
 [[rebuilt]]
 committed = "handoff/grade_8800/scrb_*.lib"
 built = "build/handoff/grade_8800/scrb_*.lib"

@@ -1,8 +1,9 @@
 # The parts of the sign-off that both speed grades share: the macros, the
-# scan step, the crossings, the shared hand-off views and the faults. Each
-# grade's configuration (scrb.toml for DDR5-8000, scrb_8800.toml for
-# DDR5-8800) includes it beside its locked limits, and names the layout, its
-# design description, its modes and its own hand-off views with the grade.
+# scan step and the crossings. Each grade's configuration includes it beside
+# its locked limits (scrb.toml for DDR5-8000, scrb_8800.toml for DDR5-8800,
+# and scrb_eco.toml and scrb_8800_eco.toml for release 2.1's metal-only ECO),
+# and names the layout, its design description, its modes, its hand-off
+# views and its faults.
 
 # MACROS
 [[macro]]
@@ -81,40 +82,3 @@ scheme = "qualified"
 from = ["u_mgmt_bridge.response_rdata", "u_mgmt_bridge.response_err"]
 to = ["u_mgmt_bridge.mgmt_rdata", "u_mgmt_bridge.mgmt_err"]
 reason = "the response's fields are held from before the acknowledge level's rise until the request falls, and the management side takes them on the synchronized acknowledge level"
-
-# HAND-OFF VIEWS
-# Committed under handoff/ by make handoff-commit; make handoff writes them again.
-# These serve both grades; each grade's own views, in handoff/grade_GRADE/,
-# are named in its configuration.
-[[rebuilt]]
-committed = "handoff/scrb.lef"
-built = "build/handoff/scrb.lef"
-
-[[rebuilt]]
-committed = "handoff/scrb_shift.sdc"
-built = "build/handoff/scrb_shift.sdc"
-
-# FAULTS
-[[fault]]
-patch = "tests/faults/tracker_skip_entry.patch"
-fails = "bench:run/test=sparing,seed=4,untrained_writes"
-
-[[fault]]
-patch = "tests/faults/eb_no_lap_check.patch"
-fails = "bench:run/test=phase,phase=0,seed=1"
-
-# Crossings read the final netlist, so the build puts the RTL's synthesized
-# netlist, linked without a layout, in place of the final DEF. The links to
-# an earlier run's results are removed first, so that synthesis writes new
-# files.
-[[fault]]
-patch = "tests/faults/sync_one_stage.patch"
-build = "rm -f build/flow/results/asap7/scrb/g8800/1_2_yosys.* build/flow/results/asap7/scrb/g8800/6_final.def && make synth FLOW_THREADS=1 && openroad -no_splash -exit tests/faults/netlist_def.tcl"
-fails = "crossings:synchroniser/g_lane[*].u_eb_read.read_gray"
-
-# The buffer read is the project's own check on the layout; it reads the
-# parasitics of the last sign-off run if they are in the build.
-[[fault]]
-patch = "tests/faults/entry_false_path.patch"
-command = "make own-buffer-read"
-says = "buffer_read: FAIL SS lane 0: 34 capture registers"

@@ -3,6 +3,9 @@
 # changed RTL.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results build/flow/results/asap7/scrb/g8800
+if {[info exists ::env(FAULT_RESULTS)]} {
+  set results $::env(FAULT_RESULTS)
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -1,0 +1,39 @@
+# The parts of the sign-off that release 2.0's configurations of both speed
+# grades share: the hand-off views that serve both grades, and the faults.
+
+# HAND-OFF VIEWS
+# Committed under handoff/ by make handoff-commit; make handoff writes them again.
+# These serve both grades; each grade's own views, in handoff/grade_GRADE/,
+# are named in its configuration.
+[[rebuilt]]
+committed = "handoff/scrb.lef"
+built = "build/handoff/scrb.lef"
+
+[[rebuilt]]
+committed = "handoff/scrb_shift.sdc"
+built = "build/handoff/scrb_shift.sdc"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/tracker_skip_entry.patch"
+fails = "bench:run/test=sparing,seed=4,untrained_writes"
+
+[[fault]]
+patch = "tests/faults/eb_no_lap_check.patch"
+fails = "bench:run/test=phase,phase=0,seed=1"
+
+# Crossings read the final netlist, so the build puts the RTL's synthesized
+# netlist, linked without a layout, in place of the final DEF. The links to
+# an earlier run's results are removed first, so that synthesis writes new
+# files.
+[[fault]]
+patch = "tests/faults/sync_one_stage.patch"
+build = "rm -f build/flow/results/asap7/scrb/g8800/1_2_yosys.* build/flow/results/asap7/scrb/g8800/6_final.def && make synth FLOW_THREADS=1 && openroad -no_splash -exit tests/faults/netlist_def.tcl"
+fails = "crossings:synchroniser/g_lane[*].u_eb_read.read_gray"
+
+# The buffer read is the project's own check on the layout; it reads the
+# parasitics of the last sign-off run if they are in the build.
+[[fault]]
+patch = "tests/faults/entry_false_path.patch"
+command = "make own-buffer-read"
+says = "buffer_read: FAIL SS lane 0: 34 capture registers"
