@@ -144,8 +144,8 @@ proc choose_cluster {subchannel root gates} {
 
 # WIRING
 # The spares' and the tie net's dont_touch is cleared, each gate's inputs are
-# taken off the tie net onto the change's nets, and the root net's loads move
-# to the net that the last gate drives.
+# taken off the tie net onto the change's nets, and the pass net's loads that
+# the change reaches move to the net that the last gate drives.
 set touched [dict create]
 set used {}
 proc touch {net} {
@@ -155,18 +155,26 @@ proc touch {net} {
 global_route -start_incremental
 
 foreach change $::eco_changes {
-  lassign $change subchannel root replacement gates
+  lassign $change subchannel root replacement gates moves
   set cluster [choose_cluster $subchannel $root $gates]
   set tie [find_net [dict get $clusters $cluster net]]
   $tie setDoNotTouch 0
   touch $tie
   set root_net [find_net $root]
   set loads {}
-  foreach iterm [$root_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
+  foreach move $moves {
+    lassign $move inst_name pin
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $inst_name in the base"
     }
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $root_net} {
+      error "eco: $inst_name/$pin is not on $root"
+    }
+    lappend loads $iterm
   }
+  set load_count [expr {[$root_net getITermCount] - 1}]
   touch $root_net
 
   foreach gate $gates {
@@ -200,7 +208,7 @@ foreach change $::eco_changes {
     $iterm connect $new_net
     lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  puts "eco: subchannel $subchannel: [llength $moved] loads of $root moved to $replacement: [join $moved {, }]"
+  puts "eco: subchannel $subchannel: [llength $moved] of $load_count loads of $root moved to $replacement: [join $moved {, }]"
   $tie setDoNotTouch 1
 }
 
