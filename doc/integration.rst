@@ -281,8 +281,9 @@ After a core reset, or at power-up once all three resets have been released:
 #. Have the front end TRAIN each subchannel. When both TRAIN credits have
    returned, read ``STATUS``: both trained bits set, no training-failed bit,
    ``READ_LATENCY`` of 4 or more in both fields and ``LANE_MISSING`` as
-   expected. Training fails by itself above 11, but not below 4. A failed or
-   out-of-range training is retried before anything else.
+   expected. From release 2.1 training fails by itself outside 4 to 11;
+   release 2.0 fails it only above 11. A failed or out-of-range training is
+   retried before anything else.
 #. Clear ``IRQ_STATUS`` by writing ones, then set ``IRQ_ENABLE``.
 #. Write the retired-row map of each subchannel, entries in increasing
    {rank, bank, row} order. The hardware has cleared both maps in the 256 core
@@ -316,9 +317,9 @@ Behaviour to plan for
 
 - A TRAIN returns nothing on ``fe_rd``. Its credit marks the end of the
   training.
-- A training that measures RL above 11 fails, like one with two lanes
-  missing. One that measures less than 4 succeeds, and software catches it
-  in ``READ_LATENCY``.
+- A training that measures RL below 4 or above 11 fails, like one with two
+  lanes missing (release 2.1). On release 2.0 one that measures less than 4
+  succeeds, and software catches it in ``READ_LATENCY``.
 - A write to a line under copy sampled while its subchannel is untrained is
   redirected into the copy once the reads sent before it have filled, so its
   write-data slot is held until then (Redirects).
@@ -564,6 +565,43 @@ times its setup and hold again; its clock is already on the tree.
 The D4 fix would have needed about ten gates per write path, which the
 cluster beside each write path and its two nearest grid clusters would
 cover.
+
+Release 2.1 is the first metal-only ECO on the 2.0 base layers: the
+training's lower bound (design review, D6). It wires four spare cells of
+two grid clusters, the nearest to each subchannel's pass condition, and
+changes no cell, place or base layer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - cluster
+     - spare cell
+     - net it drives
+     - connection
+   * - spare_2
+     - NOR2x1_0
+     - eco_deskew0_below_min
+     - NOR of ``latest[2]`` and ``latest[3]`` of subchannel 0
+   * - spare_2
+     - NOR2x1_1
+     - eco_deskew0_pass
+     - NOR of the inverted pass condition and the net above
+   * - spare_2
+     - INVx2_0
+     - eco_deskew0_fail
+     - drives the three loads of the inverted pass condition
+   * - spare_5
+     - OA21x2_0
+     - eco_deskew1_pass
+     - (``latest[2]`` OR ``latest[3]``) AND pass of subchannel 1, drives
+       its 13 loads
+
+Spares left after release 2.1: spare_2 has 16 of its 19 spare cells
+(NAND2x1 twice, AOI22x1, OAI22x1, AO21x1 and OA21x2 twice each, one
+INVx2, BUFx2 twice, XOR2x1 and both flip-flops), spare_5 has 18 (one
+OA21x2 used), and the other 25 clusters have all 19. The tie net of each
+used cluster still ties the cluster's unused inputs.
 
 Open items
 ----------

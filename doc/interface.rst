@@ -47,7 +47,7 @@ Parameters and constants
      - read latency in edges, from a read-type descriptor to beat 0 in the
        capture registers. Training measures it and ``READ_LATENCY`` holds it
        (0 while untrained). The front end's lead keeps it in this range.
-       Training fails above 11 and does not check the lower bound
+       Training fails outside it (release 2.0: only above 11)
    * - START
      - 3, or 2 at ``EB_DEPTH`` 4
      - distance estimate of every lane after a start of the read pointers
@@ -616,12 +616,14 @@ For a TRAIN sampled at edge n on subchannel s:
   ``LANE_MISSING``, and RL (still the last arrival less n) is published once
   every capture is aligned, no later than edge n+RL+2M+2 with M =
   MAX_HOLD.
-- With two or more lanes missing, or with RL above 11, the training fails.
-  ``READ_LATENCY`` stays 0, every offset returns to 0,
-  ``STATUS.training_failed[s]`` and ``IRQ_STATUS.training_fail`` are set, and
-  ``LANE_MISSING`` lists the lanes that did not arrive. RL is the last arrival
-  less n here as well, so a training with one lane missing also fails above
-  11.
+- With two or more lanes missing, or with RL below 4 or above 11, the
+  training fails. ``READ_LATENCY`` stays 0, every offset returns to 0,
+  ``STATUS.trained[s]`` stays 0, ``STATUS.training_failed[s]`` and
+  ``IRQ_STATUS.training_fail`` are set, and ``LANE_MISSING`` lists the lanes
+  that did not arrive. RL is the last arrival less n here as well, so a
+  training with one lane missing also fails outside 4 to 11. With one lane
+  missing, a close at n+4 whose arrived lanes were held two edges since the
+  last arrival gives RL 2, and fails.
 
 The arrivals of the ten lanes must fall within MAX_HOLD edges of each other.
 The restart leaves the lanes up to one cycle apart according to their clock
@@ -652,9 +654,10 @@ A skew of 950 ps, for example, gives offset 1 at DDR5-8000 but offset 2 at
 DDR5-8800, and at depth 6 that lane then has no whole entry of room upwards.
 
 The upper bound of 11 keeps the redirect queue from filling (see
-`Redirects`_). Training does not check the lower bound, so a training that
-measures an RL below 4 succeeds, and the front end's lead has to keep RL at 4
-or more.
+`Redirects`_). Both bounds are those of RL in `Parameters and constants`_,
+the range that a ``READ_LATENCY`` write accepts. Release 2.0 does not check
+the lower bound in training, so there a training that measures an RL below 4
+succeeds (hazard D6 of the design review); release 2.1 fails it as above.
 
 After a core or lane reset, the read pointers start for the first time at
 edge r+8, where r is the first core edge after the reset input rises. When
@@ -1493,8 +1496,8 @@ violation is not specified, except for the protocol errors that it flags.
   of L until RETIRED(L).
 - Every read-type descriptor, TRAIN included, is sent at one fixed lead
   before the PHY returns its burst, chosen so that RL lies in 4 to 11 (the
-  testbench's PHY makes it about 8). Training fails above 11, and the block
-  does not check the lower bound.
+  testbench's PHY makes it about 8). Training fails outside that range
+  (release 2.0 accepts an RL below 4).
 - After a core or lane reset, no TRAIN before edge r+5, r being the first
   core edge after the reset input rises.
 - The PHY returns every burst with the lane-to-lane timing of the TRAIN that
