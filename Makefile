@@ -79,7 +79,7 @@ RUN ?= local
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_JOBS ?= 4
 # The project's own checks and the proof on the ECO's layout.
-ECO_CHECKS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_SPEF=$(BUILD)/signoff/scrb_8800_eco/parasitics \
+ECO_CHECKS = FINAL_RESULTS=$(ECO_RESULTS) CHECK_SIGNOFF_RUN=scrb_8800_eco \
   CHECK_OUT=$(BUILD)/checks-eco CHECK_RTL=$(ECO_SRC)/rtl
 ECO_HANDOFF = FINAL_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(BUILD)/handoff-eco
 

@@ -76,7 +76,7 @@ $(ECO_SYNTH): $(ECO_SYNTH_STAMP)
 # eco_map.py finds the changed endpoints between the two syntheses, then the
 # pass and latest-arrival nets in release 2.0's final netlist, and checks the
 # change on that netlist against the patched synthesis before any wiring.
-ECO_PATTERNS ?= 131072
+ECO_PATTERNS ?= 524288
 ECO_BASE_NETLIST = $(ECO_RESULTS)/base_final.v
 
 eco-map: $(ECO_RESULTS)/map.tcl
@@ -129,3 +129,10 @@ handoff-commit-eco:
 	mkdir -p $(PROJECT_DIR)/handoff/eco
 	cd $(BUILD)/handoff-eco && cp --parents $(foreach grade,$(HANDOFF_GRADES),$(addprefix grade_$(grade)/,$(HANDOFF_GRADE_VIEWS))) \
 	  $(PROJECT_DIR)/handoff/eco/
+
+# OWN CHECKS ON THE ECO'S LAYOUT
+# With the parasitics of the last DDR5-8800 ECO sign-off run where the build
+# has them; without, the checks extract the layout themselves.
+.PHONY: own-buffer-read-eco
+own-buffer-read-eco:
+	$(MAKE) --no-print-directory own-buffer-read FINAL_RESULTS=$(ECO_RESULTS) CHECK_SIGNOFF_RUN=scrb_8800_eco

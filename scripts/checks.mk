@@ -3,12 +3,13 @@ CHECKS_PROJECT := $(abspath $(CHECKS_DIR)/..)
 
 # LAYOUT UNDER CHECK
 # The final layout of the flow's variant, with the parasitics that the last
-# sign-off run extracted, one SPEF a corner. Without them the timing checks
+# sign-off run of CHECK_SIGNOFF_RUN extracted, one SPEF a corner. Without them the timing checks
 # extract the layout themselves with the kit's rules; a layout without wires
 # gets placement estimates, which fail their parasitics item.
 CHECK_OUT ?= $(CHECKS_PROJECT)/build/checks
 CHECK_DEF ?= $(FINAL_RESULTS)/6_final.def
-CHECK_SPEF ?= $(wildcard $(CHECKS_PROJECT)/build/signoff/scrb_8800/parasitics)
+CHECK_SIGNOFF_RUN ?= scrb_8800
+CHECK_SPEF ?= $(wildcard $(CHECKS_PROJECT)/build/signoff/$(CHECK_SIGNOFF_RUN)/parasitics)
 CHECK_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 CHECK_SCAN_REPORT ?= $(FLOW_LOGS)/3_3_place_gp.log
 CHECK_THREADS ?= 1

@@ -27,8 +27,9 @@ build = "make eco-sources && rm -f build/flow/results/asap7/scrb/eco/1_2_yosys.*
 fails = "crossings:synchroniser/g_lane[*].u_eb_read.read_gray"
 
 # The buffer read is the project's own check on the layout; here it reads the
-# ECO's layout and the parasitics of the last DDR5-8800 ECO sign-off run.
+# ECO's layout, with the parasitics of the last DDR5-8800 ECO sign-off run
+# if they are in the build.
 [[fault]]
 patch = "tests/faults/entry_false_path.patch"
-command = "make own-buffer-read FINAL_RESULTS=build/flow/results/asap7/scrb/eco CHECK_SPEF=build/signoff/scrb_8800_eco/parasitics"
+command = "make own-buffer-read-eco"
 says = "buffer_read: FAIL SS lane 0: 34 capture registers"
