@@ -567,7 +567,7 @@ cluster beside each write path and its two nearest grid clusters would
 cover.
 
 Release 2.1 is the first metal-only ECO on the 2.0 base layers: the
-training's lower bound (design review, D6). It wires four spare cells of
+training's lower bound (design review, D6). It wires five spare cells of
 two grid clusters, the nearest to each subchannel's pass condition, and
 changes no cell, place or base layer:
 
@@ -593,15 +593,22 @@ changes no cell, place or base layer:
      - drives the three loads of the inverted pass condition
    * - spare_5
      - OA21x2_0
-     - eco_deskew1_pass
+     - eco_deskew1_pass_0
      - (``latest[2]`` OR ``latest[3]``) AND pass of subchannel 1, drives
-       its 13 loads
+       7 of the pass net's 13 loads
+   * - spare_5
+     - OA21x2_1
+     - eco_deskew1_pass_1
+     - the same, drives the other 6
 
 Spares left after release 2.1: spare_2 has 16 of its 19 spare cells
 (NAND2x1 twice, AOI22x1, OAI22x1, AO21x1 and OA21x2 twice each, one
-INVx2, BUFx2 twice, XOR2x1 and both flip-flops), spare_5 has 18 (one
+INVx2, BUFx2 twice, XOR2x1 and both flip-flops), spare_5 has 17 (both
 OA21x2 used), and the other 25 clusters have all 19. The tie net of each
-used cluster still ties the cluster's unused inputs.
+used cluster still ties the cluster's unused inputs. A further change near
+either subchannel's training logic has no OA21x2 left in spare_5 and no
+NOR2x1 in spare_2; the next clusters are spare_25 (subchannel 1) and
+spare_3 (subchannel 0), 30 um away.
 
 Open items
 ----------

@@ -144,8 +144,8 @@ proc choose_cluster {subchannel root gates} {
 
 # WIRING
 # The spares' and the tie net's dont_touch is cleared, each gate's inputs are
-# taken off the tie net onto the change's nets, and the pass net's loads that
-# the change reaches move to the net that the last gate drives.
+# taken off the tie net onto the change's nets, and the listed loads move to
+# the nets that the gates drive.
 set touched [dict create]
 set used {}
 proc touch {net} {
@@ -155,7 +155,7 @@ proc touch {net} {
 global_route -start_incremental
 
 foreach change $::eco_changes {
-  lassign $change subchannel root replacement gates moves
+  lassign $change subchannel root gates moves
   set cluster [choose_cluster $subchannel $root $gates]
   set tie [find_net [dict get $clusters $cluster net]]
   $tie setDoNotTouch 0
@@ -163,19 +163,18 @@ foreach change $::eco_changes {
   set root_net [find_net $root]
   set loads {}
   foreach move $moves {
-    lassign $move inst_name pin
+    lassign $move inst_name pin target
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       error "eco: no cell $inst_name in the base"
     }
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne $root_net} {
-      error "eco: $inst_name/$pin is not on $root"
+    if {[$iterm getNet] eq "NULL"} {
+      error "eco: $inst_name/$pin is not connected"
     }
-    lappend loads $iterm
+    touch [$iterm getNet]
+    lappend loads [list $iterm $target]
   }
-  set load_count [expr {[$root_net getITermCount] - 1}]
-  touch $root_net
 
   foreach gate $gates {
     lassign $gate name master pins
@@ -201,14 +200,13 @@ foreach change $::eco_changes {
     puts "eco: subchannel $subchannel: [$inst getName] ($name): [join $connected {, }]"
   }
 
-  set new_net [find_net $replacement]
-  set moved {}
-  foreach iterm $loads {
+  foreach load $loads {
+    lassign $load iterm target
+    set old [[$iterm getNet] getName]
     $iterm disconnect
-    $iterm connect $new_net
-    lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    $iterm connect [find_net $target]
+    puts "eco: subchannel $subchannel: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from $old to $target"
   }
-  puts "eco: subchannel $subchannel: [llength $moved] of $load_count loads of $root moved to $replacement: [join $moved {, }]"
   $tie setDoNotTouch 1
 }
 

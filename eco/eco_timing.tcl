@@ -15,7 +15,7 @@ check_run {
   set kind [expr {$corner eq "SS" ? "setup" : "hold"}]
   set grade [check_setting SCRB_GRADE 8800]
   foreach change $::eco_changes {
-    lassign $change subchannel root replacement gates
+    lassign $change subchannel root gates moves
     set nets [list $root]
     foreach gate $gates {
       lassign $gate name master pins
