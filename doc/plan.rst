@@ -1632,6 +1632,43 @@ flip-flops hang on the core clock's root net before the tree is built, so
 the tree builder gives them leaves (a dont_touch sink would stop it) and the
 sign-off finds every register clocked; they add 54 sinks to core_clk.
 
+Metal-only ECO (release 2.1)
+============================
+
+Release 2.0's base layers are treated as taped out. Release 2.1 makes a
+training whose latest arrival is below 4 fail as one above 11 does (design
+review, D6), by wiring spare cells on release 2.0's routed database:
+
+- The sources stay as released, so ``make`` rebuilds release 2.0's layout,
+  and ``make base-check`` fails the build unless its final DEF is release
+  2.0's (sha1 ddacb0d50ef5). The RTL change and the test changes are
+  ``eco/rtl.patch`` and ``eco/tb.patch``, applied to a copy in
+  ``build/eco/src`` by ``make eco-sources``.
+- The change is derived from the patched RTL's synthesis and checked before
+  any wiring (``eco/eco_map.py``): the pass condition and ``latest[3:2]``
+  are found in release 2.0's final netlist by simulation against the RTL's
+  expressions, the change pass AND (``latest[2]`` OR ``latest[3]``) is
+  applied to that netlist, and it must agree with the patched synthesis at
+  every endpoint. A passing training has ``latest`` at 11 or below, so
+  ``latest[5:4]`` adds nothing.
+- The ECO stage (``make eco``, ``eco/eco.tcl``) chooses the nearest cluster
+  with the spares the change needs, clears their dont_touch and the tie
+  net's, connects them and moves the pass net's loads, and routes only the
+  nets whose pins changed, globally and in detail. The base carries no
+  metal fill, so none is redone. No cell is added, removed, resized or
+  moved, and the sign-off's ``[frozen]`` table holds the base layers,
+  clock tree, pins, pin order and outline to release 2.0's.
+- Each grade has its own configuration (``signoff/scrb_eco.toml``,
+  ``signoff/scrb_8800_eco.toml``) with the locked limits, the patched
+  sources' design description, the patched RTL's synthesis as
+  ``files.synth``, its own planted faults and its own hand-off views
+  (``handoff/eco``).
+
+The pass logic of each subchannel has 73 to 87 ps of setup at 909 ps before
+the change, and the taps on its full-adder outputs at the nearest cluster
+cost more than that, so the DDR5-8800 grade's setup is not met on the ECO's
+layout (run 026); the DDR5-8000 grade's is.
+
 Estimates and pending figures
 =============================
 

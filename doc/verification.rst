@@ -272,6 +272,58 @@ caught. That lane then stays in reset for the first two ``scan_clk`` edges
 only, and the first start of the read pointers, at edge r+8 on
 ``scan_clk``, takes each lane's pointer as it is.
 
+Release 2.1 test patch
+======================
+
+Release 2.1 is a metal-only ECO that makes a training below RL 4 fail
+(design review, D6). The released bench in ``tb/`` stays as it is; the
+ECO's test changes are ``eco/tb.patch``, applied with the RTL change to a
+copy of the sources by ``make eco-sources``, and the ECO's configurations
+(``signoff/scrb_eco.toml``, ``signoff/scrb_8800_eco.toml``) run that copy.
+The twelve runs keep their plusargs; the new checks extend them.
+
+- Front end ahead of its burst. The PHY model returns a burst at the
+  descriptor's edge plus 3 plus the lead, and a word takes 5 or 6 edges
+  from pin to capture, so RL 2 to 4 needs a burst before its descriptor.
+  The lead is now kept per subchannel, and while it is negative the
+  front-end model plans each descriptor four edges ahead, so that its
+  burst is in the PHY's schedule before the lanes reach it.
+- Each phase run ends with trainings at the lower bound. The lanes hold
+  still, so that RL follows the lead exactly, and the bench measures the
+  RL at its own lead first. Trainings at RL 3 and RL 2, with each lane
+  delayed by its offset so that all ten arrive in one edge, must fail:
+  ``READ_LATENCY`` and ``STATUS.trained`` stay 0, the failure bit and the
+  interrupt are set, ``LANE_MISSING`` is 0 and every ``LANE_OFFSET`` reads
+  0. A training at RL 4 must pass at RL 4 and then carries 40 reads and 50
+  writes, and a copy under a demand write at each edge from its read to
+  past its fill, with every copy write answered at once. On release 2.0's
+  RTL the eight phase runs fail (``READ_LATENCY`` 0303 after the RL 3
+  training), at 1000 ps and at 908 ps. The planted fault
+  ``tests/faults/deskew_no_lower_bound.patch`` takes the bound out of the
+  patched ``deskew`` and fails them too.
+- The sparing run copies 12 lines per subchannel with a demand write three
+  edges after the copy read of each of the 24 tracker entries, the reads
+  answered one line at a time, so that each entry must count the
+  redirect that is not yet in its slot. This is the check for mutant 104
+  (below). The run also writes ``PATROL_START`` during a walk and again
+  while idle: the walk goes on from its own position, and only the next
+  enable loads the value written last.
+- The codec run writes ``LANE_OFFSET`` of subchannel 1's lane at offset 0:
+  a write with every bit set stores 1, the lane's words then come one edge
+  late and the error counters and records of those reads are checked, the
+  offset set back gives clean reads, and an offset four entries more gives
+  a lap error on that lane alone. It then drives ``STRAY_COUNT`` of both subchannels to saturation
+  with a valid word on every lane in 65,600 edges without a read, clears
+  one bit of each at saturation by W0C and counts one more stray beat.
+  The watchdog of the codec run is 120 us for this.
+
+The twelve runs of the patched bench take 34.3 s together at each period
+(Verilator's run time, measured with a second bench run beside it), against
+the 40 s that the sign-off allows; the codec run is now about 72,000 cycles
+of 17.8 s, and each phase run about 4,400 cycles. The new checks come at the
+ends of their runs, so the earlier parts draw the same random numbers as in
+release 2.0's bench.
+
 Review findings and model cases
 ===============================
 
@@ -699,9 +751,11 @@ Known misses
 
 - The bench cannot see the buffer macros, so R1 is shown by data only, not
   by the absence of two accesses in one edge.
-- The PHY's lead can only be moved later than its own delay allows, so RL 4
-  is not reached. The codec run trains at RL 6, 8 or 9, 11 and 12 (failed),
-  and every other run at RL 8 or 9.
+- In release 2.0's bench the PHY's lead can only be moved later than its
+  own delay allows, so RL 4 is not reached. The codec run trains at RL 6, 8
+  or 9, 11 and 12 (failed), and every other run at RL 8 or 9. Release 2.1's
+  test patch reaches RL 2, 3 and 4 in every phase run (Release 2.1 test
+  patch).
 - Copies cover at most 40 lines per subchannel, not a whole rank, and the
   tracker is filled by one copy of 28 lines.
 - The sign-off bench may not override the block's parameters, so it runs
@@ -738,8 +792,17 @@ Known misses
   read's fill. The run does not build that case.
 - ``DRIFT_WARN`` is polled, so the bench does not show that it rises before
   the lap error, only that it rises.
-- Counter and ``STRAY_COUNT`` saturation, ``PATROL_START`` taking effect at
-  the next enable, and ``LANE_OFFSET`` writes are not checked.
+- Counter saturation is not checked. An error counter saturates after
+  65,535 corrected lines, at least 131,070 edges, about 36 s of bench time
+  against the 40 s that all twelve runs may take together. Release 2.0's
+  bench also leaves ``STRAY_COUNT`` saturation, ``PATROL_START`` taking
+  effect at the next enable and ``LANE_OFFSET`` writes unchecked; release
+  2.1's test patch checks them, and each of its checks failed once on a
+  fault planted by hand in a copy of the patched RTL (saturation removed:
+  ``STRAY_COUNT`` read 00450040; the patrol position loaded on any
+  ``PATROL_START`` write: a patrol read of c4001950 where c4001907 was
+  due; no pointer stall on a ``LANE_OFFSET`` write: status 0 where 1 was
+  due).
 - Counters are not corrected for a read that a lane reset turns to status
   3, so the runs with lane resets do not read ``ERR_COUNT``.
 - The record cycle field is checked within a window around its event, not to
@@ -835,4 +898,19 @@ control mutants (90%), within the bars. At 1000 ps the bench catches 104
 (run 023, ``signoff/scrb.toml``: survivors 9 and 94 only). Which run
 catches it at 1000 ps, and why that run misses it at 0.908 ns, was not
 traced. The bench is locked, so no run has been added for it; it stays a
-known miss of the DDR5-8800 grade.
+known miss of release 2.0 at the DDR5-8800 grade.
+
+Release 2.1's test patch catches it at both periods. We planted the
+stuck-at-0 on ``entry_pending`` of each of the 24 tracker entries in turn,
+in a copy of the patched RTL run without assertions as the mutants check
+runs it. Release 2.0's bench caught entries 0 to 3, 11, 16 and 17 at
+1000 ps and entries 0, 1, 3, 4, 11, 16, 17 and 22 at 0.908 ns; entry 2
+is the only one caught at 1000 ps alone, so mutant 104 is most likely
+entry 2's. It shows only when a demand write lands after the entry's fill
+and the entry stages its line between the write's own PHY beats (n+9) and
+the redirect (n+RL+5), and at 0.908 ns no random write of the sparing run
+met that window for entry 2. The patch's sparing run writes three edges
+after the copy read of every entry, with the reads answered one line at a
+time, and catches all 24 entries at both periods (entry 2 at 0.908 ns:
+"write beat 1 of line 0d8000a01 (op 5) differs"), and all 24 planted at
+once.
