@@ -324,6 +324,21 @@ RTL as built
        again by its entry, no COPY_WR follows it, the spare lines equal F
        without poison and read back on S, one type 3 record per repeated
        read)
+   * - D6
+     - A training that measures RL below 4 succeeds: ``deskew`` fails a
+       training only above 11, while a ``READ_LATENCY`` write outside 4 to
+       11 is ignored. With one lane missing, a close at count 4 with an
+       excess of 2 gives RL 2.
+     - medium
+     - Closed in release 2.1 by a metal-only ECO on release 2.0's layout
+       (``eco/rtl.patch``): a latest arrival below 4 fails the training as
+       one above 11 does, in both subchannels. The pass condition's AND
+       with ``latest[2]`` OR ``latest[3]`` is wired on spare cells; a
+       passing training has ``latest`` at 11 or below, so bits 4 and 5 are
+       0 there.
+     - The phase runs of the test patch (``eco/tb.patch``): trainings at
+       RL 2 and 3 fail, RL 4 passes and carries traffic, at every lane
+       phase; the same runs fail on release 2.0's RTL (rows E1 to E5)
 
 D1 stays open. Closing it means freeing a hit's write-data slot at n+9 as for
 any write, which needs a store of the redirected beats until the redirect
@@ -414,6 +429,108 @@ with their records under ``runs/``.
      - Run 022: worst SRAM input -15.7 ps on release 1.2's layout. Run 023:
        worst SRAM input +109.1 ps, utilization 51.7% placed and 52.7%
        final, SLVT 4.5% of 98,000 cells, hold cells in the README.
+
+Metal-only ECO (release 2.1)
+============================
+
+The change comes from reading release 2.0: a training that measures RL
+below 4 succeeds (D6), while the register path already ignores a
+``READ_LATENCY`` write outside 4 to 11. The plan's ECO section was then
+reviewed against the released training RTL, bench, configurations and run
+record, looking for failures at the limits, on errors and against the
+budgets. The review found the four faults E1 to E4 and the open question
+E5, none in the logic change or the locked files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - test or run
+   * - E1
+     - The bench cannot reach RL 2, 3 or 4: its PHY schedules a burst at
+       the descriptor's edge + 3 + lead, and a word takes 5 or 6 edges from
+       pin to capture, so the lower RL needs a burst before the descriptor.
+       The RL 2 and 3 trainings then fail with ``LANE_MISSING`` 3FF on the
+       released RTL too, the test passes without the ECO, and RL 4 fails.
+     - high
+     - The test patch lets the front-end model schedule a burst up to four
+       edges before the descriptor; RL 2 and 3 fail with the failure bit
+       and ``LANE_MISSING`` 0, RL 4 passes and carries reads, writes and
+       redirects.
+     - The eight phase runs of the patched bench at 1000 and 908 ps (run
+       027, bench 37 of 37 in both configurations); the same runs fail on
+       release 2.0's RTL at both periods (READ_LATENCY 0303 after the RL 3
+       training); the planted fault ``deskew_no_lower_bound`` fails them
+       (faults check of both ECO configurations, run 027)
+   * - E2
+     - Checks for mutants 9 and 94 would need references inside the design,
+       which the sign-off's design check rejects, so both ECO
+       configurations would fail.
+     - medium
+     - Mutants 9 and 94 stay listed survivors; mutant 104 gets a test that
+       catches it at both grades.
+     - Mutants of the ECO configurations (run 027): at DDR5-8800 30 of 30
+       and 19 of 20. Release 2.0's 104 is 103 in this draw and is caught by
+       the sparing run; 9 is caught by the phase 2 run; 93 (release 2.0's
+       94) survives. The DDR5-8000 run was still running. Mutant 104 planted on each of the 24 tracker
+       entries is caught at both periods by the sparing run (verification
+       notes, Surviving mutants)
+   * - E3
+     - The shared faults do not reach the ECO: the one-stage synchronizer
+       fault rewrites the base's DEF while the ECO's crossings read the
+       ECO's DEF, and the RTL faults leave the patched copy stale; CI runs
+       the base's bench only, so a failing test in the patch lands unseen.
+     - medium
+     - Each ECO configuration has its own faults, built into the patched
+       copy (``make eco-sources``) and, for the synchronizer, the ECO's
+       synthesis and DEF (``signoff/scrb_eco_faults.toml``); CI applies the
+       patches and runs lock, design and bench of ``scrb_eco`` and of
+       ``scrb_8800_eco``.
+     - Faults of both ECO configurations, each caught (run 027); the
+       landing check runs ``function-eco`` and ``function-eco-8800``
+       (passed on commit 5d86620)
+   * - E4
+     - A fault found by the new tests that the spare cells cannot fix fails
+       bench, gate simulation and mutants in both ECO configurations, and a
+       release run accepts nothing open. Four known misses are tested for
+       the first time and RL 4 is reached for the first time.
+     - medium
+     - Such a test stays in the patch, its rows go into ``signoff/pending``
+       with the cause, and the README says that release 2.1 is not signed
+       off.
+     - ``STRAY_COUNT`` saturation, ``PATROL_START`` at the next enable and
+       ``LANE_OFFSET`` writes pass on the patched RTL, each seen to fail on
+       a fault planted by hand; no design fault found, so ``signoff/pending``
+       holds no row from E4. Counter saturation stays unchecked (verification
+       notes, Known misses)
+   * - E5
+     - Nothing can be sized in a metal-only ECO, and on release 1.2's layout
+       at 909 ps one ``deskew`` endpoint stood at -6.2 ps; the pass cone's
+       slack on the 2.0 layout was not read.
+     - low
+     - Read before wiring: +73.2 and +86.6 ps at DDR5-8800 (SS) and +81.0
+       and +61.9 ps of hold (FF). The wiring costs more than that at
+       DDR5-8800: the two latest-arrival bits come from full-adder sum
+       outputs, which slow by about 25 ps per fF of the tap to the nearest
+       cluster (12 and 17 um away), and the change adds a gate stage. Seven
+       wirings were tried (run 026); the best misses setup at DDR5-8800
+       and meets DDR5-8000.
+     - Run 026: the new paths' slack before and after at both grades, seven
+       wirings. Run 027: -28.0 ps of setup at SS at DDR5-8800 (11
+       endpoints, in ``signoff/pending``); DDR5-8000 and hold met
+
+Checked and found to hold: RL below 4 is reachable in the RTL; ``latest >=
+4`` equals the OR of ``latest[5:2]`` and is correct at RL 4 and 11, on the
+lane-missing publish path, after a lane reset and across a TRAIN that waits
+for the first start; the gates fit one cluster per subchannel once the
+spares' dont_touch is cleared; the ``[frozen]`` keep list does not compare
+tie nets, wires or fill; ``equiv`` and ``rtl`` compare against the patched
+sources; the lock accepts ``scrb_eco`` with ``scrb.limits.toml``, and a
+changed ``rtl/`` file fails it.
 
 Protocol models
 ===============

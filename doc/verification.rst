@@ -914,3 +914,10 @@ after the copy read of every entry, with the reads answered one line at a
 time, and catches all 24 entries at both periods (entry 2 at 0.908 ns:
 "write beat 1 of line 0d8000a01 (op 5) differs"), and all 24 planted at
 once.
+
+The sign-off's draw on release 2.1's patched sources (run 027) numbers
+release 2.0's 104 as 103 and 94 as 93, since the patched ``deskew`` moves
+the draw by one. At DDR5-8800 it catches 30 of 30 and 19 of 20 control
+mutants: 103 by the sparing run, 9 by the phase 2 run, and 93 survives, for
+the reason given for 94 above. Why the patched phase run catches 9 was not
+traced. The DDR5-8000 run's draw was still running at this writing.

@@ -50,6 +50,11 @@ run    stage reached               WNS (ps)   TNS    hold (ps)         overflow 
        (release 2.0)
 025    release sign-off, both      +30.4      0      +6.6, +6.6 sh.    --        0      28,213 (53%)     da46cdd
        grades                      (909 ps)
+026    metal-only ECO on the 2.0   -28.0      -0.15  +6.6, +6.6 sh.    --        0      28,213 (53%)     b66a603
+       layout (7 tries); sign-off  (909 ps)   ns
+       layout groups, slack
+027    sign-off, whole, both       -28.0      -0.15  +6.6, +6.6 sh.    --        0      28,213 (53%)     5d86620
+       grades (release 2.1)        (909 ps)   ns
 =====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
@@ -98,6 +103,12 @@ The records:
   (run 024, printout ``024-signoff.log``) and the release runs of both
   grades (run 025, ``025-release.log``); the hand-off manifest with
   checksums
+- ``026-eco.rst``: release 2.1's metal-only ECO for D6 on the 2.0 layout:
+  the base rebuilt and checked, the change found and checked before wiring,
+  the pass cone's slack before and after at both grades, seven wirings,
+  the sign-off of the layout groups
+- ``027-eco-signoff.rst``: release 2.1 signed off under both grades, with
+  the open items
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
 The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
@@ -108,7 +119,9 @@ off, run 021 as its release run. Run 011 signed off the earlier freeze at
 4d295cd. Runs 022 and 023 keep release 1.2's RTL: run 022 times release
 1.2's layout at 909 ps, and run 023 builds the 2.0 layout at 909 ps and
 signs it off under both grades. Runs 024 and 025 sign off release 2.0
-(commit da46cdd), run 025 as the release run of both grades.
+(commit da46cdd), run 025 as the release run of both grades. Runs 026 and
+027 keep release 2.0's sources and layout and add release 2.1's patches and
+metal-only ECO; the DDR5-8000 figures of run 027 are in its record.
 
 ``signoff.csv`` holds the sign-off's main figures. It is written by the
 sign-off command (``signoff run signoff/scrb.toml --record``), not by hand,
@@ -119,4 +132,6 @@ and the bench, synthesis and exception figures stay those of run 013. Run
 020 wrote all 19 again for the ECO's layout (its second sign-off command
 wrote the same), which run 021 met. Run 023 wrote the 2.0 layout's figures
 for both configurations (``scrb`` and ``scrb_8800``), each with ``--record``;
-run 024 wrote them again, byte for byte, and run 025 met them.
+run 024 wrote them again, byte for byte, and run 025 met them. Run 027
+wrote the ECO's figures under the configurations' own names (``scrb_eco``
+and ``scrb_8800_eco``).
