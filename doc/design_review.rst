@@ -476,7 +476,7 @@ E5, none in the logic change or the locked files.
      - Mutants of the ECO configurations (run 027): at DDR5-8800 30 of 30
        and 19 of 20. Release 2.0's 104 is 103 in this draw and is caught by
        the sparing run; 9 is caught by the phase 2 run; 93 (release 2.0's
-       94) survives. The DDR5-8000 run was still running. Mutant 104 planted on each of the 24 tracker
+       94) survives. At DDR5-8000 the same: 30 of 30 and 19 of 20, survivor 93. Mutant 104 planted on each of the 24 tracker
        entries is caught at both periods by the sparing run (verification
        notes, Surviving mutants)
    * - E3

@@ -920,4 +920,4 @@ release 2.0's 104 as 103 and 94 as 93, since the patched ``deskew`` moves
 the draw by one. At DDR5-8800 it catches 30 of 30 and 19 of 20 control
 mutants: 103 by the sparing run, 9 by the phase 2 run, and 93 survives, for
 the reason given for 94 above. Why the patched phase run catches 9 was not
-traced. The DDR5-8000 run's draw was still running at this writing.
+traced. At DDR5-8000 the draw gives the same: 30 of 30 and 19 of 20, survivor 93.

@@ -7,7 +7,7 @@ Run 027 signs off the ECO's layout of run 026 (try 7, final DEF sha1
 base had been rebuilt from the committed sources and checked against
 release 2.0's checksum. ``make signoff RUN=027 SIGNOFF_FLAGS=--record
 SIGNOFF_RUN_JOBS=8`` found the base and the ECO up to date, built the
-hand-off views, and ran the DDR5-8800 configuration in 85 minutes. To fit
+hand-off views, and ran the DDR5-8800 configuration in about 90 minutes. To fit
 the session, the make was then stopped by hand while that run finished its
 faults check, and the remaining steps were started by hand with the same
 commands: the DDR5-8000 configuration, the project's own checks on the
@@ -56,8 +56,23 @@ DDR5-8800
 DDR5-8000
 ---------
 
-``signoff run signoff/scrb_eco.toml -j 8 --record`` was still running at
-this commit; its first 12 checks passed, slack among them (39 of 39).
+``signoff run signoff/scrb_eco.toml -j 8 --record``, alone, 88 minutes::
+
+  SIGNOFF OPEN scrb_eco (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, record
+
+- slack 39 of 39: setup +63.0 / +235.3 / +297.8 ps at SS / TT / FF
+  (release 2.0: +96.0 at SS, on the 500 ps bound of a lane's buffer read;
+  the ECO's paths now bind at SS), hold +22.1 / +13.3 / +6.6 ps, output
+  setup +173.1 ps and hold +96.0 ps at SS.
+- equiv, open (``tool:`` row): the same 18 registers; rtl passes.
+- frozen 5 of 5 (0 cells added, removed, resized or moved, 13 nets routed
+  again), goals 6 of 6; bench 37 of 37 at 1000 ps (36.9 s of simulation);
+  gatesim 24 of 24; coverage 98.3% of lines and 97.8% of branches; mutants
+  30 of 30 and 19 of 20 (survivor 93); faults 5 of 5; port registers at
+  most 42.2 ps at SS; power 101.7 mW; IR drop 0.99% and 0.96%; DRC 0; LVS
+  no short or open; rebuilt 7 of 7.
+- record: the 19 figures of ``scrb_eco`` were written to
+  ``runs/signoff.csv``.
 
 Own checks and proof
 --------------------

@@ -56,3 +56,22 @@ scrb_8800_eco,setup_slack_ns,-0.028001
 scrb_8800_eco,synth_cells,82738
 scrb_8800_eco,timed_endpoints,104012
 scrb_8800_eco,wire_length_um,1.14782e+06
+scrb_eco,bench_cycles,2501
+scrb_eco,bench_read_bits_per_cycle,512
+scrb_eco,bench_read_latency_cycles,9
+scrb_eco,bench_read_latency_ns,8.661
+scrb_eco,bench_workload_end_ns,2402.6
+scrb_eco,bench_workload_start_ns,206.3
+scrb_eco,cell_area_um2,16616.4
+scrb_eco,core_area_um2,53585
+scrb_eco,die_area_um2,54747.9
+scrb_eco,excepted_endpoints,2348
+scrb_eco,exceptions,27
+scrb_eco,hold_slack_ns,0.006572
+scrb_eco,max_delays_ns,1.9
+scrb_eco,period_ns,1
+scrb_eco,power_mw,101.726
+scrb_eco,setup_slack_ns,0.062999
+scrb_eco,synth_cells,82738
+scrb_eco,timed_endpoints,104012
+scrb_eco,wire_length_um,1.14782e+06

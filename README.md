@@ -24,7 +24,7 @@ with five spare cells wired up so that a training whose latest arrival is below 
 above 11 does (design review, D6; interface specification, Training). No cell is added, removed,
 resized or moved. Run 027 signed it off at commit 5d86620: **DDR5-8800 gives SIGNOFF OPEN** (29
 passed; open: setup at SS -28.0 ps, and the equivalence check's 18 undecided registers) and
-**the DDR5-8000 run was still running at this commit**. Both open items stand in `signoff/pending` with their cause:
+**DDR5-8000 gives SIGNOFF OPEN** (30 passed; open: the equivalence check's 18 undecided registers). Both open items stand in `signoff/pending` with their cause:
 
 - Setup at SS at DDR5-8800 misses by 28.0 ps on 11 endpoints of the training logic. The change taps
   two bits of the latest arrival on full-adder outputs, and the nearest spare clusters lie 12 and 17
@@ -69,29 +69,29 @@ utilization, DRC) are the same at both grades.
 
 | target | limit | 2.0, DDR5-8800 (909 ps) | 2.1, DDR5-8800 | 2.0, DDR5-8000 (1000 ps) | 2.1, DDR5-8000 | source |
 |---|---|---|---|---|---|---|
-| setup, func, SS / TT / FF | 0 ps or better | +30.4 / +162.0 / +206.8 ps | **-28.0** / +156.8 / +199.2 ps (11 endpoints in the training logic, open) | +96.0 / +235.3 / +297.8 ps | running | sign-off slack |
-| hold, func, SS / TT / FF | 0 ps or better | +22.1 / +13.3 / +6.6 ps | +22.1 / +13.3 / +6.6 ps | +22.1 / +13.3 / +6.6 ps | running | sign-off slack |
-| setup / hold, shift, SS / TT / FF | 0 ps or better | +4,668 / +4,745 / +4,775; +22.1 / +13.3 / +6.6 ps | +4,668 / +4,745 / +4,775; +22.1 / +13.3 / +6.6 ps | the same | running | sign-off slack |
-| output setup / hold, func, SS (worst port) | 0 ps or better | +81.6 / +95.5 ps | +82.1 / +96.0 ps | +172.6 / +95.5 ps | running | sign-off slack |
-| port registers to their clock's mean | 45 ps at 909 ps, 50 ps at 1000 ps | at most 42.2 ps (core_clk at SS) | at most 42.2 ps (core_clk at SS; 28.7 TT, 21.4 FF) | at most 42.2 ps | running | sign-off clocks |
-| power in the workload (SRAMs at 3.3 mW each at 1.1 GHz, 3.0 mW at 1.0 GHz) | logic allowance 100 mW at 1.0 GHz | 111.8 mW (bench clock 0.908 ns) | 111.8 mW | 101.7 mW | running | sign-off power |
-| static IR drop per rail | 3% | 1.09% VDD, 1.06% VSS | 1.09% VDD, 1.06% VSS | 0.99% VDD, 0.96% VSS | running | sign-off ir |
+| setup, func, SS / TT / FF | 0 ps or better | +30.4 / +162.0 / +206.8 ps | **-28.0** / +156.8 / +199.2 ps (11 endpoints in the training logic, open) | +96.0 / +235.3 / +297.8 ps | +63.0 / +235.3 / +297.8 ps | sign-off slack |
+| hold, func, SS / TT / FF | 0 ps or better | +22.1 / +13.3 / +6.6 ps | +22.1 / +13.3 / +6.6 ps | +22.1 / +13.3 / +6.6 ps | +22.1 / +13.3 / +6.6 ps | sign-off slack |
+| setup / hold, shift, SS / TT / FF | 0 ps or better | +4,668 / +4,745 / +4,775; +22.1 / +13.3 / +6.6 ps | +4,668 / +4,745 / +4,775; +22.1 / +13.3 / +6.6 ps | the same | +4,668 / +4,745 / +4,775; +22.1 / +13.3 / +6.6 ps | sign-off slack |
+| output setup / hold, func, SS (worst port) | 0 ps or better | +81.6 / +95.5 ps | +82.1 / +96.0 ps | +172.6 / +95.5 ps | +173.1 / +96.0 ps | sign-off slack |
+| port registers to their clock's mean | 45 ps at 909 ps, 50 ps at 1000 ps | at most 42.2 ps (core_clk at SS) | at most 42.2 ps (core_clk at SS; 28.7 TT, 21.4 FF) | at most 42.2 ps | at most 42.2 ps | sign-off clocks |
+| power in the workload (SRAMs at 3.3 mW each at 1.1 GHz, 3.0 mW at 1.0 GHz) | logic allowance 100 mW at 1.0 GHz | 111.8 mW (bench clock 0.908 ns) | 111.8 mW | 101.7 mW | 101.7 mW | sign-off power |
+| static IR drop per rail | 3% | 1.09% VDD, 1.06% VSS | 1.09% VDD, 1.06% VSS | 0.99% VDD, 0.96% VSS | 0.99% VDD, 0.96% VSS | sign-off ir |
 | core_clk insertion / skew at SS | 350 / 80 ps | 301.2 / 63.3 ps | 301.2 / 63.3 ps (FF: 181.2 / 35.5 ps) | same layout | same layout | scripts/clock_tree_report.tcl |
 | lane_clk insertion / skew at SS, each of 20 | 350 / 80 ps | 89.1 to 105.1 / at most 8.5 ps | 89.1 to 105.1 / at most 8.5 ps | same layout | same layout | scripts/clock_tree_report.tcl |
 | Gray buses: delay / spread, SS | 600 / 150 ps | at most 165.8 / 44.4 ps | at most 165.8 / 44.4 ps (all 40) | same layout | same layout | scripts/gray_bus_table.tcl |
 | buffer data to the core read mux, SS | 800 ps (SDC 500 ps) | at most 374.8 ps | at most 374.8 ps | same layout | same layout | scripts/buffer_read_delay.tcl |
 | utilization, final; SLVT share | at most 54%; at most 28% | 52.7%; 4.5% of 98,000 | 52.7%; 4.5% of 98,000 | same layout | same layout | scripts/util_vt.tcl |
-| metal-only: cells added / removed / resized / moved; base layers, clock tree, pins, pin order, outline | 0; unchanged | -- | 0 / 0 / 0 / 0; unchanged, 13 nets routed again | -- | running | sign-off frozen, goals |
+| metal-only: cells added / removed / resized / moved; base layers, clock tree, pins, pin order, outline | 0; unchanged | -- | 0 / 0 / 0 / 0; unchanged, 13 nets routed again | -- | the same layout; frozen and goals pass | sign-off frozen, goals |
 | spare cells | integration notes' plan | 540 in 27 clusters | 5 used (spare_2: 3, spare_5: 2), 535 left | -- | same layout | `eco/eco.tcl`, integration notes |
-| demand read latency, lane pin to fe_rd | 14 core cycles | 9 cycles (7.74 ns) | 9 cycles (7.74 ns) | 9 cycles (8.66 ns) | running | bench |
-| throughput, corrected data bits per core cycle | 512 | 512 (70.4 GB/s) | 512 | 512 (64 GB/s) | running | bench `+test=workload` |
-| training at RL 2, 3 and 4, at every lane phase | RL 2 and 3 fail, RL 4 passes | not reached | RL 2 and 3 fail, RL 4 passes, 8 phases | not reached | running | bench `+test=phase` (patched) |
-| coverage, lines / branches; mutants all / control | 90% / 90%; 85% / 70% | 98.1 / 97.3%; 29 of 30 / 18 of 20 (survivors 9, 94, 104) | 98.4 / 98.0%; 30 of 30 / 19 of 20 (survivor 93, the old 94) | 98.0 / 97.2%; 29 of 30 / 19 of 20 | running | sign-off coverage, mutants |
-| equivalence: final to synthesis; final to RTL | proved | proved; 165 points on random cycles | 18 registers undecided (open, `tool:`); proved, 167 points on random cycles | proved; proved | running | sign-off equiv and rtl |
+| demand read latency, lane pin to fe_rd | 14 core cycles | 9 cycles (7.74 ns) | 9 cycles (7.74 ns) | 9 cycles (8.66 ns) | 9 cycles (8.66 ns) | bench |
+| throughput, corrected data bits per core cycle | 512 | 512 (70.4 GB/s) | 512 | 512 (64 GB/s) | 512 | bench `+test=workload` |
+| training at RL 2, 3 and 4, at every lane phase | RL 2 and 3 fail, RL 4 passes | not reached | RL 2 and 3 fail, RL 4 passes, 8 phases | not reached | RL 2 and 3 fail, RL 4 passes, 8 phases | bench `+test=phase` (patched) |
+| coverage, lines / branches; mutants all / control | 90% / 90%; 85% / 70% | 98.1 / 97.3%; 29 of 30 / 18 of 20 (survivors 9, 94, 104) | 98.4 / 98.0%; 30 of 30 / 19 of 20 (survivor 93, the old 94) | 98.0 / 97.2%; 29 of 30 / 19 of 20 | 98.3 / 97.8%; 30 of 30 / 19 of 20 (survivor 93) | sign-off coverage, mutants |
+| equivalence: final to synthesis; final to RTL | proved | proved; 165 points on random cycles | 18 registers undecided (open, `tool:`); proved, 167 points on random cycles | proved; proved | 18 registers undecided (open, `tool:`); proved | sign-off equiv and rtl |
 | final netlist proved equal to the RTL (`make equiv-final`) | EQUIVALENT | EQUIVALENT | EQUIVALENT (against the patched RTL) | same layout | same layout | `make equiv-final` |
-| gate-level simulation; planted faults | every run; each caught | 24 of 24; 4 of 4 | 24 of 24; 5 of 5 | 24 of 24; 4 of 4 | running | sign-off gatesim, faults |
-| DRC, LVS | no violation; no short or open | 0; 0 and 0 | 0; 0 and 0 | same layout | running | sign-off drc, lvs |
-| hand-off views | equal to the committed ones | 7 of 7 | 7 of 7 (LEF and shift SDC equal to 2.0's) | 7 of 7 | running | sign-off rebuilt |
+| gate-level simulation; planted faults | every run; each caught | 24 of 24; 4 of 4 | 24 of 24; 5 of 5 | 24 of 24; 4 of 4 | 24 of 24; 5 of 5 | sign-off gatesim, faults |
+| DRC, LVS | no violation; no short or open | 0; 0 and 0 | 0; 0 and 0 | same layout | same layout, 0; 0 and 0 | sign-off drc, lvs |
+| hand-off views | equal to the committed ones | 7 of 7 | 7 of 7 (LEF and shift SDC equal to 2.0's) | 7 of 7 | 7 of 7 | sign-off rebuilt |
 | die area | at most 54,750 um2 | 54,748 um2 | 54,748 um2, pins and abstract unchanged | same layout | same layout | sign-off goals |
 | instances | about 53,000 | 82,751 synthesized; 98,000 standard cells | 82,738 synthesized (patched RTL); 98,000 standard cells in the layout | same layout | same layout | synthesis and flow |
 
