@@ -1,29 +1,29 @@
 {
   "top": "scrb",
   "files": [
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/clock_mux.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sram_64x256.sv",
-    "rtl/sram_256x64.sv",
-    "rtl/sram_256x32.sv",
-    "rtl/lane_rx.sv",
-    "rtl/eb_read.sv",
-    "rtl/deskew.sv",
-    "rtl/rs_decoder.sv",
-    "rtl/rs_encoder.sv",
-    "rtl/cmd_queue.sv",
-    "rtl/read_path.sv",
-    "rtl/write_path.sv",
-    "rtl/line_buffer.sv",
-    "rtl/tracker.sv",
-    "rtl/patrol.sv",
-    "rtl/sparing.sv",
-    "rtl/error_log.sv",
-    "rtl/regs.sv",
-    "rtl/mgmt_bridge.sv",
-    "rtl/scrb.sv"
+    "build/src/rtl/sync_2ff.sv",
+    "build/src/rtl/reset_sync.sv",
+    "build/src/rtl/clock_mux.sv",
+    "build/src/rtl/clock_gate.sv",
+    "build/src/rtl/sram_64x256.sv",
+    "build/src/rtl/sram_256x64.sv",
+    "build/src/rtl/sram_256x32.sv",
+    "build/src/rtl/lane_rx.sv",
+    "build/src/rtl/eb_read.sv",
+    "build/src/rtl/deskew.sv",
+    "build/src/rtl/rs_decoder.sv",
+    "build/src/rtl/rs_encoder.sv",
+    "build/src/rtl/cmd_queue.sv",
+    "build/src/rtl/read_path.sv",
+    "build/src/rtl/write_path.sv",
+    "build/src/rtl/line_buffer.sv",
+    "build/src/rtl/tracker.sv",
+    "build/src/rtl/patrol.sv",
+    "build/src/rtl/sparing.sv",
+    "build/src/rtl/error_log.sv",
+    "build/src/rtl/regs.sv",
+    "build/src/rtl/mgmt_bridge.sv",
+    "build/src/rtl/scrb.sv"
   ],
   "inc": [],
   "clocks": [
@@ -163,9 +163,9 @@
   "bench": {
     "top": "scrb_tb",
     "files": [
-      "tb/scrb_ref_pkg.sv",
-      "tb/scrb_lane_phy.sv",
-      "tb/scrb_tb.sv"
+      "build/src/tb/scrb_ref_pkg.sv",
+      "build/src/tb/scrb_lane_phy.sv",
+      "build/src/tb/scrb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -187,7 +187,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/scrb_ref_pkg.sv",
+  "model": "build/src/tb/scrb_ref_pkg.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",

@@ -10,7 +10,8 @@ export SKIP_REPORT_METRICS = 1
 
 # DESIGN
 export EB_DEPTH ?= 6
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The patched copy of the RTL (scripts/sources.mk).
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/build/src/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 

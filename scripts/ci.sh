@@ -37,15 +37,11 @@ step() {
 }
 
 # FUNCTION SIGN-OFF, BESIDE THE FLOW
-# The function checks need only the sources, so they run while the flow synthesizes and places:
-# release 2.0's configuration, and release 2.1's patched sources under both grades.
-make --no-print-directory eco-sources >build/ci/eco-sources.log 2>&1 || { echo "ci: the ECO's patches do not apply"; cat build/ci/eco-sources.log; }
+# The function checks need only the sources, so they run while the flow synthesizes and places.
+# The patched sources are written once before anything starts.
+step sources make --no-print-directory sources
 make --no-print-directory ci-function >build/ci/function.log 2>&1 &
 function_pid=$!
-make --no-print-directory ci-function-eco >build/ci/function-eco.log 2>&1 &
-function_eco_pid=$!
-make --no-print-directory ci-function-eco-8800 >build/ci/function-eco-8800.log 2>&1 &
-function_eco_8800_pid=$!
 
 step flow make --no-print-directory ci-flow
 step equiv make --no-print-directory equiv
@@ -69,8 +65,6 @@ collect() {
 }
 
 collect function "$function_pid"
-collect function-eco "$function_eco_pid"
-collect function-eco-8800 "$function_eco_8800_pid"
 
 echo "ci: failed steps: ${failures[*]:-none}; open steps listed in signoff/pending: $open_steps"
 echo "$passed passed, $failed failed"

@@ -9,6 +9,7 @@ out=${2:-build/eb$depth}
 jobs=${JOBS:-3}
 rm -rf "$out"
 mkdir -p "$out"
+make --no-print-directory sources > /dev/null
 
 # CELL MODELS
 # The three kit cells that the RTL instantiates, as their Liberty functions give them.
@@ -29,18 +30,18 @@ CELLS
 # BENCH COPY
 # The sign-off bench may not override the block's parameters, so the copy built
 # here is the only one that hands the depth to the block.
-sed 's/^  scrb dut (/  scrb #(.EB_DEPTH(EB_DEPTH)) dut (/' tb/scrb_tb.sv > "$out/scrb_tb.sv"
+sed 's/^  scrb dut (/  scrb #(.EB_DEPTH(EB_DEPTH)) dut (/' build/src/tb/scrb_tb.sv > "$out/scrb_tb.sv"
 grep -q 'scrb #(.EB_DEPTH(EB_DEPTH)) dut (' "$out/scrb_tb.sv" || { echo "bench copy: block instance not found" >&2; exit 1; }
 
 # BUILD
 mapfile -t sources < <(python3 -c '
 import json
 d = json.load(open("design.json"))
-print("\n".join(d["files"] + [f for f in d["bench"]["files"] if f != "tb/scrb_tb.sv"]))')
+print("\n".join(d["files"] + [f for f in d["bench"]["files"] if f != "build/src/tb/scrb_tb.sv"]))')
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   --top-module scrb_tb -GEB_DEPTH="$depth" --Mdir "$out/obj" -o bench -j "$jobs" -CFLAGS -O1 --output-split-cfuncs 1000 \
-  -Itb -Irtl "$out/cells.sv" models/*.sv "${sources[@]}" "$out/scrb_tb.sv" > "$out/build.log" 2>&1
+  -Ibuild/src/tb -Ibuild/src/rtl "$out/cells.sv" models/*.sv "${sources[@]}" "$out/scrb_tb.sv" > "$out/build.log" 2>&1
 
 # RUNS
 python3 -c '

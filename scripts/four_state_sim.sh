@@ -16,8 +16,8 @@ stop() {
 # SOURCES
 # The RTL instantiates a few of the kit's cells (clock gates and clock
 # multiplexers), which come from the kit's models.
-# CHECK_RTL names another RTL folder, such as the ECO's patched copy.
-rtl=$(realpath -m "${CHECK_RTL:-$project/rtl}")
+# CHECK_RTL names the RTL folder: the patched copy in build/src/rtl unless told.
+rtl=$(realpath -m "${CHECK_RTL:-$project/build/src/rtl}")
 sources=("$rtl"/*.sv "$project"/models/*.sv)
 [ -r "$rtl/scrb.sv" ] || stop "cannot read the RTL in $rtl"
 libraries=()

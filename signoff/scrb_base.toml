@@ -1,5 +1,5 @@
-# The parts of the sign-off that release 2.0's configurations of both speed
-# grades share: the hand-off views that serve both grades, and the faults.
+# The parts of the sign-off that both speed grades' configurations share: the
+# hand-off views that serve both grades, and the faults.
 
 # HAND-OFF VIEWS
 # Committed under handoff/ by make handoff-commit; make handoff writes them again.
@@ -14,13 +14,31 @@ committed = "handoff/scrb_shift.sdc"
 built = "build/handoff/scrb_shift.sdc"
 
 # FAULTS
+# The design description names the patched copy of the sources in build/src,
+# so a fault planted in rtl/ is carried into it by make sources, and one in a
+# patched line is planted in the copy itself.
 [[fault]]
 patch = "tests/faults/tracker_skip_entry.patch"
+build = "make sources"
 fails = "bench:run/test=sparing,seed=4,untrained_writes"
 
 [[fault]]
 patch = "tests/faults/eb_no_lap_check.patch"
+build = "make sources"
 fails = "bench:run/test=phase,phase=0,seed=1"
+
+# The training's lower bound taken out of the patched deskew again.
+[[fault]]
+name = "deskew_no_lower_bound"
+build = "make sources && patch -p1 -d build/src < tests/faults/deskew_no_lower_bound.patch"
+fails = "bench:run/test=phase,phase=0,seed=1"
+
+# A read sampled at RL 0 walked at once again, ahead of the redirects of the
+# WRs before it.
+[[fault]]
+name = "late_read_not_held"
+build = "make sources && patch -p1 -d build/src < tests/faults/late_read_not_held.patch"
+fails = "bench:run/test=sparing,seed=4,untrained_writes"
 
 # Crossings read the final netlist, so the build puts the RTL's synthesized
 # netlist, linked without a layout, in place of the final DEF. The links to

@@ -1,9 +1,8 @@
 # The parts of the sign-off that both speed grades share: the macros, the
 # scan step and the crossings. Each grade's configuration includes it beside
-# its locked limits (scrb.toml for DDR5-8000, scrb_8800.toml for DDR5-8800,
-# and scrb_eco.toml and scrb_8800_eco.toml for release 2.1's metal-only ECO),
-# and names the layout, its design description, its modes, its hand-off
-# views and its faults.
+# its locked limits (scrb.toml for DDR5-8000, scrb_8800.toml for DDR5-8800),
+# and names the layout, its design description, its modes and its hand-off
+# views; scrb_base.toml holds the shared views and the faults.
 
 # MACROS
 [[macro]]
