@@ -112,12 +112,6 @@ takes its 91 ps from the time left to the block.
      - 0
      - 450
      - 359
-   * - ``scan_in``, ``scan_out``, ``scan_clk`` in functional mode
-     - core_clk
-     - 550
-     - 0
-     - 450
-     - 359
    * - ``mgmt_req``, ``mgmt_we``, ``mgmt_addr``, ``mgmt_wdata``, ``mgmt_ack``,
        ``mgmt_err``, ``mgmt_rdata``, ``mgmt_irq``
      - mgmt_clk
@@ -131,6 +125,10 @@ takes its 91 ps from the time left to the block.
      - 0
      - 8,000
      - 8,000
+
+In functional mode ``scan_in`` is bounded to 800 ps from the pin, with no
+clock and no hold check, and ``scan_out`` and ``scan_clk`` are not timed,
+because ``scan_out`` is held low and ``scan_clk`` reaches no register.
 
 The reset inputs are asynchronous. Each reaches only its reset synchronizers,
 within 800 ps and with no hold check. ``mgmt_irq`` is a level from a

@@ -605,7 +605,8 @@ For a TRAIN sampled at edge n on subchannel s:
   included. An arrived lane holds its read pointer until the last lane
   arrives, and the number of edges it holds becomes its ``LANE_OFFSET``.
 - Training closes at the first of these edges: all ten lanes have arrived,
-  the first lane has been held MAX_HOLD edges, or n+63. A lane that has not
+  the first lane has been held MAX_HOLD edges, or n+63. A lane whose first
+  valid word comes in the closing edge counts as arrived. One that has not
   arrived by then is missing.
 - With no lane missing, RL is the edge of the last arrival less n, and
   ``READ_LATENCY`` and ``STATUS.trained`` are set at edge n+RL+1. Every
@@ -699,7 +700,7 @@ Write data
 
 Write descriptors
   A WR descriptor consumes the oldest complete line of its subchannel. Both
-  beats of that line must have transferred at or before edge n-1. A WR with
+  beats of that line must have transferred at or before edge n. A WR with
   no complete line queued is a protocol error (see `Protocol errors`_). It
   writes all-zero data with the poison pattern, and it consumes no queued
   line.
@@ -792,7 +793,8 @@ lane's estimate reads START + k.
 - The lane side raises an overflow level when it sees the read pointer
   ``EB_DEPTH`` + 2 or more entries behind the write pointer. The level sets
   ``IRQ_STATUS.lane_overflow`` in every edge while it is high, but it sets no
-  ``LANE_ERROR`` bit.
+  ``LANE_ERROR`` bit. The core ignores the level before the first start after
+  a reset and for seven edges after each start or double step.
 - After a TRAIN a lane can drift START - 2 entries down and
   ``EB_DEPTH`` - 1 - START - k entries up before its words leave the window.
   The margins are tabulated in the implementation plan (section "Elastic
@@ -1065,8 +1067,10 @@ Register port against hardware
   while it is training. Software writes them only while no descriptor is in
   flight on a subchannel that the write changes, because a new RL would let
   the fills and redirects of later descriptors meet those in flight.
-- ``PATROL_START``: a write changes ``PATROL_POSITION`` only at the next
-  enable of the patrol from idle.
+- ``PATROL_START``, ``PATROL_END`` and ``PATROL_INTERVAL`` written while the
+  patrol runs take effect at the walk's next use of them: ``PATROL_END`` and
+  ``PATROL_INTERVAL`` from the next step, ``PATROL_START`` at the next return
+  to it after a step at ``PATROL_END``, and at the next enable from idle.
 - ``RETIRED_MAP``: an access in the 256 core cycles after a core reset waits
   until the hardware has cleared the maps.
 - ``CTRL.copy_start`` written while ``STATUS.copy_busy`` is 1 is ignored.
@@ -1080,6 +1084,11 @@ type 4, and they never block the block:
 - a demand RD or WR of F:L after ACK(L) and before RETIRED(L),
 - a demand RD or WR of S:L between COPY_DONE(L) and RETIRED(L),
 - a WR with no complete line in the write-data queue.
+
+A protocol error of an access sampled at edge n is judged, like a hit, on
+the entry's state after edge n+1, so an access sampled at the edge at which
+COPY_DONE(L) is driven or at the edge before it is flagged, and one sampled at
+the edge before RETIRED(L) is driven is not.
 
 A WR that is both a protocol error and without data makes one record.
 
@@ -1100,8 +1109,10 @@ on.
   Otherwise it counts up, and from the largest index (all ones) it wraps to 0.
   A ``PATROL_START`` above ``PATROL_END`` thus makes a pass that runs through
   the top of the index space and 0 before it reaches ``PATROL_END``.
-- Clearing ``CTRL.patrol_en`` stops the walk after the step in progress, and
-  the next enable starts a new pass at ``PATROL_START``.
+- Clearing ``CTRL.patrol_en`` stops the walk after the step in progress. An
+  enable before that step has ended leaves the pass running. Once the walk
+  has stopped, an enable starts a new pass at ``PATROL_START``, even while
+  ``STATUS.patrol_busy`` is still 1.
 
 Retired-row map entry
   [31] valid, [24:23] rank, [22:18] bank, [17:0] row. Entries are in
@@ -1379,7 +1390,7 @@ Resets
 Every reset input is active low, asserted asynchronously and released through
 a two-flop reset synchronizer in its own domain. Every functional register has
 a synchronous reset from that synchronizer. The minimum assertion of each reset
-is 32 ns, which is 32 core_clk or lane_clk cycles at DDR5-8000 (35 at
+is 32 ns, which is 32 core_clk or lane_clk cycles at DDR5-8000 (36 at
 DDR5-8800) and 8 mgmt_clk cycles. No port accepts a transfer while the logic
 behind it is in reset.
 
