@@ -513,10 +513,12 @@ n+RL+1. RL is the subchannel's ``READ_LATENCY`` when the descriptor was
 sampled. A later change of ``READ_LATENCY``, by a lane reset, a TRAIN or a
 register write, does not move a read that is already in flight.
 
-A read sampled while ``READ_LATENCY`` is 0 completes at once with status 3,
-as soon as the queue reaches it. The one exception is a read sampled while a
-TRAIN of the subchannel is pending: it waits, and takes the trained RL once
-that is published.
+A read sampled while ``READ_LATENCY`` is 0 completes with status 3 as soon
+as the queue reaches it and every redirect of a WR sampled before it has
+been written (see `Redirects`_). After a lane reset that can be as late as
+edge n'+RL'+5 for a WR sampled at edge n' with the old RL'. The one exception
+is a read sampled while a TRAIN of the subchannel is pending: it waits, and
+takes the trained RL once that is published.
 
 Beat acceptance
   A lane is valid in a beat when the subchannel is trained, its captured word
@@ -922,12 +924,12 @@ RL here is the ``READ_LATENCY`` that the WR was sampled with, as for a read,
 so a later change by a lane reset, a TRAIN or a register write does not move
 the redirect. A WR sampled while ``READ_LATENCY`` is 0 takes the RL of a
 pending TRAIN of its subchannel once that is published. With no TRAIN pending
-its redirect waits until the subchannel's command queue holds no read before
-its first beat's edge and no read is between capture and its fill, and then
-goes. Every read sampled before the WR, at whatever RL, so fills its slot
-first, and the redirect meets no fill. A WR is therefore completed in order
-with the copy of its line at any RL, 0 included, with or without a TRAIN
-pending. While it waits, the WR's write-data slot stays allocated, so reads
+its redirect waits until every read sampled before the WR has been captured
+and its fill written, and then goes. A read sampled at RL 0 waits in turn
+for the redirects of the WRs sampled before it (see `Read returns`_). Fills
+and redirects of a subchannel whose RLs differ therefore land in descriptor
+order and never meet, and a WR is completed in order with the copy of its
+line at any RL, 0 included, with or without a TRAIN pending. While it waits, the WR's write-data slot stays allocated, so reads
 sent to an untrained subchannel (each completes with status 3) can delay the
 release of that slot.
 
@@ -1043,9 +1045,10 @@ beat b that it belongs to. Descriptors of a subchannel are at least two edges
 apart and in bus order, so each bus beat belongs to at most one descriptor,
 and every fill and redirect keeps the RL of its own descriptor. Two writes
 therefore never meet on one macro while the descriptors in flight share one
-RL, which the rule on ``READ_LATENCY`` writes keeps. A redirect sampled at
-RL 0 waits for the fills of the reads before it (see `Redirects`_). A drain read uses only edges with no write
-scheduled. The register port has no access to the buffer macros.
+RL, which the rule on ``READ_LATENCY`` writes keeps. After a lane reset, a
+fill or redirect of a descriptor sampled at RL 0 waits for those of the
+descriptors before it (see `Redirects`_). A drain read uses only edges with
+no write scheduled. The register port has no access to the buffer macros.
 
 Register port against hardware
 ------------------------------
@@ -1064,7 +1067,8 @@ Register port against hardware
   written as 0 and keeps each bit written as 1. An event in the edge of the
   write is counted after the clear.
 - ``READ_LATENCY`` and ``LANE_OFFSET``: a write is ignored for a subchannel
-  while it is training. Software writes them only while no descriptor is in
+  from edge n+2 of its TRAIN until the training closes, and a
+  ``READ_LATENCY`` write until RL is published (see `Training`_). Software writes them only while no descriptor is in
   flight on a subchannel that the write changes, because a new RL would let
   the fills and redirects of later descriptors meet those in flight.
 - ``PATROL_START``, ``PATROL_END`` and ``PATROL_INTERVAL`` written while the
@@ -1103,8 +1107,10 @@ and then for subchannel 1, skipping a subchannel whose map lists (rank, bank,
 row). The step ends once the tracker has taken both, and the index then moves
 on.
 
-- Steps start ``PATROL_INTERVAL`` core cycles apart, and values 0 and 1 both
-  mean back to back. A step that waits for the tracker delays the next one.
+- Steps start ``PATROL_INTERVAL`` core cycles apart, or back to back where a
+  step takes longer. A step that hands a PATROL_RD to both subchannels
+  takes at least eight core cycles, and one that the maps skip on both
+  takes five. A step that waits for the tracker delays the next one.
 - After a step at ``PATROL_END`` the index returns to ``PATROL_START``.
   Otherwise it counts up, and from the largest index (all ones) it wraps to 0.
   A ``PATROL_START`` above ``PATROL_END`` thus makes a pass that runs through
@@ -1311,6 +1317,9 @@ Field notes
   that starts a copy carries the patrol enable that software wants to keep.
 - ``COPY_POSITION`` and ``PATROL_POSITION`` give the next index that the
   sparing and the patrol will take.
+  After a copy that takes at least one line, ``COPY_POSITION`` holds the
+  ``COPY_END`` taken at its start plus 1, in 30 bits. A copy of an empty
+  range or mask leaves it at ``COPY_START``.
 
 Error log
 ---------

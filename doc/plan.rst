@@ -637,8 +637,8 @@ A redirect is written to the macro at n+k+RL+4 from a register loaded at
 n+k+RL+3, with the same 2:1 select as a fill. Its data is read again from the
 demand line's write-queue slot, which stays allocated until then. Each
 subchannel keeps the hits in a redirect queue of 8 places, each with the queue
-slot, the tracker entry, a no-data flag, the due edge and a flag for a WR
-sampled at RL 0 (17 bits). A hit waits from n+3 to n+RL+4, and hits are at
+slot, the tracker entry, a no-data flag, the due edge, a flag for a WR
+sampled at RL 0 and the count of reads sampled before the WR (23 bits). A hit waits from n+3 to n+RL+4, and hits are at
 least two edges apart, so a new hit finds at most (RL+1)/2 rounded down
 waiting, six at RL 11. The queue would first fill at RL 15.
 
@@ -647,9 +647,16 @@ it lands on the schedule of the fills sampled around it even when a lane
 reset, a TRAIN or a register write changes ``READ_LATENCY`` in between (commit
 a314226). The descriptor port register holds that RL for each descriptor. A
 WR sampled at RL 0 waits for the RL of a pending TRAIN. With no TRAIN pending
-it waits until the command queue has no read left to walk and the read path
-no read between capture and its fill (commit e1d7069), since a read sent
-before a lane reset still fills with the old RL.
+it waits until every read sampled before it has been walked and the read
+path has no read between capture and its fill, since a read sent before a
+lane reset still fills with the old RL. A read sampled at RL 0 with no TRAIN
+pending would otherwise be walked at once, and its fill, six edges after the
+walk, keeps no RL schedule. It waits in the walk while the head of the
+redirect queue belongs to a WR sampled before it. The command queue counts
+the reads it is sent and the reads it walks, modulo 64, and each redirect
+keeps the first count of its WR, so the two orders compare without a
+sequence number on every descriptor. A WR's hit is in the queue from edge
+n+3, by which time no read sampled after the WR has been seen by the walk.
 
 The range of 4 to 11 is a choice of the interface. The front end sends every
 read-type descriptor at a fixed lead before its burst, so RL does not follow
@@ -664,11 +671,9 @@ ignored, so RL never exceeds 11 (commit 16ff6c6). Nothing checks the lower
 bound, which is left to the front end's lead. Up to release 1.1 a WR sampled
 at RL 0 with no TRAIN pending was redirected at once, and it could meet, or
 land before, the fill of a read sampled before a lane reset with the old RL,
-so the write was lost (design review, D4). Its redirect now waits for those
-fills, which adds no register: the command queue's walk pointer against its
-tail, its second-beat flag, and the read path's three stage valids give the
-condition. Sending an untrained subchannel TRAIN first is a traffic rule
-only.
+so the write was lost (design review, D4). A read sampled at RL 0 meets
+the same hazard from the other side (design review, D7). Sending an
+untrained subchannel TRAIN first is a traffic rule only.
 
 Register bits
 =============
