@@ -42,7 +42,7 @@ endef
 
 OWN_CHECKS = clock-tree scan-clock gray-buses buffer-read util-vt scan-shift four-state
 
-.PHONY: own-checks own-checks-bad $(addprefix own-,$(OWN_CHECKS)) $(addprefix own-bad-,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad $(addprefix own-,$(OWN_CHECKS)) $(addprefix own-bad-,$(OWN_CHECKS)) own-bad-clock-tree-sram
 
 # Every check runs, whatever the others gave. A check whose name stands as a
 # key in signoff/pending is open: it still runs and prints, and its failure
@@ -102,9 +102,15 @@ own-four-state:
 CHECK_BAD = $(CHECK_OUT)/bad
 CASES = $(CHECKS_PROJECT)/tests/cases
 
-own-bad-clock-tree:
+own-bad-clock-tree: own-bad-clock-tree-sram
 	$(call own_check_fails,clock_tree,bad/clock_tree,SS lane_clk_[0-9]+ insertion,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD) \
 	  CHECK_INSERTION_PS=50 CHECK_SKEW_PS=5 $(CHECK_TIMER) $(CHECKS_DIR)/clock_tree_report.tcl)
+
+# Skew counts the SRAM clock pins: one of them moved to the tree's root must
+# fail it at the specification's limit.
+own-bad-clock-tree-sram:
+	$(call own_check_fails,clock_tree,bad/clock_tree_sram,SS core_clk skew .* at [^ ]*u_macro/clk to,$(CHECK_ENV) CHECK_OUT=$(CHECK_BAD)/sram \
+	  CHECK_EDIT=$(CASES)/sram_clock_at_root.tcl $(CHECK_TIMER) $(CHECKS_DIR)/clock_tree_report.tcl)
 
 # The functional constraints have no scan_clk, so no multiplexer has an arrival.
 own-bad-scan-clock:
