@@ -308,6 +308,30 @@ The twelve runs keep their plusargs; the new checks extend them.
   (below). The run also writes ``PATROL_START`` during a walk and again
   while idle: the walk goes on from its own position, and only the next
   enable loads the value written last.
+- The sparing run, with ``+untrained_writes``, resets the lanes between a
+  demand write and its redirect (``patches/tb_lane_reset_redirects.patch``).
+  Four copies of two lines L0 and L1 hold both copy reads. The read of L0 is
+  answered at edge r, a WR of L0 with a full line follows at n = r+RL, before
+  the fill, and ``lane_rst_n`` falls 0.3 ns before edge n+3 for 34 ns. The
+  read of L1 is answered during the reset, at RL 0, at n+RL-2 or n+RL-1, with
+  RL 9 and 11 before the reset, on both subchannels. Once the subchannels are
+  trained again, both beats of the copy write of L0 on ``phy_wr_data`` must
+  hold the WR's line with its check symbols, the read of L0 must not be
+  repeated, and L1 must be read exactly once more.
+- In the same run, five patrol entries of one line each hold their read. A WR
+  of the line comes at n with RL 10, the lane reset is sampled at n+2, and the
+  read is answered at RL 0 at one of n+6 to n+10. The redirect lands first
+  and the read's fill last, so the line must be logged as no burst (type 3,
+  with its cycle count) and the entry must retire without a SCRUB_WR, as the
+  table of the interface specification (Where requests meet) gives it. The
+  order of that fill and redirect is not seen at the ports, so in this case
+  the line buffer's assertion ``fill_redirect_apart`` is the check.
+- The bench model completes every read sampled at ``READ_LATENCY`` 0 with
+  status 3 and a type-3 record. On the series without
+  ``patches/rtl_late_read_order.patch`` the sparing run fails at the first
+  copy by ``fill_redirect_apart``, and with assertions off by the data of the
+  copy write of L0. The planted fault
+  ``tests/faults/late_read_not_held.patch`` fails it in the same way.
 - The codec run writes ``LANE_OFFSET`` of subchannel 1's lane at offset 0:
   a write with every bit set stores 1, the lane's words then come one edge
   late and the error counters and records of those reads are checked, the
