@@ -330,15 +330,28 @@ RTL as built
        11 is ignored. With one lane missing, a close at count 4 with an
        excess of 2 gives RL 2.
      - medium
-     - Closed in release 2.1 by a metal-only ECO on release 2.0's layout
-       (``eco/rtl.patch``): a latest arrival below 4 fails the training as
-       one above 11 does, in both subchannels. The pass condition's AND
-       with ``latest[2]`` OR ``latest[3]`` is wired on spare cells; a
-       passing training has ``latest`` at 11 or below, so bits 4 and 5 are
-       0 there.
-     - The phase runs of the test patch (``eco/tb.patch``): trainings at
-       RL 2 and 3 fail, RL 4 passes and carries traffic, at every lane
-       phase; the same runs fail on release 2.0's RTL (rows E1 to E5)
+     - Closed by ``patches/rtl_training_lower_bound.patch``: a latest
+       arrival below 4 fails the training as one above 11 does, in both
+       subchannels.
+     - The phase runs of ``patches/tb_training_and_redirects.patch``:
+       trainings at RL 2 and 3 fail, RL 4 passes and carries traffic, at
+       every lane phase; the same runs fail on release 2.0's RTL
+   * - D7
+     - After a lane reset a read sampled at RL 0 was walked at once, and
+       its fill, six edges later, met on the buffer macro the redirect of
+       a WR sampled before the reset with the old RL. The fill won, so a
+       copy wrote the line from before the WR to S with valid check
+       symbols, and a patrol entry took its fill and an earlier redirect
+       out of descriptor order.
+     - high
+     - Closed by ``patches/rtl_late_read_order.patch`` (commit 6495bf3).
+       Such a read waits in the walk until every redirect of a WR sampled
+       before it has been written, and a redirect of a WR sampled at RL 0
+       waits only for the reads sampled before its WR (interface
+       specification, Redirects).
+     - +test=sparing +seed=4 +untrained_writes (the lane-reset cases of
+       ``patches/tb_lane_reset_redirects.patch``); fault
+       ``late_read_not_held``
 
 D1 stays open. Closing it means freeing a hit's write-data slot at n+9 as for
 any write, which needs a store of the redirected beats until the redirect
@@ -432,6 +445,10 @@ with their records under ``runs/``.
 
 Metal-only ECO (release 2.1)
 ============================
+
+These rows concern release 2.1's ECO in ``eco/`` and its configurations,
+which run at commit bbab575. Release 2.2 carries the change in its RTL and
+a new layout, and needs none of them.
 
 The change comes from reading release 2.0: a training that measures RL
 below 4 succeeds (D6), while the register path already ignores a

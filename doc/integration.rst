@@ -279,7 +279,7 @@ After a core reset, or at power-up once all three resets have been released:
 #. Have the front end TRAIN each subchannel. When both TRAIN credits have
    returned, read ``STATUS``: both trained bits set, no training-failed bit,
    ``READ_LATENCY`` of 4 or more in both fields and ``LANE_MISSING`` as
-   expected. From release 2.1 training fails by itself outside 4 to 11;
+   expected. Release 2.2 fails a training outside 4 to 11 by itself;
    release 2.0 fails it only above 11. A failed or out-of-range training is
    retried before anything else.
 #. Clear ``IRQ_STATUS`` by writing ones, then set ``IRQ_ENABLE``.
@@ -316,13 +316,14 @@ Behaviour to plan for
 - A TRAIN returns nothing on ``fe_rd``. Its credit marks the end of the
   training.
 - A training that measures RL below 4 or above 11 fails, like one with two
-  lanes missing (release 2.1). On release 2.0 one that measures less than 4
-  succeeds, and software catches it in ``READ_LATENCY``.
+  lanes missing. On release 2.0 one that measures less than 4 succeeds, and
+  software catches it in ``READ_LATENCY``.
 - A write to a line under copy sampled while its subchannel is untrained is
   redirected into the copy once the reads sent before it have filled, so its
   write-data slot is held until then (Redirects).
-- Every read of an untrained subchannel completes at once with status 3, and
-  each one logs a no-burst record and raises the uncorrectable interrupt.
+- Every read of an untrained subchannel completes with status 3, once the
+  redirects of the writes sampled before it have been written, and each one
+  logs a no-burst record and raises the uncorrectable interrupt.
   Words that the lanes deliver while the subchannel is untrained are ignored
   and not counted as stray beats.
 - A write of ``READ_LATENCY`` changes each subchannel whose field holds 4 to
@@ -538,7 +539,7 @@ routed database (the write path's redirect hold, design review D4). Neither
 release carries spare cells, so a metal-only ECO, which changes only the
 wiring and leaves the base layers as they are, is not possible on them.
 
-The 2.0 layout carries 27 spare-cell clusters of 20 cells, 540 cells in all:
+The 2.0 layout and every layout since carry 27 spare-cell clusters of 20 cells, 540 cells in all:
 18 on a 50 um grid over the standard-cell rows, and nine beside the units
 whose logic is the likeliest to change (the two write paths, the two command
 queues, the two read paths, the tracker twice and the patrol unit). Each
@@ -564,49 +565,10 @@ The D4 fix would have needed about ten gates per write path, which the
 cluster beside each write path and its two nearest grid clusters would
 cover.
 
-Release 2.1 is the first metal-only ECO on the 2.0 base layers: the
-training's lower bound (design review, D6). It wires five spare cells of
-two grid clusters, the nearest to each subchannel's pass condition, and
-changes no cell, place or base layer:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 22 48
-
-   * - cluster
-     - spare cell
-     - net it drives
-     - connection
-   * - spare_2
-     - NOR2x1_0
-     - eco_deskew0_below_min
-     - NOR of ``latest[2]`` and ``latest[3]`` of subchannel 0
-   * - spare_2
-     - NOR2x1_1
-     - eco_deskew0_pass
-     - NOR of the inverted pass condition and the net above
-   * - spare_2
-     - INVx2_0
-     - eco_deskew0_fail
-     - drives the three loads of the inverted pass condition
-   * - spare_5
-     - OA21x2_0
-     - eco_deskew1_pass_0
-     - (``latest[2]`` OR ``latest[3]``) AND pass of subchannel 1, drives
-       7 of the pass net's 13 loads
-   * - spare_5
-     - OA21x2_1
-     - eco_deskew1_pass_1
-     - the same, drives the other 6
-
-Spares left after release 2.1: spare_2 has 16 of its 19 spare cells
-(NAND2x1 twice, AOI22x1, OAI22x1, AO21x1 and OA21x2 twice each, one
-INVx2, BUFx2 twice, XOR2x1 and both flip-flops), spare_5 has 17 (both
-OA21x2 used), and the other 25 clusters have all 19. The tie net of each
-used cluster still ties the cluster's unused inputs. A further change near
-either subchannel's training logic has no OA21x2 left in spare_5 and no
-NOR2x1 in spare_2; the next clusters are spare_25 (subchannel 1) and
-spare_3 (subchannel 0), 30 um away.
+The layout of release 2.2 has the same 27 clusters, all 540 spare cells
+unused. The metal-only ECO of release 2.1 (the training's lower bound on
+spare cells of clusters spare_2 and spare_5) is not in it: release 2.2
+carries that change in its RTL.
 
 Open items
 ----------

@@ -1295,7 +1295,7 @@ with every base cell locked, and only the touched nets were routed again.
 D4 took 267 cells in the cones of four registers (0.32%). The ECO's scripts
 and the base's sources are no longer in the tree and stay at tag v1.2. The
 2.0 layout is built afresh from ``rtl/`` and carries spare cells for
-metal-only ECOs (see `Spare cells`_).
+metal-only ECOs (see `Spare cells`_), as is release 2.2's layout.
 
 Speed grade DDR5-8800
 =====================
@@ -1637,42 +1637,29 @@ flip-flops hang on the core clock's root net before the tree is built, so
 the tree builder gives them leaves (a dont_touch sink would stop it) and the
 sign-off finds every register clocked; they add 54 sinks to core_clk.
 
-Metal-only ECO (release 2.1)
-============================
+Patched sources and release 2.2
+===============================
 
-Release 2.0's base layers are treated as taped out. Release 2.1 makes a
-training whose latest arrival is below 4 fail as one above 11 does (design
-review, D6), by wiring spare cells on release 2.0's routed database:
+``rtl/`` and ``tb/`` stay as first released. Every change since is a patch
+in ``patches/``, applied in the order of ``patches/series`` to a copy in
+``build/src`` that synthesis, the layout, the sign-off and the own checks
+read, and that make writes again at each call:
 
-- The sources stay as released, so ``make`` rebuilds release 2.0's layout,
-  and ``make base-check`` fails the build unless its final DEF is release
-  2.0's (sha1 ddacb0d50ef5). The RTL change and the test changes are
-  ``eco/rtl.patch`` and ``eco/tb.patch``, applied to a copy in
-  ``build/eco/src`` by ``make eco-sources``.
-- The change is derived from the patched RTL's synthesis and checked before
-  any wiring (``eco/eco_map.py``): the pass condition and ``latest[3:2]``
-  are found in release 2.0's final netlist by simulation against the RTL's
-  expressions, the change pass AND (``latest[2]`` OR ``latest[3]``) is
-  applied to that netlist, and it must agree with the patched synthesis at
-  every endpoint. A passing training has ``latest`` at 11 or below, so
-  ``latest[5:4]`` adds nothing.
-- The ECO stage (``make eco``, ``eco/eco.tcl``) chooses the nearest cluster
-  with the spares the change needs, clears their dont_touch and the tie
-  net's, connects them and moves the pass net's loads, and routes only the
-  nets whose pins changed, globally and in detail. The base carries no
-  metal fill, so none is redone. No cell is added, removed, resized or
-  moved, and the sign-off's ``[frozen]`` table holds the base layers,
-  clock tree, pins, pin order and outline to release 2.0's.
-- Each grade has its own configuration (``signoff/scrb_eco.toml``,
-  ``signoff/scrb_8800_eco.toml``) with the locked limits, the patched
-  sources' design description, the patched RTL's synthesis as
-  ``files.synth``, its own planted faults and its own hand-off views
-  (``handoff/eco``).
+- ``rtl_training_lower_bound.patch``: a training whose latest arrival is
+  below 4 fails as one above 11 does (design review, D6).
+- ``rtl_late_read_order.patch``: reads and redirects sampled at RL 0 wait
+  for the redirects and reads of the descriptors before them (design
+  review, D7; `Redirects and the read-latency range`_).
+- ``tb_training_and_redirects.patch`` and ``tb_lane_reset_redirects.patch``:
+  the tests of both (verification notes).
 
-The pass logic of each subchannel has 73 to 87 ps of setup at 909 ps before
-the change, and the taps on its full-adder outputs at the nearest cluster
-cost more than that, so the DDR5-8800 grade's setup is not met on the ECO's
-layout (run 026); the DDR5-8000 grade's is.
+Release 2.2's layout is built afresh from the patched RTL at 909 ps with
+the settings of the 2.0 layout. Release 2.1 had taken the D6 change as a
+metal-only ECO on the 2.0 layout, with 5 spare cells and 13 nets routed
+again, and it missed setup at DDR5-8800 by 28.0 ps because the nearest spare
+clusters lie 12 and 17 um from the taps. The ECO's scripts stay in ``eco/``
+with release 2.1's configurations; the new layout needs none of them, and
+they run at commit bbab575.
 
 Estimates and pending figures
 =============================
