@@ -181,8 +181,8 @@ Every core_clk and lane_clk synchronizer has 91 ps less to resolve at
 DDR5-8800, and its MTBF falls by a factor of e^(91 ps / tau), tau being the
 flip-flop's resolution time constant, which the kit does not give. The
 mgmt_clk synchronizers keep their time. The least resolution time in each
-group, at SS, was read on the 2.0 layout of run 023 with the parasitics of
-its DDR5-8800 sign-off run (``make sync-resolution``).
+group, at SS, was read on release 2.2's layout with the parasitics of its
+DDR5-8800 sign-off run (run 029, ``make sync-resolution``).
 
 .. list-table::
    :header-rows: 1
@@ -194,32 +194,32 @@ its DDR5-8800 sign-off run (``make sync-resolution``).
      - DDR5-8800 (ps)
    * - lane write pointer and overflow
      - core_clk
-     - 824.3
-     - 733.3
+     - 801.4
+     - 710.4
    * - lane read pointer
      - lane_clk[i]
-     - 866.4
-     - 775.4
+     - 866.0
+     - 775.0
    * - register request
      - core_clk
-     - 861.9
-     - 770.9
+     - 869.7
+     - 778.7
    * - register acknowledge, ready, interrupt
      - mgmt_clk
-     - 3,872.9
-     - 3,872.9
+     - 3,874.8
+     - 3,874.8
    * - core reset, core copy of the lane reset
      - core_clk
-     - 865.6
-     - 774.6
+     - 781.9
+     - 690.9
    * - lane resets
      - lane_clk[i]
-     - 860.4
-     - 769.4
+     - 857.5
+     - 766.5
    * - management reset
      - mgmt_clk
-     - 3,864.6
-     - 3,864.6
+     - 3,863.8
+     - 3,863.8
 
 Front-end checklist
 ===================
@@ -337,9 +337,9 @@ Hand-off
 
 The views for the top are built by ``make handoff HANDOFF_RUN=LABEL`` from
 the final layout and the flow's extraction of it, and the small ones are kept
-in ``handoff/`` (see its README). The figures in this section come from the
-2.0 layout of run 023 (final DEF sha1 ddacb0d50ef5) and its sign-off runs
-under both grades.
+in ``handoff/`` (see its README). The figures in this section come from
+release 2.2's layout (run 028, final DEF sha1 972436f86f15) and its sign-off
+runs under both grades (run 029).
 The manifest in ``build/handoff`` gives each view's size and SHA-256, the
 commit and the run.
 The functional constraints, timing models, budgets and clock insertion are
@@ -422,25 +422,25 @@ from the mean, so the top balances its tree to it.
      - FF min / mean / max (ps)
      - FF mean / SS mean
    * - ``core_clk``
-     - 19,420
-     - 195.9 / 213.7 / 254.5
-     - 124.5 / 136.4 / 157.7
+     - 19,562
+     - 187.0 / 206.4 / 226.9
+     - 115.0 / 131.1 / 145.7
      - 0.64
    * - ``lane_clk[0]``
      - 257
-     - 76.6 / 78.0 / 79.0
-     - 46.1 / 49.6 / 50.8
+     - 74.3 / 75.0 / 75.8
+     - 45.1 / 48.0 / 48.7
      - 0.64
    * - ``lane_clk[1]`` to ``lane_clk[19]``
      - 257 to 259
-     - 74.3 to 84.5 (mean)
-     - 47.3 to 52.9 (mean)
+     - 73.6 to 78.6 (mean)
+     - 46.4 to 49.8 (mean)
      - 0.63
    * - ``mgmt_clk``
-     - 98
-     - 71.7 / 72.7 / 73.2
-     - 45.8 / 48.5 / 49.0
-     - 0.67
+     - 96
+     - 72.0 / 72.8 / 73.7
+     - 45.9 / 48.3 / 49.3
+     - 0.66
 
 The table of every clock is ``grade_GRADE/scrb_clock_insertion.tsv``; the
 two grades' tables are equal, since insertion does not depend on the
@@ -455,19 +455,19 @@ about 87 ps at SS.
 ``scan_clk`` reaches every register through one tree inside the block: its
 input buffer at the pin, a trunk along the south edge and a padded tap to each
 clock multiplexer. In shift mode the registers behind each multiplexer are
-clocked, on average, 261.8 to 291.1 ps after the pin at SS and 155.3 to
-176.8 ps at FF (the project's scan-clock check on run 023's layout).
+clocked, on average, 249.0 to 282.7 ps after the pin at SS and 146.9 to
+171.4 ps at FF (the project's scan-clock check, run 028).
 
 Port timing
 -----------
 
 The port delays of the functional and shift constraints, listed above under
-Port budgets, were met on the 2.0 layout in both grades' sign-off runs (run
-023) with the rest of the block: the worst functional slack was +30.4 ps for
-setup at SS at DDR5-8800 (+96.0 ps at DDR5-8000) and +6.6 ps for hold at FF,
-and in shift +4,668 ps and +6.6 ps. Output setup at SS was +81.6 ps at
-DDR5-8800 (``fe_req_addr[28]``), and the port registers of core_clk lay up
-to 42.2 ps from the clock's mean at SS. The timing models carry the same paths. They
+Port budgets, were met on release 2.2's layout in both grades' sign-off runs
+(run 029) with the rest of the block: the worst functional slack was +37.8
+ps for setup at SS at DDR5-8800 (+70.4 ps at DDR5-8000) and +5.3 ps for hold
+at FF, and in shift +4,636 ps and +5.3 ps. Output setup at SS was +62.6 ps
+at DDR5-8800 (``fe_req_addr[20]``), and the port registers of core_clk lay
+up to 18.3 ps from the clock's mean at SS. The timing models carry the same paths. They
 were written from the functional constraints without ``set_driving_cell``,
 so the top's own driver is counted once, and each port is timed against the
 clock that the constraints give it.
@@ -484,10 +484,10 @@ held at 0 in functional mode.
 Power
 -----
 
-The sign-off's power check reads the bench's workload on the 2.0 layout at
-its power corner (TT), with the ten SRAMs counted at 3.3 mW each at
-DDR5-8800 and 3 mW at DDR5-8000, since their models have no power data (run
-023):
+The sign-off's power check reads the bench's workload on release 2.2's
+layout at its power corner (TT), with the ten SRAMs counted at 3.3 mW each
+at DDR5-8800 and 3 mW at DDR5-8000, since their models have no power data
+(run 029):
 
 .. list-table::
    :header-rows: 1
@@ -498,12 +498,12 @@ DDR5-8800 and 3 mW at DDR5-8000, since their models have no power data (run
      - energy per corrected bit
      - IR drop, VDD / VSS
    * - DDR5-8000
-     - 101.7 mW
+     - 101.9 mW
      - 0.199 pJ
      - 0.99% / 0.96%
    * - DDR5-8800
-     - 111.8 mW (bench clock 0.908 ns)
-     - 0.198 pJ
+     - 112.0 mW (bench clock 0.908 ns)
+     - 0.199 pJ
      - 1.09% / 1.06%
 
 The supplies are taken as ideal at the M7 pins, so the top's own drop to

@@ -272,15 +272,16 @@ caught. That lane then stays in reset for the first two ``scan_clk`` edges
 only, and the first start of the read pointers, at edge r+8 on
 ``scan_clk``, takes each lane's pointer as it is.
 
-Release 2.1 test patch
-======================
+Test patches
+============
 
-Release 2.1 is a metal-only ECO that makes a training below RL 4 fail
-(design review, D6). The released bench in ``tb/`` stays as it is; the
-ECO's test changes are ``eco/tb.patch``, applied with the RTL change to a
-copy of the sources by ``make eco-sources``, and the ECO's configurations
-(``signoff/scrb_eco.toml``, ``signoff/scrb_8800_eco.toml``) run that copy.
-The twelve runs keep their plusargs; the new checks extend them.
+The released bench in ``tb/`` stays as it is. Its changes are the test
+patches of ``patches/series``, ``tb_training_and_redirects.patch`` for the
+training's lower bound (design review, D6) and
+``tb_lane_reset_redirects.patch`` for reads and redirects across a lane
+reset (D7), applied with the RTL patches to the copy in ``build/src`` that
+both grades' configurations run. The twelve runs keep their plusargs; the
+new checks extend them.
 
 - Front end ahead of its burst. The PHY model returns a burst at the
   descriptor's edge plus 3 plus the lead, and a word takes 5 or 6 edges
@@ -296,8 +297,8 @@ The twelve runs keep their plusargs; the new checks extend them.
   interrupt are set, ``LANE_MISSING`` is 0 and every ``LANE_OFFSET`` reads
   0. A training at RL 4 must pass at RL 4 and then carries 40 reads and 50
   writes, and a copy under a demand write at each edge from its read to
-  past its fill, with every copy write answered at once. On release 2.0's
-  RTL the eight phase runs fail (``READ_LATENCY`` 0303 after the RL 3
+  past its fill, with every copy write answered at once. Without
+  ``rtl_training_lower_bound.patch`` the eight phase runs fail (``READ_LATENCY`` 0303 after the RL 3
   training), at 1000 ps and at 908 ps. The planted fault
   ``tests/faults/deskew_no_lower_bound.patch`` takes the bound out of the
   patched ``deskew`` and fails them too.
@@ -341,12 +342,15 @@ The twelve runs keep their plusargs; the new checks extend them.
   one bit of each at saturation by W0C and counts one more stray beat.
   The watchdog of the codec run is 120 us for this.
 
-The twelve runs of the patched bench take 34.3 s together at each period
-(Verilator's run time, measured with a second bench run beside it), against
-the 40 s that the sign-off allows; the codec run is now about 72,000 cycles
-of 17.8 s, and each phase run about 4,400 cycles. The new checks come at the
-ends of their runs, so the earlier parts draw the same random numbers as in
-release 2.0's bench.
+The twelve runs of the patched bench took 47 s together at DDR5-8800 and
+49 s at DDR5-8000 inside run 029's whole sign-off runs, with the other
+checks beside them, against the 40 s that the design description budgets
+(the sign-off notes it and runs on). Their time on an idle machine was not
+measured; the lane-reset cases added about 4 us of simulated time to the
+sparing run. The codec run is about 72,000 cycles of 17.8 s,
+and each phase run about 4,400 cycles. The new checks come at the ends of
+their runs or, for the lane-reset cases, after the untrained writes, so the
+earlier parts draw the same random numbers as in release 2.0's bench.
 
 Review findings and model cases
 ===============================
@@ -777,9 +781,8 @@ Known misses
   by the absence of two accesses in one edge.
 - In release 2.0's bench the PHY's lead can only be moved later than its
   own delay allows, so RL 4 is not reached. The codec run trains at RL 6, 8
-  or 9, 11 and 12 (failed), and every other run at RL 8 or 9. Release 2.1's
-  test patch reaches RL 2, 3 and 4 in every phase run (Release 2.1 test
-  patch).
+  or 9, 11 and 12 (failed), and every other run at RL 8 or 9. The training
+  test patch reaches RL 2, 3 and 4 in every phase run (Test patches).
 - Copies cover at most 40 lines per subchannel, not a whole rank, and the
   tracker is filled by one copy of 28 lines.
 - The sign-off bench may not override the block's parameters, so it runs
@@ -820,8 +823,8 @@ Known misses
   65,535 corrected lines, at least 131,070 edges, about 36 s of bench time
   against the 40 s that all twelve runs may take together. Release 2.0's
   bench also leaves ``STRAY_COUNT`` saturation, ``PATROL_START`` taking
-  effect at the next enable and ``LANE_OFFSET`` writes unchecked; release
-  2.1's test patch checks them, and each of its checks failed once on a
+  effect at the next enable and ``LANE_OFFSET`` writes unchecked; the
+  training test patch checks them, and each of its checks failed once on a
   fault planted by hand in a copy of the patched RTL (saturation removed:
   ``STRAY_COUNT`` read 00450040; the patrol position loaded on any
   ``PATROL_START`` write: a patrol read of c4001950 where c4001907 was
@@ -924,7 +927,7 @@ catches it at 1000 ps, and why that run misses it at 0.908 ns, was not
 traced. The bench is locked, so no run has been added for it; it stays a
 known miss of release 2.0 at the DDR5-8800 grade.
 
-Release 2.1's test patch catches it at both periods. We planted the
+The training test patch catches it at both periods. We planted the
 stuck-at-0 on ``entry_pending`` of each of the 24 tracker entries in turn,
 in a copy of the patched RTL run without assertions as the mutants check
 runs it. Release 2.0's bench caught entries 0 to 3, 11, 16 and 17 at
@@ -945,3 +948,9 @@ the draw by one. At DDR5-8800 it catches 30 of 30 and 19 of 20 control
 mutants: 103 by the sparing run, 9 by the phase 2 run, and 93 survives, for
 the reason given for 94 above. Why the patched phase run catches 9 was not
 traced. At DDR5-8000 the draw gives the same: 30 of 30 and 19 of 20, survivor 93.
+
+The draw on release 2.2's sources (run 029) is the same at both grades: 30
+of 30 and 19 of 20 control mutants, one more control mutant proved
+equivalent, and 93 survives. No drawn mutant falls in the lines of
+``rtl_late_read_order.patch``, so the planted fault ``late_read_not_held``
+stands for them: the sparing run catches it in both grades' faults check.

@@ -55,6 +55,10 @@ run    stage reached               WNS (ps)   TNS    hold (ps)         overflow 
        layout groups, slack
 027    sign-off, whole, both       -28.0      -0.15  +6.6, +6.6 sh.    --        0      28,213 (53%)     5d86620
        grades (release 2.1)        (909 ps)   ns
+028    layout from the patched     +27.3      0      +7.0 (FF)         8         0      28,142 (53%)     74d40de
+       RTL; preliminary checks     (909 ps)
+029    sign-off, whole, both       +37.8      0      +5.3, +5.3 sh.    --        0      28,142 (53%)     720f33f
+       grades (release 2.2)        (909 ps)
 =====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
@@ -109,6 +113,12 @@ The records:
   the sign-off of the layout groups
 - ``027-eco-signoff.rst``: release 2.1 signed off under both grades, with
   the open items
+- ``028-layout-patched.rst``: release 2.2's layout from the patched RTL
+  (training lower bound and the order of reads and redirects across a lane
+  reset), the clock skew over every sink, the preliminary sign-off and own
+  checks
+- ``029-signoff.rst``: release 2.2 signed off under both grades, with the
+  DDR5-8800 run repeated alone
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
 The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
@@ -121,7 +131,9 @@ off, run 021 as its release run. Run 011 signed off the earlier freeze at
 signs it off under both grades. Runs 024 and 025 sign off release 2.0
 (commit da46cdd), run 025 as the release run of both grades. Runs 026 and
 027 keep release 2.0's sources and layout and add release 2.1's patches and
-metal-only ECO; the DDR5-8000 figures of run 027 are in its record.
+metal-only ECO; the DDR5-8000 figures of run 027 are in its record. Runs
+028 and 029 build release 2.2's layout from the sources with the patches of
+``patches/series`` and sign it off under both grades.
 
 ``signoff.csv`` holds the sign-off's main figures. It is written by the
 sign-off command (``signoff run signoff/scrb.toml --record``), not by hand,
@@ -134,4 +146,5 @@ wrote the same), which run 021 met. Run 023 wrote the 2.0 layout's figures
 for both configurations (``scrb`` and ``scrb_8800``), each with ``--record``;
 run 024 wrote them again, byte for byte, and run 025 met them. Run 027
 wrote the ECO's figures under the configurations' own names (``scrb_eco``
-and ``scrb_8800_eco``).
+and ``scrb_8800_eco``); those rows were removed with the configurations'
+use. Run 029 wrote release 2.2's figures for ``scrb`` and ``scrb_8800``.
