@@ -681,7 +681,7 @@ n+73, after every outcome of the training has been published, and the credit
 pulse for it follows at n+74 at the earliest. That credit is how the front end
 knows that the training has ended. The result stays in ``STATUS``,
 ``READ_LATENCY`` and ``LANE_MISSING`` for software. After a failed training,
-every read of the subchannel completes at once with status 3.
+every read of the subchannel completes with status 3 (see `Read returns`_).
 
 A lane reset during a training ends it with the subchannel untrained and
 ``STATUS.training_failed`` clear, and the TRAIN's credit still returns as
@@ -1068,7 +1068,8 @@ Register port against hardware
   write is counted after the clear.
 - ``READ_LATENCY`` and ``LANE_OFFSET``: a write is ignored for a subchannel
   from edge n+2 of its TRAIN until the training closes, and a
-  ``READ_LATENCY`` write until RL is published (see `Training`_). Software writes them only while no descriptor is in
+  ``READ_LATENCY`` write, after a training with one lane missing, until RL is
+  published (see `Training`_). Software writes them only while no descriptor is in
   flight on a subchannel that the write changes, because a new RL would let
   the fills and redirects of later descriptors meet those in flight.
 - ``PATROL_START``, ``PATROL_END`` and ``PATROL_INTERVAL`` written while the

@@ -90,8 +90,8 @@ both grades. Release 2.0's figures are in `runs/024-release.rst`.
 - Release 2.2 against 2.0: a training that measures RL below 4 fails (failure bit and interrupt set,
   `READ_LATENCY` 0, offsets 0, `LANE_MISSING` as measured), so the front end's lead must give RL 4 or
   more, as before. A read sent while its subchannel is untrained after a lane reset completes with
-  status 3 only once the redirects of the writes sent before it have been written, up to RL + 5 edges
-  after the last write sampled at the old RL (interface specification, Read returns).
+  status 3 only once the redirects of the writes sent before it have been written (interface
+  specification, Read returns).
 - Pins, supply pins and die are those of release 2.0 and 1.2. The abstract (`handoff/scrb.lef`) has the
   same pins and routing obstructions; only its implant obstructions end 0.05 um higher. Each grade's
   timing models, functional constraints, budgets and clock insertion in `handoff/grade_8000` and
