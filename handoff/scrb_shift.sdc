@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 # Each port group's delays count from its clock's arrival at the register
 # clock pin nearest the mean arrival over the clock's registers, with the
 # latency of that pin and the mean as taken on the routed layout.
-# scan_clk at g_subchannel[0].u_cmd_queue.g_entry[5].addr[13]$_DFF_P_/CLK: 251.2/155.3 ps at SS/FF, register mean 251.2/155.4 ps
-set reference_pin(scan_clk) {g_subchannel[0].u_cmd_queue.g_entry[5].addr[13]$_DFF_P_/CLK}
+# scan_clk at u_error_log.queue[0][79]$_DFFE_PP_/CLK: 248.4/153.5 ps at SS/FF, register mean 248.4/153.4 ps
+set reference_pin(scan_clk) {u_error_log.queue[0][79]$_DFFE_PP_/CLK}
 
 # MODE
 # Scan shift: every clock multiplexer passes scan_clk, which so clocks all

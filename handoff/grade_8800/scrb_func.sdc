@@ -32,50 +32,50 @@ set_propagated_clock [all_clocks]
 # Each port group's delays count from its clock's arrival at the register
 # clock pin nearest the mean arrival over the clock's registers, with the
 # latency of that pin and the mean as taken on the routed layout.
-# core_clk at g_subchannel[0].u_write_path.g_beat[0].beat_data[168]$_DFF_P_/CLK: 228.4/139.7 ps at SS/FF, register mean 228.4/139.7 ps
-set reference_pin(core_clk) {g_subchannel[0].u_write_path.g_beat[0].beat_data[168]$_DFF_P_/CLK}
-# lane_clk_0 at g_lane[0].u_lane_rx.entry_data[1][7]$_DFFE_PP_/CLK: 82.5/51.1 ps at SS/FF, register mean 82.5/51.1 ps
-set reference_pin(lane_clk_0) {g_lane[0].u_lane_rx.entry_data[1][7]$_DFFE_PP_/CLK}
-# lane_clk_1 at g_lane[1].u_lane_rx.entry_data[4][0]$_DFFE_PP_/CLK: 82.3/50.9 ps at SS/FF, register mean 82.3/50.9 ps
-set reference_pin(lane_clk_1) {g_lane[1].u_lane_rx.entry_data[4][0]$_DFFE_PP_/CLK}
-# lane_clk_2 at g_lane[2].u_lane_rx.entry_data[2][31]$_DFFE_PP_/CLK: 83.0/51.4 ps at SS/FF, register mean 82.9/51.4 ps
-set reference_pin(lane_clk_2) {g_lane[2].u_lane_rx.entry_data[2][31]$_DFFE_PP_/CLK}
-# lane_clk_3 at g_lane[3].u_lane_rx.entry_data[3][29]$_DFFE_PP_/CLK: 81.4/50.5 ps at SS/FF, register mean 81.5/50.5 ps
-set reference_pin(lane_clk_3) {g_lane[3].u_lane_rx.entry_data[3][29]$_DFFE_PP_/CLK}
-# lane_clk_4 at g_lane[4].u_lane_rx.entry_data[2][14]$_DFFE_PP_/CLK: 81.3/50.4 ps at SS/FF, register mean 81.3/50.4 ps
-set reference_pin(lane_clk_4) {g_lane[4].u_lane_rx.entry_data[2][14]$_DFFE_PP_/CLK}
-# lane_clk_5 at g_lane[5].u_lane_rx.entry_valid[5]$_DFFE_PP_/CLK: 82.0/50.2 ps at SS/FF, register mean 82.0/50.3 ps
-set reference_pin(lane_clk_5) {g_lane[5].u_lane_rx.entry_valid[5]$_DFFE_PP_/CLK}
-# lane_clk_6 at g_lane[6].u_lane_rx.entry_data[0][2]$_DFFE_PP_/CLK: 82.5/51.0 ps at SS/FF, register mean 82.5/51.0 ps
-set reference_pin(lane_clk_6) {g_lane[6].u_lane_rx.entry_data[0][2]$_DFFE_PP_/CLK}
-# lane_clk_7 at g_lane[7].u_lane_rx.entry_data[4][1]$_DFFE_PP_/CLK: 82.6/51.1 ps at SS/FF, register mean 82.6/51.0 ps
-set reference_pin(lane_clk_7) {g_lane[7].u_lane_rx.entry_data[4][1]$_DFFE_PP_/CLK}
-# lane_clk_8 at g_lane[8].u_lane_rx.entry_data[2][6]$_DFFE_PP_/CLK: 85.0/52.3 ps at SS/FF, register mean 85.0/52.3 ps
-set reference_pin(lane_clk_8) {g_lane[8].u_lane_rx.entry_data[2][6]$_DFFE_PP_/CLK}
-# lane_clk_9 at g_lane[9].u_lane_rx.pin_valid_q$_DFF_P_/CLK: 88.0/54.1 ps at SS/FF, register mean 88.0/54.1 ps
-set reference_pin(lane_clk_9) {g_lane[9].u_lane_rx.pin_valid_q$_DFF_P_/CLK}
-# lane_clk_10 at g_lane[10].u_lane_rx.entry_data[3][23]$_DFFE_PP_/CLK: 86.6/53.1 ps at SS/FF, register mean 86.6/53.1 ps
-set reference_pin(lane_clk_10) {g_lane[10].u_lane_rx.entry_data[3][23]$_DFFE_PP_/CLK}
-# lane_clk_11 at g_lane[11].u_lane_rx.entry_data[1][3]$_DFFE_PP_/CLK: 82.9/51.3 ps at SS/FF, register mean 82.9/51.3 ps
-set reference_pin(lane_clk_11) {g_lane[11].u_lane_rx.entry_data[1][3]$_DFFE_PP_/CLK}
-# lane_clk_12 at g_lane[12].u_lane_rx.entry_data[5][3]$_DFFE_PP_/CLK: 80.8/49.9 ps at SS/FF, register mean 80.8/49.9 ps
-set reference_pin(lane_clk_12) {g_lane[12].u_lane_rx.entry_data[5][3]$_DFFE_PP_/CLK}
-# lane_clk_13 at g_lane[13].u_lane_rx.entry_data[4][26]$_DFFE_PP_/CLK: 83.9/51.7 ps at SS/FF, register mean 83.9/51.7 ps
-set reference_pin(lane_clk_13) {g_lane[13].u_lane_rx.entry_data[4][26]$_DFFE_PP_/CLK}
-# lane_clk_14 at g_lane[14].u_lane_rx.entry_data[5][31]$_DFFE_PP_/CLK: 83.8/51.8 ps at SS/FF, register mean 83.8/51.7 ps
-set reference_pin(lane_clk_14) {g_lane[14].u_lane_rx.entry_data[5][31]$_DFFE_PP_/CLK}
-# lane_clk_15 at g_lane[15].u_lane_rx.entry_data[1][31]$_DFFE_PP_/CLK: 83.5/51.6 ps at SS/FF, register mean 83.5/51.6 ps
-set reference_pin(lane_clk_15) {g_lane[15].u_lane_rx.entry_data[1][31]$_DFFE_PP_/CLK}
-# lane_clk_16 at g_lane[16].u_lane_rx.entry_data[2][15]$_DFFE_PP_/CLK: 85.1/52.2 ps at SS/FF, register mean 85.0/52.1 ps
-set reference_pin(lane_clk_16) {g_lane[16].u_lane_rx.entry_data[2][15]$_DFFE_PP_/CLK}
-# lane_clk_17 at g_lane[17].u_lane_rx.entry_data[2][25]$_DFFE_PP_/CLK: 83.8/51.7 ps at SS/FF, register mean 83.8/51.7 ps
-set reference_pin(lane_clk_17) {g_lane[17].u_lane_rx.entry_data[2][25]$_DFFE_PP_/CLK}
-# lane_clk_18 at g_lane[18].u_lane_rx.pin_data_q[16]$_DFF_P_/CLK: 80.4/49.3 ps at SS/FF, register mean 80.5/49.3 ps
-set reference_pin(lane_clk_18) {g_lane[18].u_lane_rx.pin_data_q[16]$_DFF_P_/CLK}
-# lane_clk_19 at g_lane[19].u_lane_rx.entry_data[5][22]$_DFFE_PP_/CLK: 85.7/52.4 ps at SS/FF, register mean 85.7/52.4 ps
-set reference_pin(lane_clk_19) {g_lane[19].u_lane_rx.entry_data[5][22]$_DFFE_PP_/CLK}
-# mgmt_clk at u_mgmt_bridge.mgmt_rdata[8]$_DFFE_PP_/CLK: 97.0/57.7 ps at SS/FF, register mean 97.0/57.6 ps
-set reference_pin(mgmt_clk) {u_mgmt_bridge.mgmt_rdata[8]$_DFFE_PP_/CLK}
+# core_clk at g_subchannel[1].u_write_path.g_beat[5].beat_data[92]$_DFF_P_/CLK: 230.2/141.3 ps at SS/FF, register mean 230.0/141.2 ps
+set reference_pin(core_clk) {g_subchannel[1].u_write_path.g_beat[5].beat_data[92]$_DFF_P_/CLK}
+# lane_clk_0 at g_lane[0].u_lane_rx.pin_data_q[24]$_DFF_P_/CLK: 87.1/53.6 ps at SS/FF, register mean 87.1/53.7 ps
+set reference_pin(lane_clk_0) {g_lane[0].u_lane_rx.pin_data_q[24]$_DFF_P_/CLK}
+# lane_clk_1 at g_lane[1].u_lane_rx.entry_data[0][19]$_DFFE_PP_/CLK: 82.5/51.0 ps at SS/FF, register mean 82.5/51.0 ps
+set reference_pin(lane_clk_1) {g_lane[1].u_lane_rx.entry_data[0][19]$_DFFE_PP_/CLK}
+# lane_clk_2 at g_lane[2].u_lane_rx.pin_data_q[21]$_DFF_P_/CLK: 82.7/51.2 ps at SS/FF, register mean 82.7/51.2 ps
+set reference_pin(lane_clk_2) {g_lane[2].u_lane_rx.pin_data_q[21]$_DFF_P_/CLK}
+# lane_clk_3 at g_lane[3].u_lane_rx.entry_data[1][2]$_DFFE_PP_/CLK: 83.0/51.3 ps at SS/FF, register mean 83.0/51.3 ps
+set reference_pin(lane_clk_3) {g_lane[3].u_lane_rx.entry_data[1][2]$_DFFE_PP_/CLK}
+# lane_clk_4 at g_lane[4].u_lane_rx.pin_data_q[8]$_DFF_P_/CLK: 82.0/50.8 ps at SS/FF, register mean 82.0/50.9 ps
+set reference_pin(lane_clk_4) {g_lane[4].u_lane_rx.pin_data_q[8]$_DFF_P_/CLK}
+# lane_clk_5 at g_lane[5].u_lane_rx.entry_data[4][28]$_DFFE_PP_/CLK: 81.6/50.5 ps at SS/FF, register mean 81.6/50.5 ps
+set reference_pin(lane_clk_5) {g_lane[5].u_lane_rx.entry_data[4][28]$_DFFE_PP_/CLK}
+# lane_clk_6 at g_lane[6].u_lane_rx.entry_data[2][2]$_DFFE_PP_/CLK: 81.6/50.5 ps at SS/FF, register mean 81.5/50.5 ps
+set reference_pin(lane_clk_6) {g_lane[6].u_lane_rx.entry_data[2][2]$_DFFE_PP_/CLK}
+# lane_clk_7 at g_lane[7].u_lane_rx.entry_data[0][10]$_DFFE_PP_/CLK: 82.3/51.0 ps at SS/FF, register mean 82.3/51.0 ps
+set reference_pin(lane_clk_7) {g_lane[7].u_lane_rx.entry_data[0][10]$_DFFE_PP_/CLK}
+# lane_clk_8 at g_lane[8].u_lane_rx.entry_data[5][3]$_DFFE_PP_/CLK: 85.4/52.6 ps at SS/FF, register mean 85.4/52.6 ps
+set reference_pin(lane_clk_8) {g_lane[8].u_lane_rx.entry_data[5][3]$_DFFE_PP_/CLK}
+# lane_clk_9 at g_lane[9].u_lane_rx.pin_data_q[22]$_DFF_P_/CLK: 88.6/54.2 ps at SS/FF, register mean 88.5/54.3 ps
+set reference_pin(lane_clk_9) {g_lane[9].u_lane_rx.pin_data_q[22]$_DFF_P_/CLK}
+# lane_clk_10 at g_lane[10].u_lane_rx.entry_data[0][11]$_DFFE_PP_/CLK: 85.2/52.3 ps at SS/FF, register mean 85.2/52.3 ps
+set reference_pin(lane_clk_10) {g_lane[10].u_lane_rx.entry_data[0][11]$_DFFE_PP_/CLK}
+# lane_clk_11 at g_lane[11].u_lane_rx.entry_data[0][28]$_DFFE_PP_/CLK: 81.6/50.6 ps at SS/FF, register mean 81.6/50.6 ps
+set reference_pin(lane_clk_11) {g_lane[11].u_lane_rx.entry_data[0][28]$_DFFE_PP_/CLK}
+# lane_clk_12 at g_lane[12].u_lane_rx.entry_data[5][31]$_DFFE_PP_/CLK: 81.8/50.6 ps at SS/FF, register mean 81.8/50.6 ps
+set reference_pin(lane_clk_12) {g_lane[12].u_lane_rx.entry_data[5][31]$_DFFE_PP_/CLK}
+# lane_clk_13 at g_lane[13].u_lane_rx.entry_data[5][1]$_DFFE_PP_/CLK: 81.9/50.6 ps at SS/FF, register mean 81.9/50.6 ps
+set reference_pin(lane_clk_13) {g_lane[13].u_lane_rx.entry_data[5][1]$_DFFE_PP_/CLK}
+# lane_clk_14 at g_lane[14].u_lane_rx.entry_valid[5]$_DFFE_PP_/CLK: 86.0/52.7 ps at SS/FF, register mean 86.0/52.7 ps
+set reference_pin(lane_clk_14) {g_lane[14].u_lane_rx.entry_valid[5]$_DFFE_PP_/CLK}
+# lane_clk_15 at g_lane[15].u_lane_rx.entry_data[5][17]$_DFFE_PP_/CLK: 80.7/49.9 ps at SS/FF, register mean 80.7/49.9 ps
+set reference_pin(lane_clk_15) {g_lane[15].u_lane_rx.entry_data[5][17]$_DFFE_PP_/CLK}
+# lane_clk_16 at g_lane[16].u_lane_rx.entry_data[2][12]$_DFFE_PP_/CLK: 82.7/51.2 ps at SS/FF, register mean 82.7/51.2 ps
+set reference_pin(lane_clk_16) {g_lane[16].u_lane_rx.entry_data[2][12]$_DFFE_PP_/CLK}
+# lane_clk_17 at g_lane[17].u_lane_rx.entry_data[0][24]$_DFFE_PP_/CLK: 84.5/52.0 ps at SS/FF, register mean 84.6/51.9 ps
+set reference_pin(lane_clk_17) {g_lane[17].u_lane_rx.entry_data[0][24]$_DFFE_PP_/CLK}
+# lane_clk_18 at g_lane[18].u_lane_rx.entry_data[1][27]$_DFFE_PP_/CLK: 86.2/52.6 ps at SS/FF, register mean 86.2/52.6 ps
+set reference_pin(lane_clk_18) {g_lane[18].u_lane_rx.entry_data[1][27]$_DFFE_PP_/CLK}
+# lane_clk_19 at g_lane[19].u_lane_rx.entry_data[5][31]$_DFFE_PP_/CLK: 84.4/52.0 ps at SS/FF, register mean 84.4/52.0 ps
+set reference_pin(lane_clk_19) {g_lane[19].u_lane_rx.entry_data[5][31]$_DFFE_PP_/CLK}
+# mgmt_clk at u_mgmt_bridge.request_addr[10]$_DFFE_PP_/CLK: 94.2/55.7 ps at SS/FF, register mean 94.1/55.7 ps
+set reference_pin(mgmt_clk) {u_mgmt_bridge.request_addr[10]$_DFFE_PP_/CLK}
 
 # MODE
 # Functional mode: every clock multiplexer passes its functional clock, and the
