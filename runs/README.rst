@@ -59,6 +59,9 @@ run    stage reached               WNS (ps)   TNS    hold (ps)         overflow 
        RTL; preliminary checks     (909 ps)
 029    sign-off, whole, both       +37.8      0      +5.3, +5.3 sh.    --        0      28,142 (53%)     720f33f
        grades (release 2.2)        (909 ps)
+030    RTL check's cause (2 tries  +18.7      0      +6.3 (FF)         21        0      28,306 (53%)     595417e
+       on placements); layout of   (909 ps)
+       the renamed netlist
 =====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
@@ -119,6 +122,9 @@ The records:
   checks
 - ``029-signoff.rst``: release 2.2 signed off under both grades, with the
   DDR5-8800 run repeated alone
+- ``030-rtl-names.rst``: the cause of the RTL check's unpaired registers
+  (synthesis's names of arrays of two or more unpacked dimensions), two tries
+  on placed layouts, and the layout built from the renamed netlist
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
 The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
