@@ -58,8 +58,8 @@ copy of the DDR5-8800 configuration that named that folder's files.
 =======================  =====================================  ==============================
 try                      netlist                                 rtl check
 =======================  =====================================  ==============================
-a: read the RTL with     84,294 cells; every array named as a    FAIL, 4 of 6 items, 1,335 s:
-``-arrays bits``         memory, rows that only constant         349 RTL registers without a
+a: synthesis told to     84,294 cells; every array named as a    FAIL, 4 of 6 items, 1,335 s:
+name arrays by bit       memory, rows that only constant         349 RTL registers without a
                          indexes reach joined                    partner (``delay_hit``,
                                                                  ``entry_pending`` and other
                                                                  one-dimensional arrays, now
