@@ -45,7 +45,13 @@ with every input random each cycle, resets held for 20 cycles, assertions
 off) moved neither ``delay_slot`` nor ``stage_owner`` on release 2.1's RTL
 or on release 2.2's, and moved ``counter`` in one run of each, alike; every
 shared register took the same values in both. The probe does not show what
-the check's own random runs did.
+the check's own random runs did. It showed one more thing: random commands
+ignore the credits, so the command queue overruns, and its count of reads
+sampled and its count of reads walked (``walk_reads``) end a run up to 63
+apart. A redirect or a read sampled at RL 0 would then wait on a wrong
+count. The interface forbids such commands, no tracker entry and so no
+redirect was ever made in the probe, and no wrong wait was seen; the README
+lists it as a weakness.
 
 Tries
 -----
