@@ -338,8 +338,8 @@ Hand-off
 The views for the top are built by ``make handoff HANDOFF_RUN=LABEL`` from
 the final layout and the flow's extraction of it, and the small ones are kept
 in ``handoff/`` (see its README). The figures in this section come from
-release 2.2's layout (run 028, final DEF sha1 972436f86f15) and its sign-off
-runs under both grades (run 029).
+release 2.2's layout (runs 030 and 031, final DEF sha1 6263b413fac4) and its
+sign-off runs under both grades (run 031).
 The manifest in ``build/handoff`` gives each view's size and SHA-256, the
 commit and the run.
 The functional constraints, timing models, budgets and clock insertion are
@@ -422,24 +422,24 @@ from the mean, so the top balances its tree to it.
      - FF min / mean / max (ps)
      - FF mean / SS mean
    * - ``core_clk``
-     - 19,562
-     - 187.0 / 206.4 / 226.9
-     - 115.0 / 131.1 / 145.7
+     - 19,563
+     - 184.5 / 206.0 / 221.3
+     - 113.1 / 131.8 / 141.5
      - 0.64
    * - ``lane_clk[0]``
      - 257
-     - 74.3 / 75.0 / 75.8
-     - 45.1 / 48.0 / 48.7
+     - 77.8 / 78.9 / 79.4
+     - 47.1 / 50.2 / 50.9
      - 0.64
    * - ``lane_clk[1]`` to ``lane_clk[19]``
      - 257 to 259
-     - 73.6 to 78.6 (mean)
-     - 46.4 to 49.8 (mean)
-     - 0.63
+     - 73.9 to 79.4 (mean)
+     - 47.1 to 49.9 (mean)
+     - 0.63 to 0.64
    * - ``mgmt_clk``
-     - 96
-     - 72.0 / 72.8 / 73.7
-     - 45.9 / 48.3 / 49.3
+     - 97
+     - 69.9 / 70.5 / 71.1
+     - 45.1 / 46.5 / 47.2
      - 0.66
 
 The table of every clock is ``grade_GRADE/scrb_clock_insertion.tsv``; the
@@ -455,19 +455,19 @@ about 87 ps at SS.
 ``scan_clk`` reaches every register through one tree inside the block: its
 input buffer at the pin, a trunk along the south edge and a padded tap to each
 clock multiplexer. In shift mode the registers behind each multiplexer are
-clocked, on average, 249.0 to 282.7 ps after the pin at SS and 146.9 to
-171.4 ps at FF (the project's scan-clock check, run 028).
+clocked, on average, 250.6 to 283.6 ps after the pin at SS and 150.3 to
+169.0 ps at FF (the project's scan-clock check, run 031).
 
 Port timing
 -----------
 
 The port delays of the functional and shift constraints, listed above under
 Port budgets, were met on release 2.2's layout in both grades' sign-off runs
-(run 029) with the rest of the block: the worst functional slack was +37.8
-ps for setup at SS at DDR5-8800 (+70.4 ps at DDR5-8000) and +5.3 ps for hold
-at FF, and in shift +4,636 ps and +5.3 ps. Output setup at SS was +62.6 ps
-at DDR5-8800 (``fe_req_addr[20]``), and the port registers of core_clk lay
-up to 18.3 ps from the clock's mean at SS. The timing models carry the same paths. They
+(run 031) with the rest of the block: the worst functional slack was +40.1
+ps for setup at SS at DDR5-8800 (+69.9 ps at DDR5-8000) and +6.0 ps for
+hold at FF, and in shift +4,670 ps and +6.0 ps. Output setup at SS was +66.0
+ps at DDR5-8800 (``fe_req_addr[11]``), and the port registers of core_clk
+lay up to 21.5 ps from the clock's mean at SS. The timing models carry the same paths. They
 were written from the functional constraints without ``set_driving_cell``,
 so the top's own driver is counted once, and each port is timed against the
 clock that the constraints give it.
@@ -487,7 +487,7 @@ Power
 The sign-off's power check reads the bench's workload on release 2.2's
 layout at its power corner (TT), with the ten SRAMs counted at 3.3 mW each
 at DDR5-8800 and 3 mW at DDR5-8000, since their models have no power data
-(run 029):
+(run 031):
 
 .. list-table::
    :header-rows: 1
@@ -498,11 +498,11 @@ at DDR5-8800 and 3 mW at DDR5-8000, since their models have no power data
      - energy per corrected bit
      - IR drop, VDD / VSS
    * - DDR5-8000
-     - 101.9 mW
-     - 0.199 pJ
+     - 101.8 mW
+     - 0.198 pJ
      - 0.99% / 0.96%
    * - DDR5-8800
-     - 112.0 mW (bench clock 0.908 ns)
+     - 111.9 mW (bench clock 0.908 ns)
      - 0.199 pJ
      - 1.09% / 1.06%
 

@@ -342,8 +342,8 @@ new checks extend them.
   one bit of each at saturation by W0C and counts one more stray beat.
   The watchdog of the codec run is 120 us for this.
 
-The twelve runs of the patched bench took 47 s together at DDR5-8800 and
-49 s at DDR5-8000 inside run 029's whole sign-off runs, with the other
+The twelve runs of the patched bench took 50 s together at DDR5-8800 and
+46 s at DDR5-8000 inside run 031's whole sign-off runs, with the other
 checks beside them, against the 40 s that the design description budgets
 (the sign-off notes it and runs on). Their time on an idle machine was not
 measured; the lane-reset cases added about 4 us of simulated time to the
@@ -649,6 +649,20 @@ finds no inner point that the two share, and a resolution proof that two
 parity trees agree grows exponentially with their width, so the proof ends at
 its conflict limit (3,000 conflicts a point in run 011).
 
+Register names
+--------------
+
+The check pairs registers by name. Synthesis names each element of a
+register array apart, while the check's RTL reader takes an array of two or
+more unpacked dimensions as a memory and names each bit by the first index
+and one count over the rest. The synthesis script therefore renames the
+flip-flops of such arrays (the error log's ``counter`` and ``queue``, the
+tracker's ``delay_slot`` and ``stage_owner``: 1,744 bits) to the reader's
+names (Tools, Steps). Release 2.2's first layout lacked that step and failed
+the check at both grades with those 1,744 registers unpaired (runs 029 and
+030). In run 031 the check passes at both grades, with 172 of 77,242 points
+resting on random cycles, all of the kinds above.
+
 Separate proof
 --------------
 
@@ -949,7 +963,7 @@ mutants: 103 by the sparing run, 9 by the phase 2 run, and 93 survives, for
 the reason given for 94 above. Why the patched phase run catches 9 was not
 traced. At DDR5-8000 the draw gives the same: 30 of 30 and 19 of 20, survivor 93.
 
-The draw on release 2.2's sources (run 029) is the same at both grades: 30
+The draw on release 2.2's sources (runs 029 and 031) is the same at both grades: 30
 of 30 and 19 of 20 control mutants, one more control mutant proved
 equivalent, and 93 survives. No drawn mutant falls in the lines of
 ``rtl_late_read_order.patch``, so the planted fault ``late_read_not_held``

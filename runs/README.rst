@@ -62,6 +62,9 @@ run    stage reached               WNS (ps)   TNS    hold (ps)         overflow 
 030    RTL check's cause (2 tries  +18.7      0      +6.3 (FF)         21        0      28,306 (53%)     595417e
        on placements); layout of   (909 ps)
        the renamed netlist
+031    clean build; sign-off,      +40.1      0      +6.0, +6.0 sh.    21        0      28,306 (53%)     595417e
+       whole, both grades          (909 ps)
+       (release 2.2)
 =====  ==========================  =========  =====  ================  ========  =====  ===============  =======
 
 The records:
@@ -125,6 +128,8 @@ The records:
 - ``030-rtl-names.rst``: the cause of the RTL check's unpaired registers
   (synthesis's names of arrays of two or more unpacked dimensions), two tries
   on placed layouts, and the layout built from the renamed netlist
+- ``031-signoff.rst``: release 2.2 built and signed off under both grades
+  by one ``make signoff`` from a clean checkout, with the own checks
 - ``eb4-drift.log``: the bench's failing run at ``EB_DEPTH`` 4
 
 The RTL is frozen at commit 91c6df7; runs 013, 014 and 015 sign it off, run
@@ -138,8 +143,11 @@ signs it off under both grades. Runs 024 and 025 sign off release 2.0
 (commit da46cdd), run 025 as the release run of both grades. Runs 026 and
 027 keep release 2.0's sources and layout and add release 2.1's patches and
 metal-only ECO; the DDR5-8000 figures of run 027 are in its record. Runs
-028 and 029 build release 2.2's layout from the sources with the patches of
-``patches/series`` and sign it off under both grades.
+028 and 029 build release 2.2's first layout from the sources with the
+patches of ``patches/series``; its sign-off failed the RTL check. Run 030
+finds the cause and builds the layout again from the renamed netlist, and
+run 031 signs release 2.2 off under both grades from a clean checkout of
+commit 595417e.
 
 ``signoff.csv`` holds the sign-off's main figures. It is written by the
 sign-off command (``signoff run signoff/scrb.toml --record``), not by hand,
@@ -153,4 +161,5 @@ for both configurations (``scrb`` and ``scrb_8800``), each with ``--record``;
 run 024 wrote them again, byte for byte, and run 025 met them. Run 027
 wrote the ECO's figures under the configurations' own names (``scrb_eco``
 and ``scrb_8800_eco``); those rows were removed with the configurations'
-use. Run 029 wrote release 2.2's figures for ``scrb`` and ``scrb_8800``.
+use. Run 029 wrote release 2.2's first layout's figures for ``scrb`` and
+``scrb_8800``, and run 031 wrote those of its layout now.

@@ -14,15 +14,16 @@ the ASAP7 kit, with ten SRAM macros.
 The clock trees (core_clk and two lane trees), the scan_clk tree (trunk, taps and the 22 clock
 multiplexers) and the global-route density are in `doc/clocks.png`, `doc/scan_clock.png` and
 `doc/congestion.png`. `doc/layout.png` shows the routed layout of the lane 9 slice and the tracker beside
-it, with each routing layer in its own colour. All five come from release 2.2's layout (run 028,
-final DEF sha1 972436f86f15).
+it, with each routing layer in its own colour. All five come from release 2.2's layout (runs 030 and
+031, final DEF sha1 6263b413fac4).
 
 ## State
 
-**Release 2.2 is not signed off: both grades give SIGNOFF FAIL on the sign-off's RTL check
-alone** (run 029, `runs/029-signoff.rst`; sources, configurations and hand-off views of commit
-720f33f). Every other check passes under both grades. Release 2.2 is a new layout built from the RTL
-with two changes, both patches in `patches/` applied to a copy of `rtl/` and `tb/` in `build/src`:
+**Release 2.2 is signed off under both grades** (run 031, `runs/031-signoff.rst`): one `make signoff
+RUN=031 SIGNOFF_FLAGS=--record SIGNOFF_RUN_JOBS=8` from a clean checkout of commit 595417e gave
+SIGNOFF PASS for `scrb_8800` (30 passed) and `scrb` (DDR5-8000, 30 passed), and the project's own checks, the
+hand-off constraint check and the final-netlist equivalence proof passed. Release 2.2 is the RTL with
+two changes, both patches in `patches/` applied to a copy of `rtl/` and `tb/` in `build/src`:
 
 - A training whose latest arrival is below RL 4 fails, as one above 11 does (design review, D6;
   interface specification, Training). Release 2.1 carried this as a metal-only ECO on the 2.0 layout
@@ -34,56 +35,52 @@ with two changes, both patches in `patches/` applied to a copy of `rtl/` and `tb
   demand write's data to the spare rank. The sparing run drives the cases that failed
   (`patches/tb_lane_reset_redirects.patch`; verification notes, Test patches).
 
-The RTL check compares the final netlist with the patched RTL register by register. In both grades it
-leaves 1,744 RTL registers without a partner (the error log's counters and queue, the tracker's delay
-slots and stage owners), reports 2,177 registers and 158 SRAM address inputs as differing through them,
-and leaves 232 registers undecided, the same points at both grades. Release 2.0's layout passed the same
-check (runs 024 and 025), and the cause was not found in this session. The final netlist is proved
-equal to its synthesis by the sign-off's equivalence check, and to the patched RTL by `make
-equiv-final` (EQUIVALENT, run 028), which stands in. The item is open in `signoff/pending`.
-
-The clock-tree check takes core_clk skew over every sink, the ten SRAM clock pins included, at SS and
-FF: 66.3 and 47.2 ps against 80 ps on release 2.2's layout.
+The layout is built from a netlist whose register arrays of two or more unpacked dimensions carry the
+names that the sign-off's RTL reader gives them (`tools/README.rst`, Steps; `runs/030-rtl-names.rst`),
+so the RTL check pairs every register: it passes at both grades, with 172 of 77,242 compare points
+resting on random cycles (parity trees; verification notes, Equivalence).
 
 Release 2.1's ECO scripts and configurations (`eco/`, `signoff/scrb_eco.toml`,
 `signoff/scrb_8800_eco.toml`, `signoff/scrb_eco_faults.toml`, `design_eco.json`,
 `design_8800_eco.json`) are not used by the build, the sign-off or the landing checks; they run at
-commit bbab575. Release 2.0 (tag v2.0) is the last release signed off under both grades.
+commit bbab575. The release runs (`--release`) of release 2.2 were not made; release 2.0 (tag v2.0)
+is the last release with them.
 
 ## Targets and results
 
-Figures are the sign-off command's in run 029 (`build/signoff/scrb_8800` and `build/signoff/scrb`)
-on release 2.2's layout (final DEF sha1 972436f86f15), and the project's own checks with the DDR5-8800
-run's extracted parasitics. Figures of the layout alone (clock trees, utilization, DRC) are the same at
-both grades. Release 2.0's figures are in `runs/024-release.rst`.
+Figures are the sign-off command's in run 031 (`build/signoff/scrb_8800` and `build/signoff/scrb`)
+on release 2.2's layout (final DEF sha1 6263b413fac4), and the project's own checks of the same
+`make signoff`, with the DDR5-8800 run's extracted parasitics. Figures of the layout alone (clock
+trees, utilization, DRC) are the same at both grades. Release 2.0's figures are in
+`runs/024-release.rst`.
 
 | target | limit | DDR5-8800 (909 ps) | DDR5-8000 (1000 ps) | source |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | 0 ps or better | +37.8 / +142.6 / +188.7 ps | +70.4 / +210.9 / +279.7 ps | sign-off slack |
-| hold, func, SS / TT / FF | 0 ps or better | +20.3 / +13.0 / +5.3 ps | +20.3 / +13.0 / +5.3 ps | sign-off slack |
-| setup / hold, shift, SS / TT / FF | 0 ps or better | +4,636 / +4,722 / +4,767; +20.3 / +13.0 / +5.3 ps | the same | sign-off slack |
-| output setup / hold, func, SS (worst port) | 0 ps or better | +62.6 / +89.4 ps | +153.6 / +89.4 ps | sign-off slack |
-| port registers to their clock's mean | 45 ps at 909 ps, 50 ps at 1000 ps | at most 18.3 ps (core_clk at SS; 16.2 TT, 15.4 FF) | at most 18.3 ps | sign-off clocks |
-| power in the workload (SRAMs at 3.3 mW each at 1.1 GHz, 3.0 mW at 1.0 GHz) | logic allowance 100 mW at 1.0 GHz | 112.0 mW (bench clock 0.908 ns) | 101.9 mW | sign-off power |
+| setup, func, SS / TT / FF | 0 ps or better | +40.1 / +153.0 / +198.2 ps | +69.9 / +217.2 / +289.2 ps | sign-off slack |
+| hold, func, SS / TT / FF | 0 ps or better | +19.4 / +12.2 / +6.0 ps | +19.4 / +12.2 / +6.0 ps | sign-off slack |
+| setup / hold, shift, SS / TT / FF | 0 ps or better | +4,670 / +4,744 / +4,776; +19.4 / +12.2 / +6.0 ps | the same | sign-off slack |
+| output setup / hold, func, SS (worst port) | 0 ps or better | +66.0 / +100.4 ps | +157.0 / +100.4 ps | sign-off slack |
+| port registers to their clock's mean | 45 ps at 909 ps, 50 ps at 1000 ps | at most 21.5 ps (core_clk at SS; 19.7 TT, 19.5 FF) | at most 21.5 ps | sign-off clocks |
+| power in the workload (SRAMs at 3.3 mW each at 1.1 GHz, 3.0 mW at 1.0 GHz) | logic allowance 100 mW at 1.0 GHz | 111.9 mW (bench clock 0.908 ns) | 101.8 mW | sign-off power |
 | static IR drop per rail | 3% | 1.09% VDD, 1.06% VSS | 0.99% VDD, 0.96% VSS | sign-off ir |
-| core_clk insertion / skew over every sink (SRAM clock pins included), SS and FF | 350 / 80 ps | SS 296.5 / 66.3 ps, FF 183.3 / 47.2 ps over 19,572 sinks (registers alone 43.1 and 33.3 ps) | same layout | scripts/clock_tree_report.tcl |
-| lane_clk insertion / skew at SS, each of 20 | 350 / 80 ps | 88.4 to 95.5 / at most 7.7 ps | same layout | scripts/clock_tree_report.tcl |
-| Gray buses: delay / spread, SS | 600 / 150 ps | at most 169.4 / 51.6 ps (83 of 83) | same layout | scripts/gray_bus_table.tcl |
-| buffer data to the core read mux, SS | 800 ps (SDC 500 ps) | at most 403.0 ps | same layout | scripts/buffer_read_delay.tcl |
-| utilization, final; SLVT share | at most 54%; at most 28% | 52.8%; 5.3% of 98,604 | same layout | scripts/util_vt.tcl |
+| core_clk insertion / skew over every sink (SRAM clock pins included), SS and FF | 350 / 80 ps | SS 270.7 / 44.6 ps, FF 168.1 / 35.9 ps over 19,573 sinks (registers alone 38.9 and 31.9 ps) | same layout | scripts/clock_tree_report.tcl |
+| lane_clk insertion / skew at SS, each of 20 | 350 / 80 ps | 89.4 to 96.9 / at most 8.0 ps | same layout | scripts/clock_tree_report.tcl |
+| Gray buses: delay / spread, SS | 600 / 150 ps | at most 200.8 / 74.1 ps (83 of 83) | same layout | scripts/gray_bus_table.tcl |
+| buffer data to the core read mux, SS | 800 ps (SDC 500 ps) | at most 401.6 ps | same layout | scripts/buffer_read_delay.tcl |
+| utilization, final; SLVT share | at most 54%; at most 28% | 52.8%; 3.6% of 97,292 | same layout | scripts/util_vt.tcl |
 | spare cells | integration notes' plan | 540 in 27 clusters, all unused | same layout | integration notes |
 | demand read latency, lane pin to fe_rd | 14 core cycles | 9 cycles (7.74 ns) | 9 cycles (8.66 ns) | bench |
 | throughput, corrected data bits per core cycle | 512 | 512 (70.4 GB/s) | 512 (64 GB/s) | bench `+test=workload` |
 | training at RL 2, 3 and 4, at every lane phase | RL 2 and 3 fail, RL 4 passes | RL 2 and 3 fail, RL 4 passes, 8 phases | the same, 8 phases | bench `+test=phase` |
 | copy and patrol across a lane reset (D7) | the copy writes the WR's data; no fill meets a redirect | 4 copy and 5 patrol cases pass | the same cases pass | bench `+test=sparing +untrained_writes` |
 | coverage, lines / branches; mutants all / control | 90% / 90%; 85% / 70% | 98.4 / 98.0%; 30 of 30 / 19 of 20 (survivor 93) | 98.4 / 98.0%; 30 of 30 / 19 of 20 (survivor 93) | sign-off coverage, mutants |
-| equivalence: final to synthesis; final to RTL | proved | proved; **failed**: 1,744 RTL registers without a partner, 2,177 registers and 158 SRAM inputs reported as differing (open, see State) | proved; **failed** on the same points (open) | sign-off equiv and rtl |
-| final netlist proved equal to the RTL (`make equiv-final`) | EQUIVALENT | EQUIVALENT (run 028) | same layout | `make equiv-final` |
+| equivalence: final to synthesis; final to RTL | proved | proved; proved, 172 of 77,242 points on random cycles | proved; proved, the same points | sign-off equiv and rtl |
+| final netlist proved equal to the RTL (`make equiv-final`) | EQUIVALENT | EQUIVALENT (run 031) | same layout | `make equiv-final` |
 | gate-level simulation; planted faults | every run; each caught | 24 of 24; 6 of 6 | 24 of 24; 6 of 6 | sign-off gatesim, faults |
 | DRC, LVS | no violation; no short or open | 0; 0 and 0 | 0; 0 and 0 | sign-off drc, lvs |
 | hand-off views | equal to the committed ones | 7 of 7 | 7 of 7 | sign-off rebuilt |
 | die area | at most 54,750 um2 | 54,748 um2 | same layout | sign-off goals |
-| instances | about 53,000 | 83,099 synthesized; 98,604 standard cells | same layout | synthesis and flow |
+| instances | about 53,000 | 83,099 synthesized; 97,292 standard cells | same layout | synthesis and flow |
 
 ## What changes for the integrator
 
@@ -93,7 +90,7 @@ both grades. Release 2.0's figures are in `runs/024-release.rst`.
   status 3 only once the redirects of the writes sent before it have been written (interface
   specification, Read returns).
 - Pins, supply pins and die are those of release 2.0 and 1.2. The abstract (`handoff/scrb.lef`) has the
-  same pins and routing obstructions; only its implant obstructions end 0.05 um higher. Each grade's
+  same pins and routing obstructions; only its implant obstructions end 0.2 um higher (at 134.147 um). Each grade's
   timing models, functional constraints, budgets and clock insertion in `handoff/grade_8000` and
   `handoff/grade_8800` are new, as is the shift constraints' scan_clk reference pin.
 - The layout carries 540 spare cells (`spare_*`), all unused (integration notes, ECOs and spare cells).
@@ -111,17 +108,22 @@ both grades. Release 2.0's figures are in `runs/024-release.rst`.
 
 ## Open
 
-- The sign-off's RTL check fails at both grades (State; `signoff/pending`). The two runs were made in the build folder of run 028 with `make signoff-command`, not
-  by one `make signoff` from a clean checkout, and the release runs (`--release`) were not made.
+- The release runs (`--release`) of release 2.2 were not made.
+- Why the RTL check paired the four renamed arrays on release 2.0's netlist, which named them as
+  release 2.2's first layout did, was not found (`runs/030-rtl-names.rst`).
+- Under commands that break the credit rules, the command queue overruns and its counts of reads
+  sampled and walked lose step (seen in a random-input probe of the RTL, `runs/030-rtl-names.rst`); a
+  redirect or read sampled at RL 0 then waits on a wrong count. The interface forbids such commands,
+  and the probe never built a redirect, so no wrong wait was seen.
 - The lane-reset test of the sparing run shows its first case (copy at RL 9, read of L1 at n+7) failing
   on the RTL without the mend; the run stops there, so its other cases were not each seen to fail. It
   covers RL 9 and 11 for the copy and RL 10 for the patrol case, not RL 7 and 8, and no read sampled
   two edges after the write it must wait for, which the command queue's comment argues from the hit's
   timing. In the patrol case the order of the fill and the redirect is not seen at the ports, so the
   line buffer's assertion `fill_redirect_apart` is its check (verification notes, Test patches).
-- The twelve bench runs took 47 s (DDR5-8800) and 49 s (DDR5-8000) inside run 029's whole runs,
-  over the 40 s that the design description budgets; the sign-off notes this and runs on. Their time on
-  an idle machine was not measured.
+- The twelve bench runs took 50 s (DDR5-8800) and 46 s (DDR5-8000) inside run 031's whole
+  runs, over the 40 s that the design description budgets; the sign-off notes this and runs on. Their
+  time on an idle machine was not measured.
 - Counter (`ERR_COUNT`) saturation is not checked: it needs at least 131,070 edges, about 36 s of bench
   time against the 40 s budget (verification notes, Known misses).
 - Mutant 93 of the sign-off's draw (the `scan_mode` term of a lane's reset synchronizer) survives at
@@ -134,8 +136,8 @@ both grades. Release 2.0's figures are in `runs/024-release.rst`.
   reset run of the bench.
 - D1 of the design review stays open: a hit holds its write-data slot to n+RL+5 (design review, RTL as
   built).
-- The sign-off's RTL check rests some compare points (syndrome and check-symbol registers) on random
-  cycles; `make equiv-final` proves the whole final netlist against the RTL. Its bad case on a parity
+- The sign-off's RTL check rests 172 of 77,242 compare points (syndrome and check-symbol registers) on
+  random cycles; `make equiv-final` proves the whole final netlist against the RTL. Its bad case on a parity
   tree ends as no answer (INCONCLUSIVE); a swapped gate elsewhere is refuted (`make equiv-final-bad-gate`).
 - The SRAMs have typical timing views only, so paths through them are estimates, derated by 10%; the
   hand-off timing models use one extraction for SS and FF, since the kit has one set of RC rules.
