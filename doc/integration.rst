@@ -182,7 +182,7 @@ DDR5-8800, and its MTBF falls by a factor of e^(91 ps / tau), tau being the
 flip-flop's resolution time constant, which the kit does not give. The
 mgmt_clk synchronizers keep their time. The least resolution time in each
 group, at SS, was read on release 2.2's layout with the parasitics of its
-DDR5-8800 sign-off run (run 029, ``make sync-resolution``).
+DDR5-8800 sign-off run (run 031, ``make sync-resolution``).
 
 .. list-table::
    :header-rows: 1
@@ -194,32 +194,32 @@ DDR5-8800 sign-off run (run 029, ``make sync-resolution``).
      - DDR5-8800 (ps)
    * - lane write pointer and overflow
      - core_clk
-     - 801.4
-     - 710.4
+     - 828.2
+     - 737.2
    * - lane read pointer
      - lane_clk[i]
-     - 866.0
-     - 775.0
+     - 865.6
+     - 774.6
    * - register request
      - core_clk
-     - 869.7
-     - 778.7
+     - 871.1
+     - 780.1
    * - register acknowledge, ready, interrupt
      - mgmt_clk
-     - 3,874.8
-     - 3,874.8
+     - 3,875.0
+     - 3,875.0
    * - core reset, core copy of the lane reset
      - core_clk
-     - 781.9
-     - 690.9
+     - 751.1
+     - 660.1
    * - lane resets
      - lane_clk[i]
-     - 857.5
-     - 766.5
+     - 864.1
+     - 773.1
    * - management reset
      - mgmt_clk
-     - 3,863.8
-     - 3,863.8
+     - 3,864.2
+     - 3,864.2
 
 Front-end checklist
 ===================
